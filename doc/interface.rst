@@ -105,9 +105,10 @@ Bundle handshake and timing
 
 A bundle is accepted at a rising edge of ``clk`` at which ``bundle_valid`` and
 ``bundle_ready`` are both high. We call that edge E0 of the bundle, and the
-following edges E1, E2 and so on. ``bundle_ready`` is a registered output: the
-decision to take a bundle is made one cycle ahead, from the cluster's own
-state, and never depends on ``bundle_data``. An accepted bundle always does
+following edges E1, E2 and so on. ``bundle_ready`` is a registered output with no
+combinational path from any input: the decision to take a bundle is made one
+cycle ahead, from the cluster's registered state and the fields of the bundle
+accepted at that edge. An accepted bundle always does
 its work at the edges in the table below, whatever bundles follow it.
 
 .. list-table:: Fixed edges of an accepted bundle (``CMUL_LANES`` = 4)
@@ -173,7 +174,9 @@ The minimum distances in accepted bundles are therefore:
      - 8
 
 Distances are counted in edges between acceptances, so gaps in
-``bundle_valid`` count too.
+``bundle_valid`` count too. With ``CMUL_LANES`` = 3 a ``VMUL`` or ``VMULC``
+bundle's chain is one edge later (see Multiply slot), so its results need one
+more bundle of distance in each chain row (7, 5 and 3, and 9 to a bank read).
 
 When ``bundle_ready`` is low
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -325,7 +328,9 @@ The base address comes from the slot's mode:
      - unchanged
 
 Each slot has its own 11-bit pointer, which wraps modulo 2,048 and is 0 after
-reset. The pointer changes only when the slot's op is not ``NOP`` and, for the
+reset. The pointer keeps its two low bits; they are dropped only when the base
+address is formed, so a pointer of 13 gives the base 12 and then becomes
+13 + ``step``. The pointer changes only when the slot's op is not ``NOP`` and, for the
 read slot, not ``FFT``. The write slot ignores its mode, and its pointer does
 not change, when it carries ``WB`` in a bundle whose read slot carries ``FFT``.
 
@@ -374,7 +379,7 @@ Write slot
 ``s_axis_tdata[32*i+31 : 32*i]``). If the FIFO is empty at that edge, zeros
 are written and ``STATUS.underrun`` is set. This can only happen when the
 bundle before the ``SIN`` did not set ``sin_next``. ``WB`` writes the chain
-result. In a bundle whose read slot carries ``FFT``, ``WB`` writes the
+result to the write slot's own address, like ``ST``. In a bundle whose read slot carries ``FFT``, ``WB`` writes the
 butterfly's outputs back to the addresses that it read, and writes nothing
 when no butterfly was issued.
 
@@ -405,8 +410,9 @@ With ``CMUL_LANES`` = 3 the cluster has three multipliers. ``TWID`` never
 needs more than three products, because lane 0 of a radix-4 butterfly and
 lanes 0 and 2 of a radix-2 pair have the twiddle ``W^0``. ``VMUL`` and
 ``VMULC`` take two passes: every edge of the bundle's chain from the multiply
-slot on (register-file write of the chain result, ``WB``) is one edge later
-than in the table above, and ``bundle_ready`` is low in the cycle after the
+slot on (the ``bfy_r`` read, which then sees writes at E6 and earlier, the
+register-file write of the chain result, and ``WB``) is one edge later than in
+the table above, and ``bundle_ready`` is low in the cycle after the
 bundle is accepted, so the pass has a free multiplier. Results are the same
 at both lane counts.
 
@@ -510,10 +516,16 @@ imaginary part since it was last cleared:
    * - 3
      - any other value
 
-The stage shift of stage 0 is the detector's class at ``fft_start``, and that
-of stage ``s + 1`` is the class of stage ``s``'s outputs. The detector is
-cleared when it is read for a stage, and at the end of the transform, so the
-next transform's stage-0 shift comes from the samples written after it. With
+The detector counts a word at the edge at which the word is written to its
+bank (E10 of its bundle, or its own edge counted as above when it waits in the
+write buffer). The shift of a stage is the detector's class at E3 of the
+stage's first butterfly, that is from the writes that the stage's reads can
+see, and the detector is cleared at that edge. Stage ``s + 1`` therefore takes
+the class of stage ``s``'s outputs, and stage 0 the class of whatever was
+written since the last transform ended (the symbol, with ``SIN``). The
+detector is also cleared at the end of a transform and by a core reset.
+``CONFIG`` must not be written while a transform runs; it is read at the first
+butterfly of every stage. With
 ``CONFIG.fixed`` set, every stage uses ``CONFIG.shift`` instead. The sum of
 the shifts of the current or last transform is in ``STATUS.blk_exp``: the
 spectrum is ``X[k] * 2^-blk_exp``.
@@ -621,7 +633,7 @@ leaves the other running.
    * - ``rst_n`` falls
      - ``bundle_ready``, ``s_axis_tready`` and ``m_axis_tvalid`` fall at once, without a clock edge. Bundles, stream beats and transforms in flight are lost, the FIFOs empty, the pointers, ``CONFIG``, ``STATUS`` and ``FRAME`` return to their reset values. The sample banks, twiddle banks and register file keep their contents, except for words being written when the reset came.
    * - ``rst_n`` rises
-     - the core leaves reset at the second rising ``clk`` edge after it, and may take a bundle, a stream beat or a bus transfer in the next cycle
+     - the core leaves reset at the second rising ``clk`` edge after it, and may take a bundle or a stream beat in the next cycle. The bus port answers OKAY again once the release has crossed to ``hclk``, within four ``hclk`` cycles of it; a transfer before then gets ERROR
    * - ``hresetn`` low
      - ``hreadyout`` is high, ``hresp`` low, ``hrdata`` zero; writes queued for the core that have not taken effect are discarded
    * - ``hresetn`` rises
@@ -638,5 +650,5 @@ Scan
 ----
 
 ``scan_en`` is 0 in functional mode. In scan shift both clocks are driven in
-phase at 10 MHz. The RTL leaves ``scan_in`` unread and ``scan_out`` at 0; the
+phase at 100 MHz. The RTL leaves ``scan_in`` unread and ``scan_out`` at 0; the
 layout stitches eight chains between them.
