@@ -1,0 +1,180 @@
+Design review
+=============
+
+The architecture of the cluster was reviewed once, before design work
+started, by engineers who had no part in it. They had the requirements and
+the architecture alone. They worked concrete cases through it by reading and
+recomputing, and reported only faults for which they could show a failing
+case. Nothing was run in the review. The architecture was changed for every
+finding, and *Grundyism-VDSP cluster design specification* and
+*Grundyism-VDSP cluster interface* describe the result.
+
+The last column names the test or run that covers each finding. The tests
+are being written now, and each name is marked as planned until it exists.
+The bench runs are ``workload``, ``fft_cases``, ``fft_gaps``, ``vecops``,
+``hazards``, ``streams``, ``resets``, ``ahb`` and ``ready``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 30 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - serious
+     - ``bundle_ready`` is a flop, so a bundle whose read meets a bank write
+       at its read edge has already been accepted when the meeting is known.
+       Delaying its read breaks the fixed latency (a writeback at cycle 17
+       against the limit of 14), and delaying nothing loses the write.
+     - Reads keep their edge (E3). A write that meets a read waits in the
+       bank's write buffer, is forwarded to later reads, and lands by E13
+       (E14 for a three-lane vector multiply). ``bundle_ready`` falls one
+       cycle ahead of a write entering the buffer. A read of an address whose
+       write is still in flight returns the old value, as the interface
+       specification states.
+     - ``hazards``: store then load at distances 0 to 10, and a random mix of
+       loads, stores and butterflies against a transaction model (planned).
+       Assertions in the bank scheduler: one operation per bank per edge,
+       reads at E3, no write after E14 (planned).
+   * - DR-2
+     - serious
+     - Nothing drained a stage. The first butterfly of stage s + 1 reads
+       addresses written long before, so no hazard held it, and it took a
+       block exponent that missed the last outputs of stage s. A one-cycle
+       gap from the sequencer at an odd cycle also let one half start stage
+       s + 1 while the other still owed stage s.
+     - Stage barrier, predicted from the address generator's state. The
+       first butterfly of stage s + 1 is accepted no earlier than eight edges
+       after the last of stage s. A half that has run out of butterflies is
+       held. The detector is read at the first read of each stage.
+     - ``fft_cases`` and ``fft_gaps``: small random input with full-scale
+       samples only in the last butterflies of a stage, without and with
+       one-cycle gaps at odd cycles in stages 2 and 4, bit-exact against the
+       reference model (planned).
+   * - DR-3
+     - serious
+     - Stream stores accepted before the registered ``bundle_ready`` can fall
+       still push beats, so a two-entry output buffer overflows when
+       ``m_axis_tready`` drops. A stream load accepted with no beat present
+       has no data at its fixed edge.
+     - Stream FIFOs of 8 beats with credit counts that include the stream
+       operations accepted and in flight. The hints ``sin_next`` and
+       ``sout_next`` let ``bundle_ready`` fall on those counts before the
+       next stream operation.
+     - ``streams``: a full symbol in and out with random ``tvalid`` and
+       ``tready`` gaps of up to 16 cycles, compared beat by beat with the
+       model, hints and ``STATUS`` flags, with the assertions of DR-1 on
+       (planned). ``ready``: the conditions for a low ``bundle_ready``
+       (planned).
+   * - DR-4
+     - serious
+     - A two-stage synchronous reset lags both edges. ``rst_n`` falling just
+       after a ``clk`` edge left the handshake outputs high for three more
+       edges, so transfers completed in reset and were lost. The AHB-Lite
+       slave was held one cycle past the release of ``hresetn``, so the
+       master's first transfer was lost.
+     - ``rst_n`` asserts at once through asynchronous-clear synchronizer
+       flops, and the three handshake outputs fall with it. ``hresetn``,
+       released synchronously by the bus system, is used directly as a
+       synchronous reset and timed as an input. ``hreadyout`` is high in
+       reset.
+     - ``resets``: each reset alone at random phase in mid-traffic, failing
+       any handshake completed while that domain's reset is low, with a
+       write and a read in the first cycle after each release (planned).
+       ``ahb`` (planned).
+   * - DR-5
+     - serious
+     - A one-sided reset of the crossing FIFO. With writes pending, the core
+       side cleared its read pointer while the bus side still showed the old
+       write pointer, so flushed writes were applied, and the cleared pointer
+       then read as seven entries, so each slot was applied twice.
+     - A reset of either side raises a flush. Both sides stop, clear their
+       own pointers, and reopen after a handshake.
+     - ``resets`` and ``ahb``: each reset alone at each pointer value with 0
+       to 4 writes queued and several phase offsets, with a scoreboard that
+       fails any write applied twice or after a flush (planned).
+   * - DR-6
+     - serious
+     - Full-scale products overflow Q1.15. (0x7FFF + j 0x7FFF) x W^256 gives
+       46,339 LSB and wraps to -19,197. (-1 - j) x (-1 + j) wraps in the
+       vector multiply slot.
+     - Products of 18 bits into adders of 20 bits, block shifts of 0 to 3
+       bits, and rounding and saturation only where a result is written to a
+       bank or the register file.
+     - ``vecops``: the two products above and full-scale ``VMUL`` and
+       ``VMULC`` (planned). ``fft_cases``: full-scale transforms of the
+       constant 0x7FFF + j 0x7FFF and of alternating signs, bit-exact
+       against the model (planned).
+   * - DR-7
+     - serious
+     - With ``CMUL_LANES`` = 3 a vector-by-vector multiply needs two passes,
+       so back-to-back multiplies landed 11 and 12 cycles after arrival, and
+       the slot latency was not fixed.
+     - The interface specification states the multiply slot for both lane
+       counts. With three lanes the operation keeps a fixed latency, one
+       cycle longer, and holds ``bundle_ready`` low for the next cycle.
+     - ``vecops`` (back-to-back vector multiplies) and ``workload`` (the
+       sustained transform), with the assertions of DR-1, on a build with
+       each lane count (planned). ``ready`` (planned).
+   * - DR-8
+     - minor
+     - W^512 (-j), and every other exponent on an octant border, was built
+       from table entry 0, which holds 0x7FFF and not 1.0, so those products
+       came out one LSB low.
+     - Every exponent with k mod 256 = 0 is formed in logic, as an exact
+       move and negation or with the constant 23,170 for the 45-degree
+       values.
+     - ``fft_cases``: full-scale random transforms, bit-exact against the
+       model (planned). A transform forms the border exponents 0, 256, 512
+       and 768 only, so 1,024 and 1,280 cannot be checked at the ports.
+   * - DR-9
+     - minor
+     - The per-stage budget of about 1.1 ns left out flop clock to output,
+       setup, clock derate and skew. Redone, it is about 0.95 to 0.99 ns,
+       which leaves the multiplier split 20 to 80 ps of margin.
+     - Budget restated with its subtraction (design specification, section
+       "Timing").
+     - Run record of placed timing at SS with OCV and uncertainty, with the
+       worst slack of each pipeline stage (planned).
+   * - DR-10
+     - minor, serious if frozen early
+     - The area counted 5,700 um2 of cells with unscanned flops. Counted
+       from the units it is about 6,400 um2, and the 165 x 132 um outline
+       then starts at 47%.
+     - Outline sized with every flop counted as SDFHx1 (about 171 x 137 um),
+       and the padding footprint reported beside the utilization.
+     - The floorplan check script, which reads the utilization from the
+       placed, scan-inserted design and reports the padded density
+       (planned).
+   * - DR-11
+     - minor
+     - One more register stage on the data path makes D = 8. An address
+       generator that alternates halves then meets a writeback at every
+       read, and a transform takes about 6,150 cycles.
+     - D is kept odd. Spare cycles go on the address side in any number, or
+       on the data path in pairs.
+     - The ``fft_cycles`` figure of the sustained transform run,
+       ``workload`` (planned).
+   * - DR-12
+     - minor
+     - M5 straps over the SRAMs put power on a signal layer, although the
+       SRAMs' M4 supply stripes can be reached from M9 directly.
+     - One M9 VDD and VSS pair over each SRAM, with via stacks to its M4
+       stripes, and via landings on M6 and M7 kept off the reserved tracks.
+     - The rule report (no block metal in reserved tracks) and the static IR
+       drop within 3% (planned).
+
+The review also recomputed the following and found them to hold: the bank
+map gives each sample one bank and row; with D = 7 no read meets a writeback
+inside a stage; every stream beat lands in four banks in natural and in
+digit-reversed order; twiddle exponents stay below 1,536; the transform's
+cycle budget and the 10-cycle latency; the sample-bank row and the pin count
+of each edge; the typical-only SRAM read path (240 ps derated, an estimate);
+and the crossbar wire delay (100 to 150 ps buffered). The clock insertion
+delay was estimated at 330 to 350 ps, close to its limit of 350 ps.
+
+Later work that changes the architecture gets the same kind of review, and
+its findings are added here.

@@ -1,0 +1,869 @@
+Grundyism-VDSP cluster design specification
+============================================
+
+The cluster ``vdsp_cluster`` is one of the eight complex-arithmetic VLIW
+clusters of the modem's baseband DSP, one for each antenna-carrier stream. It
+has no fetch or decode. The modem's program sequencer sends it decoded 192-bit
+bundles, and a bundle drives all slots in the cycle in which it is accepted:
+two load/store slots with their own address generators, four complex
+multipliers, a radix-4 butterfly and adder network with block scaling, a
+stride permutation and a 512-bit vector register file. Every slot has a fixed
+latency, which the sequencer's compiler schedules against. What is seen at
+the ports and in the bus registers is given in *Grundyism-VDSP cluster
+interface*, and this document does not repeat it.
+
+The block is built flat on ASAP7 for 800 MHz, with eight single-port sample
+banks and three twiddle banks, all 256 x 32 SRAMs. One instance is signed
+off, and the other seven clusters on the chip are copies of its GDS.
+
+The 16-bit complex sample format, the butterfly in the multiply slot,
+address generation kept off the compute slots, and the 2,048-point FFT as the
+measured kernel follow *A 100 GOPS ASP Based Baseband Processor for Wireless
+Communication* (sections II and III). The same paper reports (section IV)
+that the wide SIMD datapath of that processor held placement to about 60%
+utilization, and our crossbar between the banks and the lanes carries the
+same risk.
+
+Use
+---
+
+A symbol is handled by three runs of bundles:
+
+- 512 ``SIN`` bundles load the 2,048 samples from the input stream into the
+  sample banks in digit-reversed order;
+- 3,072 ``FFT`` bundles transform them in place, one radix-4 butterfly per
+  cycle;
+- 512 ``SOUT`` bundles send the spectrum out in natural order.
+
+The transform is the measured kernel. The testbench's workload run prints
+``FIGURE fft_cycles N``, the cycles from the first accepted bundle of a
+transform to its last writeback, which must not exceed 3,300. The derivation
+of the expected figure is in `Throughput`_.
+
+Units
+-----
+
+.. list-table:: Units and estimated size (cells before buffering)
+   :header-rows: 1
+   :widths: 16 24 44 16
+
+   * - Unit
+     - Modules
+     - Function
+     - Cells
+   * - bundle port
+     - ``bundle_port``
+     - bundle register, slot fields to each slot, the ``bundle_ready`` flop
+     - 1,200
+   * - slot control
+     - ``slot_pipe``
+     - control pipeline of each slot, clock-gate enables
+     - 1,500
+   * - load/store slots
+     - ``ls_slot`` x 2, ``agu`` x 2
+     - four addresses per cycle, butterfly order of each stage
+     - 2,500
+   * - bank scheduler
+     - ``bank_sched``
+     - bank map, half order, write buffer with forwarding, stage barrier
+     - 3,000
+   * - sample banks
+     - ``sample_bank`` x 8
+     - wrapper around ``fakeram7_256x32`` with its port registers
+     - 1,200
+   * - crossbars
+     - ``bank_xbar``
+     - 8 banks to 4 lanes (read), 4 lanes to 8 banks (write)
+     - 3,000
+   * - permutation
+     - ``perm_unit``
+     - 4-lane stride permutation and rotation
+     - 1,000
+   * - twiddle unit
+     - ``twiddle_unit`` and 3 banks
+     - three exponents a butterfly, octant fold and unfold
+     - 1,500
+   * - multipliers
+     - ``cmul_lane`` x ``CMUL_LANES``
+     - 16 x 16 complex multiply in two stages, rounding
+     - 3,700 each
+   * - butterfly
+     - ``bfly_unit``
+     - radix-4 or two radix-2 adders, block scaling, rounding, saturation
+     - 3,000
+   * - register file
+     - ``vrf``
+     - 8 x 512 bits, four 128-bit read and two 128-bit write ports
+     - 16,000
+   * - stream ports
+     - ``axis_in``, ``axis_out``
+     - AXI4-Stream FIFOs with credit counts, four samples a beat
+     - 2,500
+   * - bus port
+     - ``ahb_port``, ``cdc_fifo``
+     - AHB-Lite slave on ``hclk``, crossing to ``clk`` with flush
+     - 2,000
+   * - wrappers
+     - ``clock_gate``, ``sync_cell``, ``reset_sync``, ``sram_256x32``
+     - library cells and macros behind wrappers
+     - small
+
+With four lanes the units add up to about 53,000 cells. Buffering, hold
+repair and timing repair bring the placed design near the 55,000 instances
+that the requirements estimate. The count is taken at the first synthesis,
+and the parameter ``CMUL_LANES`` (3 or 4, planned 4) is then set to come
+nearest that size. One lane is worth about 3,700 cells.
+
+Three lanes keep the transform rate. In a radix-4 butterfly lane 0 has the
+twiddle W^0 and bypasses the multipliers, and in a radix-2 pair lanes 0 and 2
+do, so a butterfly needs at most three products. A vector-by-vector multiply
+(``VMUL``, ``VMULC``) of a quarter needs four, so with three lanes it takes
+two passes. It then keeps a fixed latency one cycle longer than with four
+lanes, and ``bundle_ready`` is low for the cycle after it is accepted, so the
+second pass has a free lane.
+
+Note that the planned size locked with the limits (``cells = 110000``) is
+twice the requirements' estimate of about 55,000 instances. The floorplan
+below is sized from the unit estimate, not from the locked figure.
+
+A 512-bit register holds 16 samples as four 128-bit quarters (``v0.q0`` to
+``v7.q3``). Every register-file port moves one quarter a cycle, which matches
+the four-lane datapath.
+
+.. list-table:: Register-file ports
+   :header-rows: 1
+
+   * - Port
+     - User
+     - Edge
+   * - read 0, read 1
+     - multiply slot operands ``mul_a``, ``mul_b``
+     - read in the cycle ending at E4
+   * - read 2
+     - butterfly slot second operand ``bfy_r``
+     - read in the cycle ending at E6
+   * - read 3
+     - store data ``ls1_src``
+     - read in the cycle ending at E8
+   * - write 0
+     - ``LD`` result
+     - E5
+   * - write 1
+     - chain result (``bfy_wen``)
+     - E9
+
+Pipeline
+--------
+
+E0 is the rising edge of ``clk`` at which ``bundle_valid`` and
+``bundle_ready`` are both high, and E1, E2 and so on are the edges that
+follow. The table gives what is registered at each edge and the work done in
+the cycle before it.
+
+.. list-table:: Pipeline of an accepted bundle (``CMUL_LANES`` = 4)
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Edge
+     - Work in the cycle before the edge
+     - Registered at the edge
+   * - E0
+     - the sequencer drives the bundle
+     - bundle in the bundle register
+   * - E1
+     - field decode
+     - slot fields, clock-gate enables
+   * - E2
+     - address generation, digit reversal, bank map, twiddle exponents
+     - bank and row of each lane, exponents, whether the read at E3 meets a
+       bank write
+   * - E3
+     - arbitration against the write buffer, address crossbar, octant fold
+     - sample and twiddle SRAM read edge
+   * - E4
+     - SRAM access (218 ps typical)
+     - read data in the bank port registers, twiddle words, register-file
+       operands of the multiply slot
+   * - E5
+     - read crossbar, permutation, twiddle unfold
+     - permuted lanes, ``LD`` result in the register file, ``SOUT`` beat in
+       the output FIFO
+   * - E6
+     - first multiply stage
+     - partial products
+   * - E7
+     - second multiply stage and rounding
+     - 18-bit products
+   * - E8
+     - first adder level
+     - partial sums, ``SIN`` beat taken from the input FIFO
+   * - E9
+     - second adder level, block shift, rounding, saturation, detector class
+     - chain result, register-file write of the chain
+   * - E10
+     - write crossbar
+     - sample SRAM write edge
+
+A bundle's bank writes land at E10, 10 cycles after acceptance, against the
+limit of 14 that the compiler's writeback schedule allows. The read-to-write
+distance is D = 10 - 3 = 7, the same for all bundles. The four spare cycles
+can go on the address side (before E3) in any number, because a stage there
+moves the read and the write together and leaves D as it is. On the data
+path (between E3 and E10) they can only go in pairs (D = 9, then 11), because
+D must stay odd, as derived in the next section. Any change of D changes the
+interface specification.
+
+With ``CMUL_LANES`` = 3 a ``VMUL`` or ``VMULC`` bundle has each edge from
+E7 on one cycle later. Its products are registered at E8, its chain result at
+E10, and its ``WB`` lands at E11.
+
+Sample banks and the conflict-free order
+----------------------------------------
+
+Bank map
+~~~~~~~~
+
+A sample address ``n`` has 11 bits. Bit 10 selects the half, and bits 9:0
+are five base-4 digits d4 to d0 (d0 in bits 1:0). Sample ``n`` is kept in
+
+- bank ``{n[10], (d4 + d3 + d2 + d1 + d0) mod 4}``,
+- row ``n[7:0]``.
+
+The row gives d3 to d0, and the bank gives ``n[10]`` and the digit sum, from
+which d4 follows. Each (bank, row) pair therefore holds one sample, and each
+bank holds 256. Banks 0 to 3 form half 0 and banks 4 to 7 half 1.
+
+The map puts the four inputs of a butterfly in four different banks:
+
+- In radix-4 stage t (0 to 4) the inputs are ``1024h + base + j * 4^t`` for
+  j = 0 to 3, where digit t of ``base`` is zero. They share bit 10 and all
+  digits but d_t, which equals j. Their digit sums are S, S + 1, S + 2 and
+  S + 3 for some S, which are four different values mod 4, so the inputs
+  fill the four banks of half h. This holds at every stride 4^t.
+- In the radix-2 stage each bundle carries two pairs, (a, a + 1024) and
+  (b, b + 1024), with digit sums 2h and 2h + 1. A pair differs only in bit
+  10, so it uses banks k and k + 4, and the bundle uses banks 2h, 2h + 1,
+  2h + 4 and 2h + 5. The two radix-2 "halves" are the bank sets {0, 1, 4, 5}
+  and {2, 3, 6, 7}.
+- A stream beat moves four consecutive addresses, which differ only in d0
+  and so fall in the four banks of one half. In digit-reversed order
+  (``rev``, see *Grundyism-VDSP cluster interface*, section "Addresses and
+  lanes") the four addresses of a beat fall in banks k, k + 1, k + 4 and
+  k + 5. A beat is therefore one four-bank write in either order.
+
+Half order
+~~~~~~~~~~
+
+A transform is computed in place, so each cycle of it reads the four banks
+of one half and writes back the four banks read D edges earlier. A read and a
+writeback therefore meet on all four banks or on none. The address generator
+takes each butterfly from the half that the writeback at its read edge does
+not use.
+
+With D odd and no gaps this is plain alternation. Edges t and t - D have
+opposite parity, so in an alternating run the butterfly written back at t
+was read from the other half, and no read meets a writeback. Each half issues
+every second cycle, and both halves finish a stage on neighbouring edges.
+
+With D even the writeback at t would be in the same half as the read at t,
+so plain alternation would meet a writeback at every read, and the rate
+would fall to about one butterfly in two cycles (about 6,150 cycles a
+transform). The free-half rule would still avoid the meetings, but only by
+flipping the phase of the alternation every D edges. We keep D odd so that
+the order is conflict-free by construction and the look-back only matters
+after a gap.
+
+After a gap the alternation can break. When no writeback of the transform
+lands at the read edge (which happens D edges after a gap), the half with
+more butterflies left in the stage is taken, half 0 on a tie. When only one
+half has butterflies left and its banks are being written at the read edge,
+``bundle_ready`` is low for that cycle.
+
+Deciding ``bundle_ready``
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``bundle_ready`` comes from a flop, so a bundle's fields are unknown until it
+has been accepted. The flop is loaded at each edge from registered state and
+from the fields of a bundle accepted at that same edge (``ls0_op``,
+``ls1_op``, ``mul_op``, ``sin_next``, ``sout_next`` and ``fft_start``). The
+rules in *Grundyism-VDSP cluster interface*, section "When bundle_ready is
+low", call that bundle the last accepted one. The registered state is:
+
+- the address generator's state (a stage that is not finished, the barrier
+  count, the butterflies left in each half, the halves of the last D reads);
+- the write buffer's occupancy, and the prediction of a write that will enter
+  it at the next edge;
+- the stream credit counts, which include the stream operations accepted and
+  still in flight.
+
+The fields of the accepted bundle come from the port with the bundle's input
+budget of 450 ps, which leaves about 735 ps for their decode and the credit
+compare before the flop's setup.
+
+Write buffer and forwarding
+---------------------------
+
+An accepted bundle always reads at E3. Outside the generated order a bank
+write can meet a read at its E10, for example an ``ST`` against the ``LD`` of
+a bundle accepted seven cycles later. The read keeps its edge. The write
+waits in the bank's write buffer and retires at the next edge at which the
+bank has no read.
+
+- Writes to one bank leave the buffer in the order in which they arrived, and
+  a new write to a bank with waiting entries queues behind them.
+- A read whose address matches a waiting entry returns the newest match. The
+  compare uses the entries present before the read edge and is registered
+  with the read, so an entry that arrives at the read edge is not forwarded.
+  This keeps the rule that a write at edge t is not seen by a read at t.
+- A read of an address whose write has not reached the bank or the buffer
+  returns the old value. The interface specification states this as a
+  minimum distance of 8 bundles, and the compiler keeps such reads apart.
+
+The meeting is known one cycle ahead, because the bank of each read lane is
+registered at E2 and the banks of the writes in flight are registered long
+before. ``bundle_ready`` is low in a cycle at whose end a write will enter
+the buffer, and while any entry waits.
+
+This bounds the wait. Let a write enter a bank's buffer at edge t. The
+bundles that can still read that bank were accepted at t - 3 (whose read
+caused the meeting), t - 2 and t - 1, and they read at t, t + 1 and t + 2.
+From t + 3 on the bank has no read until its buffer is empty, and at each
+edge one entry retires while at most one arrives. No entry therefore waits
+more than three cycles and no buffer holds more than three entries. A write
+lands by E13, or by E14 for the ``WB`` of a three-lane vector multiply, within
+the limit of 14.
+
+The bank scheduler carries assertions for these rules: one operation per
+bank per edge, reads at E3, and no write after E14.
+
+Stage barrier
+-------------
+
+The first butterfly of stage s + 1 is accepted no earlier than eight edges
+after the last butterfly of stage s, and ``bundle_ready`` is low for the seven
+cycles in between. If the last butterfly of stage s is accepted at L, its
+writeback lands at L + 10, and the first read of stage s + 1 comes at
+L + 8 + 3 = L + 11, after it. A butterfly of stage s + 1 can read any sample
+that stage s wrote, so no shorter wait is safe, and the address order gives
+no hazard that would hold it otherwise.
+
+The barrier is predicted from the address generator's state. When the bundle
+accepted at an edge takes the last butterfly of a stage, the ready flop falls
+at that edge. A half that has run out of butterflies is held, and is never
+advanced into the next stage while the other half still owes the current one.
+
+The block-exponent detector is read and cleared at the read edge (E3) of the
+first butterfly of each stage. At that point it has seen every word of the
+previous stage, and all butterflies of a stage use the same shift. For stage
+0 it is read at E3 of the ``fft_start`` bundle, and so covers exactly the
+writes that the first read of the transform sees.
+
+Streams
+-------
+
+The input and output FIFOs hold 8 beats each. Each keeps a credit count:
+
+- input: beats present, less the beats that accepted ``SIN`` bundles will
+  still take at their E8;
+- output: free entries, less the beats that accepted ``SOUT`` bundles will
+  still push at their E5.
+
+A stream operation cannot be held by its fields, which arrive with it.
+The hints do this. A bundle with ``sin_next`` set warns that the next bundle
+may carry ``SIN``, and ``bundle_ready`` then stays low until the input credit
+is positive, so a beat is reserved for that ``SIN``. ``sout_next`` does the
+same with the output credit. Because the counts include the operations in
+flight, a ``SIN`` always finds its beat at E8 and a ``SOUT`` always finds room
+at E5. A stream operation with no hint before it can find neither, and the
+interface specification gives the outcome (``STATUS.underrun``,
+``STATUS.overrun``).
+
+Note that an unbroken run of ``SIN`` bundles keeps eight of them in flight,
+so it needs nine beats of credit to go on at one a cycle. With 8 beats of
+input FIFO the credit holds the run for one cycle in nine, and a symbol load
+takes about 576 cycles even when the stream delivers a beat every cycle. The
+output side, whose beats enter at E5, keeps full rate with 8 entries.
+
+Twiddles
+--------
+
+The three twiddle banks hold the same table ``T[r]``, r = 0 to 255, which is
+W^r for N = 2,048 in Q1.15 (*Grundyism-VDSP cluster interface*, section
+"Transform"). Each bank serves one of the three products of a butterfly, so
+all three twiddles are read at E3 with the samples. A table write from the
+bus goes to all three banks in a cycle in which none is read, and a table
+read reads bank 0.
+
+An exponent e has octant ``o = e >> 8`` and offset ``r = e mod 256``. The
+fold reads ``T[r]`` for an even octant and ``T[256 - r]`` for an odd one, and
+the unfold swaps and negates the parts as the octant requires. Where r = 0
+the value comes from logic, because entry 0 holds 32,767 and cannot hold 1.0,
+and because ``T[256]`` is not in the table:
+
+.. list-table:: Exponents formed in logic
+   :header-rows: 1
+
+   * - Exponent
+     - Twiddle
+     - Product ``y`` for ``A = ar + j ai``
+   * - 0
+     - 1
+     - ``(ar, ai)``, no multiply
+   * - 256
+     - 23,170 - j 23,170
+     - multiply by the constant
+   * - 512
+     - -j
+     - ``(ai, -ar)``, no multiply
+   * - 768
+     - -23,170 - j 23,170
+     - multiply by the constant
+   * - 1,024
+     - -1
+     - ``(-ar, -ai)``, no multiply
+   * - 1,280
+     - -23,170 + j 23,170
+     - multiply by the constant
+
+23,170 is ``round(32768 cos(pi / 4))``. The moves and negations produce
+18-bit products like the multipliers, so -(-32,768) = 32,768 is kept.
+
+A transform forms exponents ``j * m * 2^(9 - 2t)`` with j at most 3 and m
+below 4^t in stages 0 to 4, and exponents below 1,024 in stage 5. The
+largest is 3 x 255 x 2 = 1,530. Of the octant borders, a transform forms 0,
+256, 512 and 768. It never forms 1,024, which would need ``j * m =
+2^(2t+1)`` (no j up to 3 with m below 4^t gives that), nor 1,280, so the
+last two rows of the table cannot be reached from the ports.
+
+Arithmetic and block scaling
+----------------------------
+
+Arithmetic keeps its growth until the write. Rounding and saturation happen
+only where a result is written to a bank or to the register file.
+
+.. list-table:: Widths
+   :header-rows: 1
+   :widths: 26 20 54
+
+   * - Point
+     - Width of a part
+     - Reason
+   * - samples in banks and register file
+     - 16 bits, Q1.15
+     - format
+   * - products ``y``
+     - 18 bits, 15 fraction bits
+     - a full-scale ``VMUL`` or ``VMULC`` part reaches 65,535, and a
+       ``TWID`` part 46,339 (0x7FFF + j 0x7FFF times W^256)
+   * - butterfly adders
+     - 20 bits
+     - four 18-bit terms reach 262,140, which fits 19 bits, but the rounding
+       increment of up to 4 carries that to 2^18, one past 19 bits
+   * - chain result
+     - 16 bits
+     - ``sat16(round_shift(z, s))`` at E9
+
+The products are rounded once, ``(p + 2^14) >> 15``, in the second multiply
+stage.
+
+Block scaling uses the detector classes of *Grundyism-VDSP cluster
+interface*, section "Transform". A class-c word has each part at most
+2^(12+c) in magnitude (2^15 for class 3), and the stage shift equals the class
+of the stage's inputs. A twiddle product grows a part by at most
+``|cos| + |sin| <= sqrt(2)``. Lane 0 has no twiddle, so a radix-4 output part
+is at most 1 + 3 sqrt(2) = 5.24 times the input bound. Even if all four lanes
+were twiddled, the growth would be at most 4 sqrt(2) = 5.66. After a shift of
+c bits an output part is therefore at most 5.66 x 4,096 = 23,170 for any
+class, below 32,767, so a transform stage cannot saturate. A radix-2 stage
+grows a part by at most 1 + sqrt(2) = 2.41. The sum of the shifts is the
+block exponent in ``STATUS.blk_exp``.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Domain
+   * - ``clk``
+     - port, middle of the north edge
+     - 1.25 ns
+     - core, all slots and SRAMs
+   * - ``hclk``
+     - port, north edge
+     - 2.5 ns
+     - AHB-Lite slave and the write side of the crossing, asynchronous to
+       ``clk``
+   * - shift
+     - both ports
+     - 10 ns
+     - scan shift, both clocks driven in phase by the tester
+
+Each domain has an active-low reset.
+
+- ``rst_n`` is asynchronous. It enters a ``reset_sync`` whose two stages are
+  the kit's asynchronous-clear flop (DFFASRHQNx1), so the core reset asserts
+  at once and releases after two ``clk`` edges. The other core flops use that
+  output as a synchronous reset, because no ASAP7 scan flop has an
+  asynchronous reset. ``bundle_ready``, ``s_axis_tready`` and
+  ``m_axis_tvalid`` are gated by the same output, so they fall as soon as
+  ``rst_n`` falls and rise no earlier than the first cycle out of reset.
+- ``hresetn`` is released synchronously to ``hclk`` by the bus system, as
+  AHB-Lite provides. The bus port uses it directly as a synchronous reset,
+  timed as an input like the other bus signals, so it can take a transfer in
+  the first cycle after the release. ``hreadyout`` is high in reset.
+
+A reset of one domain leaves the other running. The bus port learns of a core
+reset through a synchronizer, and while the core is in reset a
+bus access to a core register or the table ends with an ERROR response.
+
+The crossing between ``hclk`` and ``clk`` is a four-entry FIFO with
+Gray-coded pointers, and it never clears a pointer on one side alone. A reset
+of either side raises a flush. Each side, on its own reset or on the flush
+seen through its synchronizer, stops pushing or popping and clears its own
+pointers, and the crossing reopens only after a request and acknowledge
+handshake across it once both resets have been released. No queued write is
+therefore applied twice or after the flush. The paths into the
+synchronizers, and ``rst_n`` into ``reset_sync``, are bounded to one core
+period (1.25 ns) without clock latency, because their timing is set by the
+synchronizers and not by a clock relation.
+
+The modes are ``func`` and ``shift``. ``scan_en`` is 0 by case analysis in
+``func`` and is timed as an input in ``shift``.
+
+- Full scan uses eight chains, balanced within 5%, which enter on the west
+  edge (``scan_in``) and leave on the east (``scan_out``). At 7,500 flops a
+  chain has about 940.
+- The ``hclk`` flops sit at the head of one chain, with a lockup latch before
+  its ``clk`` part, because the two trees do not share an insertion delay.
+- Each slot has a ``clock_gate`` (an ICG with its test enable on
+  ``scan_en``), so gated flops shift.
+- SRAM chip enables are held off while ``scan_en`` is high, so shifting
+  cannot write a bank.
+- The two ``reset_sync`` flops have no scan version and stay out of the
+  chains.
+
+Ports and budgets
+~~~~~~~~~~~~~~~~~
+
+The budget of an interface applies to its signals in both directions. Port
+delays count from the mean clock arrival at the port registers. Every output
+comes straight from a flop, apart from the reset gating of the three
+handshake outputs above.
+
+.. list-table:: Port budgets in ``func``
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Edge
+     - Input and output delay
+   * - bundle
+     - ``bundle_*``
+     - north
+     - 450 ps
+   * - AHB-Lite
+     - ``h*``
+     - north
+     - 1.1 ns
+   * - sample input
+     - ``s_axis_*``
+     - west
+     - 500 ps
+   * - sample output
+     - ``m_axis_*``
+     - east
+     - 550 ps
+   * - scan (``shift``)
+     - ``scan_en`` north, ``scan_in`` west, ``scan_out`` east
+     -
+     - 2 ns at 10 ns
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a rectangle 1.25 times as wide as it is tall, sized for 44%
+utilization at the floorplan: the standard cells of the synthesized netlist
+with every flop counted as its scan flop (SDFHx1, 0.3645 um2), plus the
+SRAMs, over the core area.
+
+.. list-table:: Outline estimate
+   :header-rows: 1
+
+   * - Item
+     - Area
+   * - standard cells, flops as SDFHx1 (7,500 flops take 2,730 um2)
+     - about 6,400 um2
+   * - SRAMs, 11 x 8.36 x 42 um
+     - 3,862 um2
+   * - sum
+     - 10,262 um2
+   * - core at 44%
+     - 23,320 um2
+   * - core at 1.25:1
+     - 171 x 137 um = 23,427 um2 (43.8%)
+   * - one-site padding, 0.029 um2 a listed cell, about 24,000 cells
+     - about 700 um2 (46.8% with padding)
+
+Without the SRAMs and the 576 um2 keep-out, 18,990 um2 are left for cells,
+at a density of about 34% (37% with padding), well below the 60% at which
+the reference processor's placement stalled.
+
+The outline is fixed at RTL freeze. RTL freeze has not been declared, so the
+figures above are the estimate from the unit table. They will be redone from
+the first synthesis on the same basis, and the project's
+floorplan check reports the plain and the padded utilization of the placed,
+scan-inserted design.
+
+Macros
+~~~~~~
+
+The ``fakeram7_256x32`` is 8.36 um wide and 42 um tall, with all its signal
+pins on M4 along its west edge in R0, and on its east edge when mirrored
+(MY).
+
+- The eight sample banks form a row along the south edge, east of the
+  keep-out. They stand in four pairs, one MY and one R0, whose pin edges face
+  a shared channel of 15 um, so a pair is 2 x 8.36 + 15 = 31.7 um wide. The
+  pairs stand back to back, and the row is 4 x 31.7 = 126.9 um wide. From the
+  keep-out's east side at x = 24 um it reaches about x = 151 um, and leaves
+  about 20 um at the east end for the output stream port.
+- Banks k and k + 4 share a channel. In a radix-4 stage one of them is read
+  and the other written in each cycle, so each channel carries the same
+  load. The bank port registers and the crossbar slices sit in the channels.
+- The three twiddle banks stand side by side at the middle of the north side,
+  set about 10 um in from the edge to leave room for the north pins' wires,
+  just above the multiplier lanes that take their words.
+
+Logic
+~~~~~
+
+The crossbars and the permutation sit just north of the bank row. The
+multiplier lanes and the butterfly fill the middle band (about 43 um between
+the bank row and the twiddle banks), with the register file beside them. The
+input stream port sits at the west edge, the output stream port at the east
+edge, and the bus port and the bundle register under the north pins.
+
+Keep-out
+~~~~~~~~
+
+The chip's process monitor takes 24 x 24 um at the south-west corner. It is a
+placement blockage with routing blockages on M1 to M4, and no pin is placed
+along it.
+
+Pins
+~~~~
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Spacing
+   * - north
+     - ``bundle_*`` (194) on the west part, ``clk`` and ``rst_n`` in the
+       middle, ``h*`` (115) and ``scan_en`` on the east part
+     - 312
+     - M5
+     - about 0.55 um over 171 um
+   * - west
+     - ``s_axis_*`` (131), ``scan_in`` (8), above the keep-out
+     - 139
+     - M4
+     - about 0.8 um over 113 um
+   * - east
+     - ``m_axis_*`` (131), ``scan_out`` (8)
+     - 139
+     - M4
+     - about 1.0 um over 137 um
+   * - south
+     - none
+     - 0
+     -
+     -
+
+No pin uses M6 or M7, where every fifth track is reserved.
+
+Layers
+~~~~~~
+
+Signals route on M2 to M7 (M1 inside the cells). Power uses M1 and M2 rails
+and M8 and M9 straps, joined by via stacks. Every fifth track of M6 and M7 is
+blocked for the block's wires, and each via landing on M6 or M7 is
+placed between the reserved tracks.
+
+Clock tree
+----------
+
+The root is the ``clk`` pin in the middle of the north edge. The trunks, from
+the root down to the last buffer level before the flops, route on M6 and M7
+and keep clear of the reserved tracks. A vertical M7 trunk runs down the
+middle toward the bank row, with M6 branches to the east and west. The SRAM
+clock pins hang on the register tree, beside the bank port registers that
+they feed, so a bank and its registers see the same arrival. The clock gates
+of the slots sit below the trunk levels, and the tree is balanced across the
+gated branches.
+
+Our estimate of the insertion delay is 330 to 350 ps, close to the limit of
+350 ps, and this is the clock figure most at risk. ``hclk`` has a small separate
+tree under the north pins.
+
+Power grid
+----------
+
+- The standard-cell rows have M1 and M2 rails, joined by via stacks to M8
+  straps, with M9 straps crossing them.
+- Each SRAM has an M9 VDD and VSS pair over it, with via stacks down to its
+  M4 supply stripes. No power metal runs on M3 to M7 apart from these stacks.
+- Every via landing on M6 and M7 is placed between the reserved tracks.
+
+The static drop is at most 3% of the supply on each rail, with the workload's
+activity for the cells and 1.5 mW for each SRAM, 16.5 mW for the eleven. In the modem the chip's grid and bumps feed this block at its
+M9 straps, and the drops of the levels add. The 3% is the block's share,
+from its M9 straps to the cell and SRAM pins. The chip's share above the
+straps is budgeted at the chip level and comes on top.
+
+Manufacturability rules
+-----------------------
+
+The product's manufacturability rules only tighten the kit's, and they are
+applied by script at build time.
+
+.. list-table:: Rules and how they are applied
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Rule
+     - Application
+   * - clock trunks on M6 and M7
+     - the tree's trunk nets, from the root to the last buffer level, are
+       restricted to M6 and M7 apart from pin-access vias, and route on
+       tracks that are not reserved
+   * - one site of padding
+     - flops (DFF, SDF), FAx1, XOR2 and XNOR2, and the four-input AOI and
+       OAI cells (AOI22, AOI211, AOI31, OAI22, OAI211, OAI31, A2O1A1I,
+       O2A1O1I) get one site (0.054 um) on each side before every
+       legalization, in placement, clock tree, repair and each ECO
+   * - reserved tracks
+     - every fifth track of M6 and M7 (0.32 um apart) is blocked over the
+       whole block, macros included, for the chip's NoC links
+
+From the final routed database we deliver one rule report with three counts,
+each of which must be zero:
+
+- clock trunk segments below M6, apart from pin-access vias;
+- listed cells without a free site on each side;
+- block wires and vias in reserved tracks.
+
+Budgets
+-------
+
+Timing
+~~~~~~
+
+.. list-table:: Per-stage budget at SS, 0.63 V, 100 C
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - period
+     - 1,250
+   * - setup uncertainty, 3% of the period
+     - -37.5
+   * - scan-flop clock to output (SDFHx1, LVT, derated)
+     - about -79
+   * - setup
+     - about -28
+   * - derate on the unshared clock path
+     - about -30
+   * - skew between the launch and capture flops of a stage
+     - -40
+   * - left
+     - about 1,035
+
+After the 5% derate on data paths, 1,035 ps leaves 0.95 to 0.99 ns of logic
+and wire a stage, the lower figure for a launching flop with a heavy load.
+The multiplier is split into its two stages against that, with an estimated
+20 to 80 ps of margin. Splitting the multiply and adder paths further would
+cost data-path stages, which come in pairs out of the four spare cycles.
+
+We budget 40 ps of skew within a stage, half the tree's limit of 80 ps,
+because the launch and capture registers of a stage sit close together and
+share most of their tree. The placed timing at SS with OCV and uncertainty,
+with the worst slack of each pipeline stage, is kept as a run record, and
+shows whether that holds.
+
+The SRAM model is typical-only (218 ps clock to output, 50 ps setup and
+hold), so the SRAM paths are timed with a 10% derate. The read path from the
+macro to the port register is then about 240 ps plus wire and setup. Every
+figure that rests on the SRAM model is an estimate.
+
+Throughput
+~~~~~~~~~~
+
+A transform is 5 radix-4 stages and 1 radix-2 stage of 512 butterflies each,
+and in an unbroken run the halves alternate with no stall. Counting the edge
+of the first acceptance as 0:
+
+.. list-table:: Transform cycles with no gaps from the sequencer
+   :header-rows: 1
+
+   * - Item
+     - Cycles
+   * - the other 3,071 butterflies, one a cycle
+     - 3,071
+   * - five stage barriers, 7 held cycles each
+     - 35
+   * - last butterfly to its writeback (E10)
+     - 10
+   * - ``fft_cycles``
+     - 3,116
+
+This is 184 cycles (5.6%) under the limit of 3,300. Every cycle in which the
+sequencer offers no bundle during a transform adds at least one cycle. The
+figure is derived, and the workload run will measure it.
+
+Latency and other targets
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Results are in the banks 10 cycles after acceptance, against the limit of
+  14. A write that waits in the write buffer lands by E13 (E14 for a
+  three-lane vector multiply).
+- SLVT cells make up at most 28% of the cells. LVT is the default and is free,
+  and SLVT is left to repair on the multiply and adder stages.
+- The skew of ``clk`` is within 80 ps and its insertion delay at most 350 ps.
+
+Hand-off
+--------
+
+The block is handed to chip integration, where it is placed eight times, with
+these views:
+
+.. list-table:: Hand-off views
+   :header-rows: 1
+
+   * - View
+     - Content
+   * - GDS
+     - the merged layout of the block
+   * - LEF
+     - the abstract with pins, obstructions and the reserved tracks left free
+   * - Liberty
+     - one timing model for each corner (SS, TT, FF), each written in a
+       session with that corner alone
+   * - netlist
+     - the final routed netlist with scan
+   * - SPEF
+     - parasitics of the final routed database for each corner
+   * - SDC
+     - the constraints of each mode (``func``, ``shift``)
+   * - rule report
+     - the three zero counts of the manufacturability rules
