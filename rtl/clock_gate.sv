@@ -1,0 +1,16 @@
+// Integrated clock gate, the one place where the library cell is named.
+module clock_gate (
+    input  logic clk,
+    input  logic en,
+    input  logic test_en,
+    output logic gclk
+);
+
+    ICGx1_ASAP7_75t_R u_icg (
+        .CLK  (clk),
+        .ENA  (en),
+        .SE   (test_en),
+        .GCLK (gclk)
+    );
+
+endmodule

@@ -1,0 +1,12 @@
+// Behavioural rising-edge flop with inverted output for simulation.
+module DFFHQNx1_ASAP7_75t_R (
+    output logic QN,
+    input  logic D,
+    input  logic CLK
+);
+
+    always_ff @(posedge CLK) begin
+        QN <= ~D;
+    end
+
+endmodule
