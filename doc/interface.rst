@@ -607,9 +607,11 @@ taken when ``hsel``, ``hready`` and ``htrans[1]`` are high.
 
 Other offsets read as 0 and ignore writes, with an OKAY response.
 
-Writes are posted: the slave takes a write with no wait state and queues it
-for the core, and holds ``hreadyout`` low only when four writes are already
-queued. A read holds ``hreadyout`` low until the core has answered. Transfers
+Writes are posted: the slave takes a write with no wait state while its write
+queue has room, and holds ``hreadyout`` low while the queue is full. The queue
+holds at least four writes, and a place becomes free a few ``hclk`` cycles after
+the core has taken the write, so a burst of writes can see wait states before
+four are outstanding. A read holds ``hreadyout`` low until the core has answered. Transfers
 take effect in the core in bus order. A table write goes to all three twiddle
 banks in the first cycle in which no twiddle bank is read, which during a
 transform may be the next stage barrier; whether a running transform sees the

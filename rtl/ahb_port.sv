@@ -56,6 +56,7 @@ module ahb_port (
     logic                     request_write_open;
     logic                     request_open_last;
     logic                     flush_start;
+    logic                     discard;           // queued requests are lost to a reset
     logic                     answer_pop_valid;
     logic [31:0]              answer_pop_data;
     logic                     answer_pop;
@@ -94,10 +95,13 @@ module ahb_port (
     // A write is passed straight to the crossing when it has room. Otherwise it waits
     // here, so that writes keep their zero wait state while the crossing is full or
     // still closed after a reset. A new word only arrives while this register is empty.
+    // The word is dropped when a flush starts, and also while the core reset is seen,
+    // because a core reset during a flush already in progress starts no new one.
     assign flush_start = request_open_last & ~request_write_open;
+    assign discard = flush_start | ~core_up;
     assign read_sent = read_queued & ~hold_valid;
     assign write_done = data_write & hreadyout;
-    assign read_issue = data_read & ~read_queued & ~hold_valid & ~flush_start;
+    assign read_issue = data_read & ~read_queued & ~hold_valid & ~discard;
     assign new_valid = write_done | read_issue;
     assign new_word = {write_done, word_index, hwdata};
 
@@ -105,7 +109,7 @@ module ahb_port (
     assign request_push_word = hold_valid ? hold_word : new_word;
 
     always_comb begin
-        if (flush_start) begin
+        if (discard) begin
             hold_valid_next = 1'b0;
         end else if (hold_valid) begin
             hold_valid_next = ~request_push_ready;
@@ -132,9 +136,9 @@ module ahb_port (
 
     // DATA PHASE
     // A write completes with no wait state whenever the hold register will be free
-    // at the end of its data phase. A read waits for the answer. A flush that starts
-    // while a read is queued means the core dropped it, so the read ends with ERROR.
-    assign answer_pop = data_read & read_sent & ~flush_start & answer_pop_valid & ~hreadyout;
+    // at the end of its data phase. A read waits for the answer. A write or read still
+    // waiting ends with ERROR when queued requests are dropped.
+    assign answer_pop = data_read & read_sent & ~discard & answer_pop_valid & ~hreadyout;
 
     always_ff @(posedge hclk) begin
         if (!hresetn) begin
@@ -173,9 +177,15 @@ module ahb_port (
             data_read <= 1'b0;
             hresp <= 1'b0;
         end else if (data_write) begin
-            hreadyout <= ~hold_valid_next;
+            if (discard) begin
+                data_write <= 1'b0;
+                error_first <= 1'b1;
+                hresp <= 1'b1;
+            end else begin
+                hreadyout <= ~hold_valid_next;
+            end
         end else if (data_read) begin
-            if (flush_start && read_queued) begin
+            if (discard) begin
                 data_read <= 1'b0;
                 read_queued <= 1'b0;
                 error_first <= 1'b1;

@@ -124,7 +124,9 @@ module cdc_fifo #(
 
     // WRITE POINTER
     assign full = (write_bin[AW] != read_bin_sync[AW]) && (write_bin[AW-1:0] == read_bin_sync[AW-1:0]);
-    assign wr_ready = wr_open & ~full;
+    // Neither side moves an entry in a cycle in which its own reset is asserted, because
+    // the handshake state only closes at the edge that samples the reset.
+    assign wr_ready = wr_open & ~full & wr_rst_n;
     assign push = wr_valid & wr_ready;
     assign write_bin_next = write_clear ? '0 : write_bin + PW'(push);
 
@@ -166,7 +168,7 @@ module cdc_fifo #(
     // The pointer is only cleared on entry to the acknowledge, while the write
     // side holds its request and is closed.
     assign empty = (read_gray == write_gray_sync);
-    assign rd_valid = rd_open & ~empty;
+    assign rd_valid = rd_open & ~empty & rd_rst_n;
     assign pop = rd_valid & rd_ready;
     assign read_bin_next = read_clear ? '0 : read_bin + PW'(pop);
 
