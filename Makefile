@@ -1,0 +1,178 @@
+TOP     := vdsp_cluster
+THREADS ?= 4
+BUILD   := build
+STAMPS  := $(BUILD)/stamps
+PYTHON  ?= python3
+SIGNOFF ?= signoff
+CONFIG  := signoff/$(TOP).toml
+
+include tools/tools.mk
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+.DELETE_ON_ERROR:
+.PHONY: all check-tools synth flow lec early bench ci ci-steps clean FORCE
+
+all: synth
+
+# KIT
+export FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+NLDM         := $(PLATFORM_DIR)/lib/NLDM
+# Slow corner. LVT comes first because the first Liberty file read sets the units.
+VT_TAGS      := L R SL
+SLOW_LIBS    := $(foreach vt,$(VT_TAGS), \
+                  $(NLDM)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+                  $(NLDM)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+                  $(NLDM)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+                  $(NLDM)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
+                  $(NLDM)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib) \
+                $(NLDM)/fakeram7_256x32.lib
+KIT_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+
+# SOURCES
+# The RTL file list and its defines are those of design.json, which the sign-off
+# command reads too.
+DESIGN_JSON  ?= design.json
+design_field = $(shell $(PYTHON) scripts/design_field.py $(DESIGN_JSON) $(1))
+RTL_FILES    := $(call design_field,files)
+RTL_DEFINES  := $(call design_field,defines)
+RTL_INCLUDES := $(call design_field,inc)
+FUNC_SDC     := constraints/func.sdc
+SHIFT_SDC    := constraints/shift.sdc
+SDC_HELPERS  := /opt/signoff
+
+# CONTENT STAMPS
+# A stage is redone when the content of its inputs changes, not their dates. Each
+# stage has a stamp that depends on its inputs and on FORCE, so its recipe runs on
+# every call, but the stamp file is rewritten only when the hash of the inputs and of
+# the settings given as $(1) differs from the one it holds.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); printf '%s\n' '$(strip $(1))'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+FORCE:
+
+# SYNTHESIS
+SYNTH_DIR     := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_INPUTS  := $(DESIGN_JSON) $(RTL_FILES) $(FUNC_SDC) $(SYN_SCRIPT) tools/tools.mk
+
+synth: $(SYNTH_NETLIST)
+
+$(STAMPS)/synth: $(SYNTH_INPUTS) FORCE
+	$(call content_stamp,$(SYN) $(RTL_DEFINES) $(RTL_INCLUDES) $(SLOW_LIBS) $(KIT_LEFS))
+
+$(SYNTH_NETLIST): $(STAMPS)/synth
+	@test -n "$(RTL_FILES)" || { echo "synth: $(DESIGN_JSON) lists no RTL files"; exit 1; }
+	@mkdir -p $(SYNTH_DIR)
+	$(SYN) $(SYN_SCRIPT) top $(TOP) out $(SYNTH_DIR) threads $(THREADS) \
+	    libraries "$(SLOW_LIBS)" lefs "$(KIT_LEFS)" \
+	    sdc $(FUNC_SDC) sdc_dir $(SDC_HELPERS) defines "$(RTL_DEFINES)" includes "$(RTL_INCLUDES)" \
+	    files "$(RTL_FILES)" \
+	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@if grep -E '$(SYN_SDC_FAULTS)' $(SYNTH_DIR)/synth.log; then \
+	    echo "synth: the constraints fail, name nothing or leave registers or ports untimed"; exit 1; fi
+	@grep -h '$(SYN_RESULT_NOTE)' $(SYNTH_DIR)/synth.log >> $(SYNTH_DIR)/summary.txt || \
+	    { echo "synth: the log has no result line"; exit 1; }
+	@cat $(SYNTH_DIR)/summary.txt
+
+# LAYOUT
+# The layout stages read the synthesized netlist and the constraints and write
+# $(LAYOUT_DIR)/STAGE.odb and .def. The names below are what their scripts read.
+LAYOUT_DIR := $(BUILD)/layout
+export NETLIST    := $(SYNTH_NETLIST)
+export FUNC_SDC
+export SHIFT_SDC
+export LAYOUT_DIR
+export THREADS
+export PLATFORM_DIR
+
+-include flow/layout.mk
+
+PLACED_STAGE ?= 3_place
+PLACED_DEF   ?= $(LAYOUT_DIR)/$(PLACED_STAGE).def
+
+# Synthesis, floorplan, power grid, scan and global placement, with the checks of
+# each stage.
+flow: synth $(PLACED_DEF)
+
+# EQUIVALENCE
+# The placed netlist, with scan inserted, against the RTL. Scan is held off and the
+# chain outputs, which the RTL ties low, are left out of both designs.
+LEC_DIR    := $(BUILD)/lec
+LEC_CLOCKS := clk hclk
+LEC_RESETS := rst_n=0 hresetn=0
+LEC_HELD   := scan_en=0
+LEC_INPUTS := $(DESIGN_JSON) $(RTL_FILES) $(PLACED_DEF) $(SYNTH_NETLIST) $(LEC_JOB_SCRIPT) \
+              tools/tools.mk scripts/write_netlist.tcl scripts/strip_ports.py
+
+lec: $(LEC_DIR)/passed
+
+$(STAMPS)/lec: $(LEC_INPUTS) FORCE
+	$(call content_stamp,$(LEC) $(LEC_BUDGET) $(LEC_CLOCKS) $(LEC_RESETS) $(LEC_HELD) $(RTL_DEFINES) $(RTL_INCLUDES))
+
+$(LEC_DIR)/passed: $(STAMPS)/lec
+	rm -rf $(LEC_DIR)
+	mkdir -p $(LEC_DIR)/in
+	LEF_FILES="$(KIT_LEFS)" DEF_FILE=$(PLACED_DEF) NETLIST_FILE=$(LEC_DIR)/placed.v \
+	    $(PNR) scripts/write_netlist.tcl > $(LEC_DIR)/netlist.log 2>&1 || { tail -20 $(LEC_DIR)/netlist.log; exit 1; }
+	$(PYTHON) scripts/strip_ports.py --top $(TOP) --port scan_out $(LEC_DIR)/placed.v $(LEC_DIR)/in/netlist.v
+	$(SYN_REF) --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) $(addprefix -D ,$(RTL_DEFINES)) $(addprefix -I ,$(RTL_INCLUDES)) \
+	    --remove-port scan_out --findings $(LEC_DIR)/in/findings.txt -o $(LEC_DIR)/in/reference.v \
+	    $(RTL_FILES) > $(LEC_DIR)/reference.log 2>&1 || { tail -20 $(LEC_DIR)/reference.log; exit 1; }
+	cp -r $(SYNTH_DIR)/stages $(LEC_DIR)/in/stages
+	$(LEC_JOB) --folder $(LEC_DIR) --top $(TOP) --reference in/reference.v --netlist in/netlist.v \
+	    --findings in/findings.txt --hints in/stages $(addprefix --lib ,$(SLOW_LIBS)) \
+	    $(addprefix --clock ,$(LEC_CLOCKS)) $(addprefix --reset ,$(LEC_RESETS)) \
+	    $(addprefix --constant ,$(LEC_HELD)) --threads $(THREADS) --budget $(LEC_BUDGET) > $(LEC_DIR)/job.yaml
+	cd $$(realpath $(LEC_DIR)) && $(LEC) --config job.yaml > run.log 2>&1; status=$$?; \
+	    tail -3 run.log; \
+	    if [ $$status -ne 0 ]; then echo "lec: not proved (exit $$status)"; exit 1; fi
+	touch $@
+
+check-tools:
+	@for tool in $(firstword $(SYN)) $(firstword $(PNR)) $(firstword $(LEC)) $(SIGNOFF) $(PYTHON); do \
+	    command -v $$tool > /dev/null || { echo "check-tools: $$tool not found"; exit 1; }; \
+	done
+	@test -d $(PLATFORM_DIR) || { echo "check-tools: no kit at $(PLATFORM_DIR)"; exit 1; }
+
+# SIGN-OFF
+# SIGNOFF_OUT gives a run of one's own its own folder.
+signoff_out = $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/$(1))
+
+bench:
+	$(SIGNOFF) run -j $(THREADS) $(CONFIG) --only lock,design,bench $(call signoff_out,bench)
+
+early: $(PLACED_DEF)
+	$(SIGNOFF) run -j $(THREADS) $(CONFIG) --early $(PLACED_DEF) $(call signoff_out,early)
+
+# CI
+# Steps in order; the first failure ends the run, and steps after it count as failed.
+CI_STEPS := check-tools bench flow lec early check-floorplan
+
+ci-steps:
+	@echo $(CI_STEPS)
+
+ci:
+	@passed=0; failed=0; stopped=""; \
+	for step in $(CI_STEPS); do \
+	    if [ -n "$$stopped" ]; then echo "ci step $$step: not run"; failed=$$((failed + 1)); continue; fi; \
+	    echo "ci step $$step: start"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        echo "ci step $$step: passed"; passed=$$((passed + 1)); \
+	    else \
+	        echo "ci step $$step: failed"; failed=$$((failed + 1)); stopped=$$step; \
+	    fi; \
+	done; \
+	echo "make ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/lec $(BUILD)/stamps

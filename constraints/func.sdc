@@ -1,0 +1,91 @@
+# CLOCKS
+create_clock -name clk -period 1250 [get_ports clk]
+create_clock -name hclk -period 2500 [get_ports hclk]
+
+set_clock_uncertainty -setup 37.5 [get_clocks clk]
+set_clock_uncertainty -setup 75 [get_clocks hclk]
+set_clock_uncertainty -hold 8 [get_clocks {clk hclk}]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM has a typical view only, so it carries twice the derate of the cells.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x32]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
+
+# MODE
+# The tester holds scan_en low in functional mode. This also takes the clock gates'
+# test pins and the scan gating of the SRAM enables out of the timing.
+set_case_analysis 0 [get_ports scan_en]
+
+# DRIVE AND LOAD
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# BUNDLE PORT (clk)
+set clk_outside [at_mean_arrival clk]
+
+set bundle_inputs [get_ports {bundle_valid bundle_data[*]}]
+set_input_delay {*}$clk_outside -max 450 $bundle_inputs
+set_input_delay {*}$clk_outside -min 0 $bundle_inputs
+set_output_delay {*}$clk_outside -max 450 [get_ports bundle_ready]
+set_output_delay {*}$clk_outside -min 0 [get_ports bundle_ready]
+
+# SAMPLE INPUT STREAM (clk)
+set stream_in_inputs [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tlast}]
+set_input_delay {*}$clk_outside -max 500 $stream_in_inputs
+set_input_delay {*}$clk_outside -min 0 $stream_in_inputs
+set_output_delay {*}$clk_outside -max 500 [get_ports s_axis_tready]
+set_output_delay {*}$clk_outside -min 0 [get_ports s_axis_tready]
+
+# SAMPLE OUTPUT STREAM (clk)
+set stream_out_outputs [get_ports {m_axis_tvalid m_axis_tdata[*] m_axis_tlast}]
+set_output_delay {*}$clk_outside -max 550 $stream_out_outputs
+set_output_delay {*}$clk_outside -min 0 $stream_out_outputs
+set_input_delay {*}$clk_outside -max 550 [get_ports m_axis_tready]
+set_input_delay {*}$clk_outside -min 0 [get_ports m_axis_tready]
+
+# SCAN PORTS (clk)
+# The chains are idle in this mode, but their ports are stitched to real flops, so
+# they keep 20% of the core period as budget rather than being left unconstrained.
+set_input_delay {*}$clk_outside -max 250 [get_ports {scan_in[*]}]
+set_input_delay {*}$clk_outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$clk_outside -max 250 [get_ports {scan_out[*]}]
+set_output_delay {*}$clk_outside -min 0 [get_ports {scan_out[*]}]
+
+# AHB-LITE PORT (hclk)
+# hresetn is released synchronously by the bus system, so it is timed like the other
+# bus inputs.
+set hclk_outside [at_mean_arrival hclk]
+
+set bus_inputs [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hwdata[*] hready}]
+set bus_outputs [get_ports {hreadyout hrdata[*] hresp}]
+set_input_delay {*}$hclk_outside -max 1100 $bus_inputs
+set_input_delay {*}$hclk_outside -min 0 $bus_inputs
+set_output_delay {*}$hclk_outside -max 1100 $bus_outputs
+set_output_delay {*}$hclk_outside -min 0 $bus_outputs
+
+# CORE RESET
+# rst_n is asynchronous. It drives the asynchronous pins of the reset synchronizer,
+# and through them drops the three handshake outputs without a clock edge, so it
+# gets a delay bound and no hold check.
+set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# CLOCK CROSSINGS
+# clk and hclk are asynchronous. Every path between them ends in a synchronizer or
+# in crossing FIFO words that are read only after a synchronized pointer moves, so
+# the paths keep a delay bound of one core period and no hold check.
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

@@ -1,0 +1,274 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_stage 1_floorplan
+
+# RESERVED TRACKS
+# pdngen drops every via that touches an obstruction. Under a reserved M6 track
+# that removes every stack of a rail, and the rail is left unfed, so the
+# obstructions are lifted while the grid is built and put back afterwards.
+set reserved {}
+set lifted {}
+foreach obstruction [[block] getObstructions] {
+    set box [$obstruction getBBox]
+    set layer [[$box getTechLayer] getName]
+    if {$layer ni $reserved_layers} {
+        continue
+    }
+    if {[[tech_layer $layer] getDirection] eq "HORIZONTAL"} {
+        dict lappend reserved $layer [$box yCenter]
+    } else {
+        dict lappend reserved $layer [$box xCenter]
+    }
+    lappend lifted [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbObstruction_destroy $obstruction
+}
+foreach layer $reserved_layers {
+    dict set reserved $layer [lsort -integer [dict get $reserved $layer]]
+}
+set reserved_pitch [expr {[lindex [dict get $reserved M6] 1] - [lindex [dict get $reserved M6] 0]}]
+puts "power grid: [llength $lifted] reserved-track obstructions lifted"
+
+# CORE GRID
+set core [[block] getCoreArea]
+set first_row ""
+foreach row [[block] getRows] {
+    if {$first_row eq "" || [[$row getBBox] yMin] < [[$first_row getBBox] yMin]} {
+        set first_row $row
+    }
+}
+set ground_below [expr {[$first_row getOrient] eq "R0"}]
+
+lassign $strap_pitch pitch_m8 pitch_m9
+set vdd_m9 [vdd_strap_offset]
+set vss_m9 [expr {$vdd_m9 + $vss_strap_shift}]
+
+# M8 straps run midway between two rails, where they clear the stacks of both nets.
+set vdd_m8 [expr {$row_height * ($ground_below ? 1.5 : 0.5)}]
+set vss_m8 [expr {$vdd_m8 + $row_height * 17}]
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name core -voltage_domains CORE -pins $strap_layer_v
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer $strap_layer_h -width $m8_strap_width -pitch $pitch_m8 -offset $vdd_m8 -nets VDD
+add_pdn_stripe -grid core -layer $strap_layer_h -width $m8_strap_width -pitch $pitch_m8 -offset $vss_m8 -nets VSS
+add_pdn_stripe -grid core -layer $strap_layer_v -width $strap_width -pitch $pitch_m9 -offset $vdd_m9 -nets VDD
+add_pdn_stripe -grid core -layer $strap_layer_v -width $strap_width -pitch $pitch_m9 -offset $vss_m9 -nets VSS
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers [list M2 $strap_layer_v] -cut_pitch $cut_pitch_stack
+add_pdn_connect -grid core -layers [list $strap_layer_h $strap_layer_v] -cut_pitch $cut_pitch_m8_m9
+
+# SRAM GRIDS
+# The floorplan puts one VDD and one VSS strap of the core grid over each
+# SRAM. Stacks join them to its M4 supply stripes.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_master -halo {0 0 0 0}
+add_pdn_connect -grid sram -layers [list M4 $strap_layer_v] -cut_pitch $cut_pitch_stack
+
+connect_supplies
+pdngen
+
+# STACKS ON RESERVED TRACKS
+# A stack whose M6 landing falls on a reserved track, or too near it, has its
+# upper vias moved along the rail's cross direction to the nearest free place,
+# and the layer above the rail or stripe is extended as a jog to meet them.
+set clearance [expr {[[tech_layer M6] getWidth] / 2 + [dbu $reserved_spacing]}]
+set m6_tracks [dict get $reserved M6]
+
+proc shift_needed {low high} {
+    # nearest shift of the span [low high] that keeps it clear of every reserved M6 track
+    set best ""
+    foreach track $::m6_tracks {
+        if {$high < $track - $::clearance - $::reserved_pitch || $low > $track + $::clearance + $::reserved_pitch} {
+            continue
+        }
+        if {$high > $track - $::clearance && $low < $track + $::clearance} {
+            set up [expr {$track + $::clearance - $low}]
+            set down [expr {$track - $::clearance - $high}]
+            set best [expr {abs($up) < abs($down) ? $up : $down}]
+        }
+    }
+    return $best
+}
+
+set moved 0
+foreach net_name {VDD VSS} {
+    set stacks [dict create]
+    foreach swire [[[block] findNet $net_name] getSWires] {
+        foreach shape [$swire getWires] {
+            if {[$shape isVia]} {
+                set via [$shape getBlockVia]
+                if {$via eq "NULL"} {
+                    set bottom [[$shape getTechVia] getBottomLayer]
+                } else {
+                    set bottom [$via getBottomLayer]
+                }
+                if {[$bottom getRoutingLevel] < 2} {
+                    continue
+                }
+            } else {
+                set level [[$shape getTechLayer] getRoutingLevel]
+                if {$level < 3 || $level > 8} {
+                    continue
+                }
+            }
+            dict lappend stacks "[$shape xCenter],[$shape yCenter]" $shape
+        }
+    }
+    dict for {key shapes} $stacks {
+        set low ""
+        set high ""
+        set bottom_level 99
+        foreach shape $shapes {
+            if {[$shape isVia]} {
+                set via [$shape getBlockVia]
+                set bottom [expr {$via eq "NULL" ? [[$shape getTechVia] getBottomLayer] : [$via getBottomLayer]}]
+                set bottom_level [expr {min($bottom_level, [$bottom getRoutingLevel])}]
+                foreach box [$shape getViaBoxes] {
+                    if {[[$box getTechLayer] getName] eq "M6"} {
+                        set low  [expr {$low eq "" ? [$box yMin] : min($low, [$box yMin])}]
+                        set high [expr {$high eq "" ? [$box yMax] : max($high, [$box yMax])}]
+                    }
+                }
+            } elseif {[[$shape getTechLayer] getName] eq "M6"} {
+                set low  [expr {$low eq "" ? [$shape yMin] : min($low, [$shape yMin])}]
+                set high [expr {$high eq "" ? [$shape yMax] : max($high, [$shape yMax])}]
+            }
+        }
+        if {$low eq ""} {
+            continue
+        }
+        set dy [shift_needed $low $high]
+        if {$dy eq ""} {
+            continue
+        }
+        set jog_level [expr {$bottom_level + 1}]
+        set jog_low ""
+        set jog_high ""
+        set jog_left ""
+        set jog_right ""
+        set swire ""
+        foreach shape $shapes {
+            set swire [$shape getSWire]
+            set type [$shape getWireShapeType]
+            if {[$shape isVia]} {
+                set via [$shape getBlockVia]
+                set bottom [expr {$via eq "NULL" ? [[$shape getTechVia] getBottomLayer] : [$via getBottomLayer]}]
+                foreach box [$shape getViaBoxes] {
+                    if {[[$box getTechLayer] getRoutingLevel] == $jog_level} {
+                        set jog_low   [expr {$jog_low eq "" ? [$box yMin] : min($jog_low, [$box yMin])}]
+                        set jog_high  [expr {$jog_high eq "" ? [$box yMax] : max($jog_high, [$box yMax])}]
+                        set jog_left  [expr {$jog_left eq "" ? [$box xMin] : min($jog_left, [$box xMin])}]
+                        set jog_right [expr {$jog_right eq "" ? [$box xMax] : max($jog_right, [$box xMax])}]
+                    }
+                }
+                if {[$bottom getRoutingLevel] < $jog_level} {
+                    continue
+                }
+                lassign [$shape getViaXY] x y
+                if {$via eq "NULL"} {
+                    odb::dbSBox_create $swire [$shape getTechVia] $x [expr {$y + $dy}] $type
+                } else {
+                    odb::dbSBox_create $swire $via $x [expr {$y + $dy}] $type
+                }
+            } else {
+                set layer [$shape getTechLayer]
+                if {[$layer getRoutingLevel] == $jog_level} {
+                    set jog_low   [expr {$jog_low eq "" ? [$shape yMin] : min($jog_low, [$shape yMin])}]
+                    set jog_high  [expr {$jog_high eq "" ? [$shape yMax] : max($jog_high, [$shape yMax])}]
+                    set jog_left  [expr {$jog_left eq "" ? [$shape xMin] : min($jog_left, [$shape xMin])}]
+                    set jog_right [expr {$jog_right eq "" ? [$shape xMax] : max($jog_right, [$shape xMax])}]
+                    continue
+                }
+                odb::dbSBox_create $swire $layer [$shape xMin] [expr {[$shape yMin] + $dy}] \
+                    [$shape xMax] [expr {[$shape yMax] + $dy}] $type
+            }
+            odb::dbSBox_destroy $shape
+        }
+        set jog_layer [[ord::get_db_tech] findRoutingLayer $jog_level]
+        odb::dbSBox_create $swire $jog_layer $jog_left [expr {min($jog_low, $jog_low + $dy)}] \
+            $jog_right [expr {max($jog_high, $jog_high + $dy)}] STRIPE
+        incr moved
+    }
+}
+puts "power grid: $moved stacks moved off reserved M6 tracks"
+
+foreach item $lifted {
+    lassign $item layer x1 y1 x2 y2
+    odb::dbObstruction_create [block] [tech_layer $layer] $x1 $y1 $x2 $y2
+}
+
+# CHECKS
+# No supply shape on M6 or M7 may come within the clearance of a reserved track.
+set blocked 0
+foreach net_name {VDD VSS} {
+    foreach swire [[[block] findNet $net_name] getSWires] {
+        foreach shape [$swire getWires] {
+            set boxes [expr {[$shape isVia] ? [$shape getViaBoxes] : [list $shape]}]
+            foreach box $boxes {
+                set layer [[$box getTechLayer] getName]
+                if {$layer ni $reserved_layers} {
+                    continue
+                }
+                set horizontal [expr {$layer eq "M6"}]
+                set low  [expr {$horizontal ? [$box yMin] : [$box xMin]}]
+                set high [expr {$horizontal ? [$box yMax] : [$box xMax]}]
+                foreach track [dict get $reserved $layer] {
+                    if {$high > $track - $clearance && $low < $track + $clearance} {
+                        incr blocked
+                        if {$blocked <= 10} {
+                            puts "supply shape on reserved $layer track at [microns $track]: [microns [$box xMin]] [microns [$box yMin]]"
+                        }
+                        break
+                    }
+                }
+            }
+        }
+    }
+}
+if {$blocked > 0} {
+    fail "$blocked supply shapes on reserved M6 or M7 tracks"
+}
+puts "power grid: no supply shape on a reserved track"
+
+# Every SRAM has a VDD and a VSS strap over it, each with stacks down to the
+# SRAM's supply stripes.
+foreach sram [macros_of $sram_master *] {
+    set box [$sram getBBox]
+    foreach net_name {VDD VSS} {
+        set straps 0
+        set stacks 0
+        foreach swire [[[block] findNet $net_name] getSWires] {
+            foreach shape [$swire getWires] {
+                if {[$shape xMin] < [$box xMin] || [$shape xMax] > [$box xMax]} {
+                    continue
+                }
+                if {[$shape isVia]} {
+                    set via [$shape getBlockVia]
+                    if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "M4" && [$shape yMin] >= [$box yMin] && [$shape yMax] <= [$box yMax]} {
+                        incr stacks
+                    }
+                } elseif {[[$shape getTechLayer] getName] eq $strap_layer_v && [$shape yMin] <= [$box yMin] && [$shape yMax] >= [$box yMax]} {
+                    incr straps
+                }
+            }
+        }
+        if {$straps != 1 || $stacks == 0} {
+            fail "[$sram getName] has $straps $net_name straps and $stacks stacks over it"
+        }
+    }
+}
+puts "power grid: one VDD and one VSS strap with stacks over each SRAM"
+
+foreach net_name {VDD VSS} {
+    if {[catch {check_power_grid -net $net_name -floorplanning} result]} {
+        fail "power grid of $net_name is not connected: $result"
+    }
+}
+check_supplies
+
+# The platform gives M8 and M9 no resistance, which stops a drop analysis of
+# this grid. The extraction rules' values are kept in the database.
+set_layer_rc -layer M8 -resistance $layer_rc_m8
+set_layer_rc -layer M9 -resistance $layer_rc_m9
+
+write_stage 2_pdn

@@ -1,0 +1,93 @@
+# INPUTS
+set design         vdsp_cluster
+set netlist        [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/synth/vdsp_cluster.v"}]
+set func_sdc       [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
+set layout_dir     [expr {[info exists ::env(LAYOUT_DIR)] ? $::env(LAYOUT_DIR) : "build/layout"}]
+set thread_count   [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+
+# PLATFORM
+set platform_dir   [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
+set tech_lef       $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs      [list \
+    $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+    $platform_dir/lef/fakeram7_256x32.lef]
+set slow_libs      {}
+foreach vt {LVT RVT SLVT} {
+    foreach family {AO INVBUF OA SIMPLE} {
+        lappend slow_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${family}_${vt}_SS_nldm_*.lib.gz]
+    }
+    lappend slow_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib]
+}
+lappend slow_libs $platform_dir/lib/NLDM/fakeram7_256x32.lib
+set site           asap7sc7p5t
+set row_height     0.270
+set site_width     0.054
+
+# FLOORPLAN
+set target_utilization 0.44
+set aspect_ratio       1.25               ;# width over height
+set frozen_die         {}                 ;# width and height in um, fixed at RTL freeze
+set scan_flop_area     [expr {1.350 * 0.270}]   ;# SDFHx1, counted for every flop with a scan twin
+set core_margin        2.16               ;# 8 rows and 40 sites, keeps macros on the M4 pin grid
+set macro_grid         2.16               ;# macro heights, a multiple of the row height and the M4 pitch
+set keepout            {0 0 24 24}        ;# process monitor, die coordinates
+set keepout_layers     {M1 M2 M3 M4}
+
+set sram_master        fakeram7_256x32
+set sample_bank_match  {*u_bank.u_sram*}  ;# SRAM inside each sample_bank wrapper
+set twiddle_bank_match {*u_twiddle*}
+set bank_channel       15.0               ;# between the facing pin edges of a pair, rounded to the strap pitch
+set keepout_gap        2.16               ;# keep-out to the first bank, at least
+set twiddle_setback    12.0               ;# north edge to the top of the twiddle banks
+set twiddle_channel    15.0               ;# west of each twiddle bank's pin edge, rounded likewise
+set macro_halo         {1.08 0.54}        ;# rows cut around macros, x and y
+set row_min_width      9.0                ;# a row piece must cross a VDD and a VSS strap
+
+set north_pins         {bundle_* h* clk rst_n scan_en}
+set west_pins          {s_axis_* scan_in*}
+set east_pins          {m_axis_* scan_out*}
+set vertical_pin_layer   M5
+set horizontal_pin_layer M4
+set pin_corner_clearance 4.0
+
+set signal_layers      M2-M7
+set clock_layers       M6-M7
+set reserved_layers    {M6 M7}
+set reserved_track_step 5                 ;# every fifth track belongs to the top level
+
+set tap_master         TAPCELL_ASAP7_75t_R
+set tap_distance       25
+
+# POWER GRID
+set rail_width         0.018
+set strap_layer_h      M8
+set strap_layer_v      M9
+set strap_width        0.160              ;# M9, its stacks fit between two reserved M7 tracks
+set m8_strap_width     0.100              ;# fits between two rails
+set strap_pitch        {8.64 8.64}        ;# M8 and M9, a multiple of the reserved pitch and the row height
+set vss_strap_shift    4.16               ;# 13 reserved pitches
+set reserved_spacing   0.040              ;# supply metal to a reserved track's wire
+set cut_pitch_stack    0.114              ;# V6 needs 0.078 and V8 needs 0.114
+set cut_pitch_m8_m9    0.114
+set layer_rc_m8        8.4e-3
+set layer_rc_m9        8.9e-3
+
+# SCAN
+set scan_chains        8
+set scan_twin_map      {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set lockup_master      DLLx1_ASAP7_75t_R  ;# transparent while its clock is low
+set scan_buffer        BUFx4f_ASAP7_75t_R
+set scan_out_buffer    BUFx2_ASAP7_75t_R
+set scan_column_width  10.0
+set scan_enable_fanout 24
+set sync_first_stage   {*u_first}         ;# first flop of every sync_cell
+set balance_tolerance  0.05
+
+# PLACEMENT
+set dont_use_cells     {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* DLL* ICG*}
+set padding_sites      1
+set padding_patterns   {DFF* SDF* DLL* DHL* FA* XOR* XNOR*}
+set place_density      0.62
+set routing_adjustment 0.25
