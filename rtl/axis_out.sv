@@ -31,6 +31,7 @@ module axis_out (
     logic         head_from_ring;
     logic         head_from_push;
     logic         ring_write;
+    logic [128:0] ring_head;
 
     // HANDSHAKE
     assign m_axis_tvalid = head_valid & rst_n;
@@ -89,11 +90,21 @@ module axis_out (
         end
     end
 
+    // Select by compare, so that no index past the seven entries is ever read.
+    always_comb begin
+        ring_head = '0;
+        for (int entry = 0; entry < RING; entry++) begin
+            if (read_index == 3'(entry)) begin
+                ring_head = ring[entry];
+            end
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             m_axis_tlast <= 1'b0;
         end else if (head_from_ring) begin
-            m_axis_tlast <= ring[read_index][128];
+            m_axis_tlast <= ring_head[128];
         end else if (head_from_push) begin
             m_axis_tlast <= frame_end;
         end
@@ -101,7 +112,7 @@ module axis_out (
 
     always_ff @(posedge clk) begin
         if (head_from_ring) begin
-            m_axis_tdata <= ring[read_index][127:0];
+            m_axis_tdata <= ring_head[127:0];
         end else if (head_from_push) begin
             m_axis_tdata <= push_data;
         end
