@@ -13,7 +13,7 @@ space := $(empty) $(empty)
 comma := ,
 
 .DELETE_ON_ERROR:
-.PHONY: all check-tools synth flow lec early bench ci ci-steps clean FORCE
+.PHONY: all check-tools synth flow lec early bench tests ci ci-steps clean FORCE
 
 all: synth
 
@@ -153,9 +153,14 @@ bench:
 early: $(PLACED_DEF)
 	$(SIGNOFF) run -j $(THREADS) $(CONFIG) --early $(PLACED_DEF) $(call signoff_out,early)
 
+# PROJECT TESTS
+# The reference model, its generated cases and the floorplan check's bad inputs.
+tests:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests
+
 # CI
 # Steps in order; the first failure ends the run, and steps after it count as failed.
-CI_STEPS := check-tools bench flow lec early check-floorplan
+CI_STEPS := check-tools tests bench flow lec early check-floorplan
 
 ci-steps:
 	@echo $(CI_STEPS)
