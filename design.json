@@ -55,9 +55,9 @@
     "top": "vdsp_tb",
     "files": [
       "tb/vdsp_tb_pkg.sv",
-      "tb/vdsp_bus_item.sv",
-      "tb/vdsp_expected_beat.sv",
       "tb/vdsp_flight.sv",
+      "tb/vdsp_expected_beat.sv",
+      "tb/vdsp_bus_item.sv",
       "tb/vdsp_model.sv",
       "tb/vdsp_tb.sv"
     ],
@@ -68,7 +68,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=fft_cases",
+      "+test=fft_gaps",
+      "+test=programs",
+      "+test=hazards",
+      "+test=hazards +seed=2",
+      "+test=streams",
+      "+test=streams +seed=3",
+      "+test=resets",
+      "+test=resets +seed=4",
+      "+test=registers",
+      "+test=ready"
     ]
   },
   "spec": "doc/spec.rst",

@@ -136,7 +136,10 @@ its work at the edges in the table below, whatever bundles follow it.
      - E10, or later from the write buffer, never after E14
 
 A bank read at edge t returns, for each address, the value of the last bank
-write to that address at an edge before t. A write at edge t is not seen by a
+write to that address at an edge before t. A bank write that meets a read of
+its bank at its edge waits in that bank's write buffer. The buffer is first in,
+first out: a later write to the bank also waits while earlier ones do, and one
+waiting write lands at each edge at which the bank is not read. A write at edge t is not seen by a
 read at edge t. The write buffer forwards its entries, so a write counts as
 done at its own edge even when it waits in the buffer. For example, a store
 accepted at cycle c and a load of the same quad accepted at c + d return the
@@ -619,7 +622,10 @@ old or the new entry is free, so the table must be written with no transform
 running. A table read reads bank 0 the same way.
 
 While the core is in reset, every transfer gets an ERROR response: one cycle
-with ``hreadyout`` low and ``hresp`` high, then one with both high.
+with ``hreadyout`` low and ``hresp`` high, then one with both high. The core
+reset reaches the bus port through a synchronizer, so a transfer whose address
+phase comes less than two ``hclk`` cycles after ``rst_n`` falls, or less than
+four after the core leaves reset, may end either way.
 
 Resets
 ------

@@ -1,0 +1,27 @@
+`timescale 1ns/1ps
+
+class vdsp_flight;
+  vdsp_tb_pkg::fields_t f;
+  int          e0;                    // acceptance edge
+  int          index;                 // bundles accepted before this one
+  bit          reads_bank;
+  bit          writes_bank;
+  int          rd_addr[4];
+  int          wr_addr[4];
+  bit          vmul_two_pass;
+  int          chain_edge;            // register-file write of the chain result
+  int          wb_edge;               // bank write of ST, WB or SIN
+
+  logic [31:0] rd[4];                 // read lanes after the permutation
+  bit          rd_known[4];
+  logic [31:0] op_a[4];
+  bit          op_a_known[4];
+  logic [31:0] op_b[4];
+  bit          op_b_known[4];
+  logic [31:0] op_r[4];
+  bit          op_r_known[4];
+  logic [31:0] store[4];
+  bit          store_known[4];
+  logic [31:0] chain[4];
+  bit          chain_known[4];
+endclass
