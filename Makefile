@@ -95,6 +95,7 @@ export THREADS
 export PLATFORM_DIR
 
 -include flow/layout.mk
+-include flow/checks.mk
 
 PLACED_STAGE ?= 3_place
 PLACED_DEF   ?= $(LAYOUT_DIR)/$(PLACED_STAGE).def
@@ -160,7 +161,7 @@ tests:
 
 # CI
 # Steps in order; the first failure ends the run, and steps after it count as failed.
-CI_STEPS := check-tools tests bench flow lec early check-floorplan
+CI_STEPS := check-tools tests bench flow lec early check-floorplan check-scan check-reset
 
 ci-steps:
 	@echo $(CI_STEPS)

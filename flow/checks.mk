@@ -1,0 +1,63 @@
+# PROJECT CHECKS
+# None of these rules builds the layout, so that a check never starts a flow run.
+# A missing database is a failure.
+include tools/sim.mk
+
+.PHONY: checks check-scan check-reset check-targets
+
+CHECK_DIR := $(BUILD)/checks
+
+# The final database once routing has written it, the placed one until then.
+FINAL_STAGE := 6_final
+CHECK_STAGE ?= $(if $(wildcard $(LAYOUT_DIR)/$(FINAL_STAGE).odb),$(FINAL_STAGE),3_place)
+CHECK_DEF   := $(LAYOUT_DIR)/$(CHECK_STAGE).def
+CHECK_DB    := $(LAYOUT_DIR)/$(CHECK_STAGE).odb
+# Extracted parasitics for the clock figures, where a run has written them.
+CHECK_SPEF  ?=
+
+GATE_MODELS  := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
+BENCH_CELLS  := $(sort $(wildcard tb/cells/*.sv))
+SRAM_MODEL   := tb/cells/fakeram7_256x32.sv
+
+# Steps in order; every check runs, and the call fails if any failed.
+CHECKS := check-scan check-reset check-targets
+
+checks:
+	@failed=""; \
+	for check in $(CHECKS); do \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks: FAIL ($$failed )"; exit 1; fi; \
+	echo "checks: PASS"
+
+# SCAN SHIFT
+check-scan:
+	@test -f $(CHECK_DEF) || { echo "scan shift: FAIL, no layout at $(CHECK_DEF)"; exit 1; }
+	@test -n "$(GATE_MODELS)" || { echo "scan shift: FAIL, no cell models under $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
+	@rm -rf $(CHECK_DIR)/scan
+	@mkdir -p $(CHECK_DIR)/scan
+	@echo "scan shift: netlist of $(CHECK_DEF)"
+	@LEF_FILES="$(KIT_LEFS)" DEF_FILE=$(CHECK_DEF) NETLIST_FILE=$(CHECK_DIR)/scan/$(CHECK_STAGE).v \
+	    $(PNR) scripts/write_netlist.tcl > $(CHECK_DIR)/scan/netlist.log 2>&1 || \
+	    { tail -20 $(CHECK_DIR)/scan/netlist.log; echo "scan shift: FAIL, no netlist written"; exit 1; }
+	@$(PYTHON) scripts/scan_shift.py --netlist $(CHECK_DIR)/scan/$(CHECK_STAGE).v --out $(CHECK_DIR)/scan/simulation \
+	    --models $(GATE_MODELS) --macro-models $(SRAM_MODEL) --simulator '$(SIM_GATES)' \
+	    > $(CHECK_DIR)/scan/result.txt; status=$$?; cat $(CHECK_DIR)/scan/result.txt; exit $$status
+
+# RESET, FOUR STATES
+check-reset:
+	@rm -rf $(CHECK_DIR)/reset
+	@mkdir -p $(CHECK_DIR)/reset
+	@$(PYTHON) scripts/reset_x.py --design $(DESIGN_JSON) --cells $(BENCH_CELLS) --simulator '$(SIM_FOUR_STATE)' \
+	    --out $(CHECK_DIR)/reset/simulation > $(CHECK_DIR)/reset/result.txt; status=$$?; \
+	    cat $(CHECK_DIR)/reset/result.txt; exit $$status
+
+# TARGETS
+check-targets:
+	@rm -rf $(CHECK_DIR)/targets
+	@mkdir -p $(CHECK_DIR)/targets
+	@echo "targets: database $(CHECK_DB)"
+	@$(PYTHON) scripts/check_targets.py --database $(CHECK_DB) --report $(CHECK_DIR)/targets/database.txt \
+	    --pnr '$(PNR)' --script scripts/targets.tcl --liberty $(SLOW_LIBS) --sdc $(FUNC_SDC) \
+	    --platform $(PLATFORM_DIR) --netlist $(SYNTH_NETLIST) --table $(CHECK_DIR)/targets/table.txt \
+	    $(if $(CHECK_SPEF),--spef $(CHECK_SPEF))

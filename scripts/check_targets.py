@@ -1,0 +1,282 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import shlex
+import subprocess
+import sys
+
+from netlist_reader import Netlist, NetlistError
+
+SLVT_SHARE_MAX = 28.0          # percent of standard cells
+CLOCK_SKEW_MAX = 80.0          # ps, on clk
+INSERTION_DELAY_MAX = 350.0    # ps, on clk
+ASPECT_RATIO = 1.25            # width over height
+ASPECT_TOLERANCE = 0.01        # relative
+START_UTILIZATION = 44.0       # percent, cells with scan flops and SRAMs over the core
+START_TOLERANCE = 1.0          # points
+PADDING_SITES = 1              # each side
+
+PHYSICAL_TYPES = ("CORE_WELLTAP", "CORE_SPACER", "CORE_ANTENNACELL", "ENDCAP")
+PHYSICAL_NAMES = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+SCAN_TWIN = "SDFHx1_ASAP7_75t_R"
+PLAIN_FLOP = re.compile(r"^DFFHQN")
+
+
+class ReportError(Exception):
+    pass
+
+
+# DATABASE REPORT
+def read_report(path):
+    data = {"masters": {}, "sinks": []}
+    ended = False
+    for number, line in enumerate(open(path), 1):
+        words = line.split()
+        if not words:
+            continue
+        key = words[0]
+        try:
+            if key == "die_polygon":
+                values = [float(v) for v in words[1:]]
+                if len(values) < 6 or len(values) % 2:
+                    raise ValueError(key)
+                data["die_polygon"] = list(zip(values[0::2], values[1::2]))
+            elif key in ("die", "core"):
+                data[key] = [float(v) for v in words[1:5]]
+            elif key == "site":
+                data["site"] = (float(words[1]), float(words[2]))
+            elif key == "master":
+                data["masters"][words[1]] = {"type": words[2], "width": float(words[3]), "height": float(words[4]),
+                                             "inputs": int(words[5]), "count": int(words[6])}
+            elif key == "clock_port_loads":
+                data["clock_port_loads"] = (int(words[1]), int(words[2]))
+            elif key == "parasitics":
+                data["parasitics"] = words[1]
+            elif key == "time_unit":
+                data["time_unit"] = float(words[1])
+            elif key == "sink":
+                data["sinks"].append((words[1], float(words[2])))
+            elif key == "end":
+                ended = True
+            else:
+                raise ValueError(key)
+        except (IndexError, ValueError):
+            raise ReportError(f"{path}:{number}: unread line: {line.strip()[:80]}")
+    if not ended:
+        raise ReportError(f"{path} stops before its end line")
+    for key in ("die_polygon", "die", "core", "site", "clock_port_loads", "parasitics", "time_unit"):
+        if key not in data:
+            raise ReportError(f"{path} has no {key} line")
+    if not data["masters"]:
+        raise ReportError(f"{path} lists no masters")
+    return data
+
+
+def run_database_report(args, report):
+    environment = dict(os.environ, DB_FILE=args.database, LIB_FILES=" ".join(args.liberty), SDC_FILE=args.sdc,
+                       PLATFORM_DIR=args.platform, REPORT_FILE=report, CLOCK_NAME=args.clock,
+                       SPEF_FILE=args.spef or "")
+    command = shlex.split(args.pnr) + [args.script]
+    log = report + ".log"
+    try:
+        with open(log, "w") as out:
+            status = subprocess.run(command, env=environment, stdout=out, stderr=subprocess.STDOUT,
+                                    timeout=args.timeout).returncode
+    except subprocess.TimeoutExpired:
+        raise ReportError(f"the database report ran past {args.timeout} s")
+    except OSError as error:
+        raise ReportError(f"the layout tool did not start: {error}")
+    if status != 0 or not os.path.isfile(report):
+        raise ReportError(f"the database report failed with status {status} (see {log})")
+
+
+# CELL CLASSES
+def is_physical(name, master):
+    return master["type"].startswith(PHYSICAL_TYPES) or bool(PHYSICAL_NAMES.match(name))
+
+
+def is_macro(master):
+    return master["type"].startswith("BLOCK")
+
+
+def is_padded(name, master):
+    if re.match(r"^(DFF|SDF)", name) or re.match(r"^FA", name) or re.match(r"^X(N)?OR", name):
+        return True
+    return bool(re.match(r"^(AOI|OAI)", name)) and master["inputs"] == 4
+
+
+# TARGETS
+class Row:
+    def __init__(self, target, limit, measured, result, note=""):
+        self.target, self.limit, self.measured, self.result, self.note = target, limit, measured, result, note
+
+
+def vt_rows(data):
+    cells = slvt = 0
+    for name, master in data["masters"].items():
+        if master["count"] and not is_physical(name, master) and not is_macro(master):
+            cells += master["count"]
+            if name.endswith("_SL"):
+                slvt += master["count"]
+    if cells == 0:
+        return [Row("SLVT share of cells", f"<= {SLVT_SHARE_MAX:.0f} %", "no cells", "FAIL")]
+    share = 100.0 * slvt / cells
+    return [Row("SLVT share of cells", f"<= {SLVT_SHARE_MAX:.0f} %", f"{share:.1f} % ({slvt} of {cells})",
+                "PASS" if share <= SLVT_SHARE_MAX else "FAIL")]
+
+
+def clock_rows(data, clock):
+    loads, direct = data["clock_port_loads"]
+    skew_limit, insertion_limit = f"<= {CLOCK_SKEW_MAX:.0f} ps", f"<= {INSERTION_DELAY_MAX:.0f} ps"
+    if loads == 0 or direct > 0:
+        reason = f"no clock tree yet: port {clock} drives {direct} register and gate pins directly"
+        return [Row(f"clock skew on {clock}", skew_limit, "-", "FAIL", reason),
+                Row(f"insertion delay on {clock}", insertion_limit, "-", "FAIL", reason)]
+    if not data["sinks"]:
+        reason = f"no registers on {clock}"
+        return [Row(f"clock skew on {clock}", skew_limit, "-", "FAIL", reason),
+                Row(f"insertion delay on {clock}", insertion_limit, "-", "FAIL", reason)]
+    scale = data["time_unit"] / 1e-12
+    arrivals = sorted((value * scale, name) for name, value in data["sinks"])
+    earliest, latest = arrivals[0], arrivals[-1]
+    skew = latest[0] - earliest[0]
+    note = f"{len(arrivals)} sinks, slow corner, parasitics by {data['parasitics']}, no derates"
+    return [Row(f"clock skew on {clock}", skew_limit, f"{skew:.1f} ps ({earliest[0]:.1f} to {latest[0]:.1f})",
+                "PASS" if skew <= CLOCK_SKEW_MAX else "FAIL", note),
+            Row(f"insertion delay on {clock}", insertion_limit, f"{latest[0]:.1f} ps at {latest[1]}",
+                "PASS" if latest[0] <= INSERTION_DELAY_MAX else "FAIL", note)]
+
+
+def core_area(data):
+    x0, y0, x1, y1 = data["core"]
+    return (x1 - x0) * (y1 - y0)
+
+
+def utilization_rows(data):
+    site_width = data["site"][0]
+    cells = padding = macros = taps = 0.0
+    for name, master in data["masters"].items():
+        if not master["count"]:
+            continue
+        area = master["width"] * master["height"] * master["count"]
+        if master["type"] == "CORE_WELLTAP":
+            taps += area
+            continue
+        if is_physical(name, master):
+            continue
+        if is_macro(master):
+            macros += area
+            continue
+        cells += area
+        if is_padded(name, master):
+            padding += 2 * PADDING_SITES * site_width * master["height"] * master["count"]
+    core = core_area(data)
+    plain = 100.0 * (cells + taps + macros) / core
+    padded = 100.0 * (cells + taps + padding + macros) / core
+    note = f"cells {cells:.0f} um2, taps {taps:.0f} um2, SRAMs {macros:.0f} um2, padding {padding:.0f} um2, core {core:.0f} um2"
+    return [Row("utilization of the database", "figure", f"{plain:.1f} %", "-", note),
+            Row("utilization with padding", "figure", f"{padded:.1f} %", "-")]
+
+
+def start_rows(data, netlist_path, top):
+    limit = f"{START_UTILIZATION:.0f} +- {START_TOLERANCE:.0f} %"
+    if not netlist_path or not os.path.isfile(netlist_path):
+        return [Row("starting utilization", limit, "-", "FAIL", f"no synthesized netlist at {netlist_path}")]
+    try:
+        netlist = Netlist(netlist_path, top)
+    except NetlistError as error:
+        return [Row("starting utilization", limit, "-", "FAIL", f"netlist unread: {error}")]
+    masters = data["masters"]
+    if SCAN_TWIN not in masters:
+        return [Row("starting utilization", limit, "-", "FAIL", f"no size for {SCAN_TWIN}")]
+    scan_area = masters[SCAN_TWIN]["width"] * masters[SCAN_TWIN]["height"]
+    area = 0.0
+    unknown = set()
+    for instance in netlist.instances.values():
+        master = masters.get(instance.master)
+        if master is None:
+            unknown.add(instance.master)
+        elif PLAIN_FLOP.match(instance.master):
+            area += scan_area
+        elif not is_physical(instance.master, master):
+            area += master["width"] * master["height"]
+    if unknown:
+        return [Row("starting utilization", limit, "-", "FAIL", f"no size for {sorted(unknown)[0]} and {len(unknown) - 1} more")]
+    value = 100.0 * area / core_area(data)
+    return [Row("starting utilization", limit, f"{value:.1f} %", "PASS" if abs(value - START_UTILIZATION) <= START_TOLERANCE else "FAIL",
+                f"synthesized cells, flops as {SCAN_TWIN.split('_')[0]}, and SRAMs, {area:.0f} um2")]
+
+
+def outline_rows(data):
+    x0, y0, x1, y1 = data["die"]
+    width, height = x1 - x0, y1 - y0
+    corners = data["die_polygon"]
+    if len(corners) > 1 and corners[0] == corners[-1]:
+        corners = corners[:-1]
+    rectangle = sorted(set(corners)) == sorted({(x0, y0), (x1, y0), (x1, y1), (x0, y1)})
+    aspect = width / height if height else 0.0
+    within = abs(aspect / ASPECT_RATIO - 1.0) <= ASPECT_TOLERANCE
+    return [Row("outline shape", "rectangle", "rectangle" if rectangle else f"polygon of {len(corners)} corners",
+                "PASS" if rectangle else "FAIL"),
+            Row("outline aspect ratio", f"{ASPECT_RATIO} +- {100 * ASPECT_TOLERANCE:.0f} %",
+                f"{aspect:.4f} ({width:.3f} x {height:.3f} um, {width * height:.0f} um2)", "PASS" if within else "FAIL")]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hold a layout database to the targets that the sign-off command does not measure.")
+    parser.add_argument("--database", help="laypnr database (.odb) to read through --pnr")
+    parser.add_argument("--report", required=True, help="database report: written here, or read when --database is not given")
+    parser.add_argument("--pnr", help="the layout tool's command line")
+    parser.add_argument("--script", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "targets.tcl"))
+    parser.add_argument("--liberty", nargs="*", default=[])
+    parser.add_argument("--sdc", default="constraints/func.sdc")
+    parser.add_argument("--spef")
+    parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
+    parser.add_argument("--netlist", help="synthesized netlist, for the starting utilization")
+    parser.add_argument("--top", default="vdsp_cluster")
+    parser.add_argument("--clock", default="clk")
+    parser.add_argument("--table", help="file for the result table")
+    parser.add_argument("--timeout", type=int, default=1200)
+    args = parser.parse_args()
+
+    try:
+        if args.database:
+            for path in [args.database, args.sdc, args.script] + args.liberty + ([args.spef] if args.spef else []):
+                if not os.path.isfile(path):
+                    raise ReportError(f"{path} is missing")
+            if not args.pnr or not args.liberty:
+                raise ReportError("a database needs --pnr and --liberty")
+            os.makedirs(os.path.dirname(os.path.abspath(args.report)), exist_ok=True)
+            if os.path.exists(args.report):
+                os.remove(args.report)
+            run_database_report(args, args.report)
+        elif not os.path.isfile(args.report):
+            raise ReportError(f"{args.report} is missing")
+        data = read_report(args.report)
+    except ReportError as error:
+        print(f"targets: FAIL, {error}")
+        return 1
+
+    rows = vt_rows(data) + clock_rows(data, args.clock) + start_rows(data, args.netlist, args.top) + \
+        utilization_rows(data) + outline_rows(data)
+    rows.append(Row("registers at ports, skew to mean", "-", "-", "-", "not measured here, the sign-off command's clocks check holds it"))
+
+    # TABLE
+    widths = [max(len(getattr(row, field)) for row in rows) for field in ("target", "limit", "measured", "result")]
+    lines = [f"{'target':<{widths[0]}}  {'limit':<{widths[1]}}  {'measured':<{widths[2]}}  {'result':<{widths[3]}}  note"]
+    for row in rows:
+        lines.append(f"{row.target:<{widths[0]}}  {row.limit:<{widths[1]}}  {row.measured:<{widths[2]}}  {row.result:<{widths[3]}}  {row.note}".rstrip())
+    failed = [row for row in rows if row.result == "FAIL"]
+    verdict = f"targets: FAIL ({', '.join(row.target for row in failed)})" if failed else "targets: PASS"
+    lines.append(verdict)
+    print("\n".join(lines))
+    if args.table:
+        with open(args.table, "w") as out:
+            out.write(f"database: {args.database or args.report}\n")
+            out.write("\n".join(lines) + "\n")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,98 @@
+# Environment: DB_FILE, LIB_FILES, SDC_FILE, PLATFORM_DIR, REPORT_FILE, CLOCK_NAME, and
+# SPEF_FILE where extracted parasitics exist.
+foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+}
+read_db $::env(DB_FILE)
+set block [ord::get_db_block]
+set report [open $::env(REPORT_FILE) w]
+set dbu [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+    return [format %.4f [expr {double($value) / $::dbu}]]
+}
+
+# OUTLINE
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set corners {}
+foreach point [[$block getDieAreaPolygon] getPoints] {
+    lassign $point x y
+    lappend corners [microns $x] [microns $y]
+}
+puts $report "die_polygon $corners"
+puts $report "die [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]"
+puts $report "core [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]"
+set site [[lindex [$block getRows] 0] getSite]
+puts $report "site [microns [$site getWidth]] [microns [$site getHeight]]"
+
+# MASTERS
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[info exists used($name)]} {
+        incr used($name)
+    } else {
+        set used($name) 1
+    }
+}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        set name [$master getName]
+        set inputs 0
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} {
+                incr inputs
+            }
+        }
+        set count [expr {[info exists used($name)] ? $used($name) : 0}]
+        puts $report "master $name [$master getType] [microns [$master getWidth]] [microns [$master getHeight]] $inputs $count"
+    }
+}
+
+# CLOCK TREE
+# Without a tree the clock port's own net reaches the registers and clock gates.
+set clock_name $::env(CLOCK_NAME)
+set clock_net [[$block findBTerm $clock_name] getNet]
+set direct 0
+set loads 0
+foreach iterm [$clock_net getITerms] {
+    incr loads
+    set master [[$iterm getInst] getMaster]
+    if {[$master isSequential] || [$master getType] eq "BLOCK"} {
+        incr direct
+    }
+}
+puts $report "clock_port_loads $loads $direct"
+
+# CLOCK ARRIVALS
+# Slow corner, clocks propagated, without the derates of the SDC: skew and insertion
+# delay are judged on the nominal tree, and the derates are left to the timing sign-off.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+unset_timing_derate
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
+    read_spef $::env(SPEF_FILE)
+    puts $report "parasitics spef"
+} else {
+    set routed 0
+    foreach net [$block getNets] {
+        if {[$net getWire] ne "NULL"} {
+            set routed 1
+            break
+        }
+    }
+    if {$routed} {
+        extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+        puts $report "parasitics extracted"
+    } else {
+        estimate_parasitics -placement
+        puts $report "parasitics placement_estimate"
+    }
+}
+puts $report "time_unit [sta::unit_scale time]"
+foreach pin [all_registers -clock $clock_name -clock_pins] {
+    puts $report "sink [get_full_name $pin] [get_property $pin arrival_max_rise]"
+}
+puts $report "end"
+close $report
