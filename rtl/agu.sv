@@ -371,17 +371,20 @@ module agu
     assign barrier1 = (last && stage_now != 3'd5) || (!start && barrier_q < 3'd6);
     assign one_left1 = (full1[0] && almost1[1]) || (almost1[0] && full1[1]);
 
+    // The hold is worked out both for an FFT bundle taken at the coming edge
+    // and for none, so that only a select follows the bundle port.
     logic       take_fft;
     logic       take_start;
-    logic       take_last;
     logic [1:0] available2;
     logic       half2;
     logic [1:0] full2;
-    logic       half_ok;
+    logic       half_ok_idle;
+    logic       half_ok_fft;
+    logic       hold_idle;
+    logic       hold_fft;
 
     assign take_fft = accept && next_fft && !next_start;
     assign take_start = accept && next_start;
-    assign take_last = take_fft && one_left1;
 
     for (genvar h = 0; h < 2; h++) begin : g_taken
       assign available2[h] = !full1[h] && !(history_valid_q[6] && (history_half_q[6] == 1'(h)));
@@ -400,14 +403,17 @@ module agu
     end
 
     for (genvar h = 0; h < 2; h++) begin : g_candidate
-      assign full2[h] = full1[h] || (take_fft && issuing1 && almost1[h] && (half2 == 1'(h)));
+      assign full2[h] = full1[h] || (issuing1 && almost1[h] && (half2 == 1'(h)));
     end
 
-    assign half_ok = (!full2[0] && !(history_valid_q[5] && !history_half_q[5]))
-                  || (!full2[1] && !(history_valid_q[5] && history_half_q[5]));
+    assign half_ok_idle = (!full1[0] && !(history_valid_q[5] && !history_half_q[5]))
+                       || (!full1[1] && !(history_valid_q[5] && history_half_q[5]));
+    assign half_ok_fft = (!full2[0] && !(history_valid_q[5] && !history_half_q[5]))
+                      || (!full2[1] && !(history_valid_q[5] && history_half_q[5]));
 
-    assign fft_hold = !take_start && issuing1 && !(take_last && stage1_last)
-                   && (barrier1 || take_last || !half_ok);
+    assign hold_idle = issuing1 && (barrier1 || !half_ok_idle);
+    assign hold_fft = issuing1 && !(one_left1 && stage1_last) && (barrier1 || one_left1 || !half_ok_fft);
+    assign fft_hold = !take_start && (take_fft ? hold_fft : hold_idle);
 
   end else begin : g_plain
 

@@ -30,15 +30,22 @@ module ls_slot #(
   output logic         hold
 );
 
-  logic [3:0] pending_q;   // accepted stream ops that have not reached the FIFO
-  logic [3:0] pending_next;
-  logic       hint_q;
-  logic       hint;
-  logic       taken;
+  logic [3:0]      pending_q;     // accepted stream ops that have not reached the FIFO
+  logic [1:0][3:0] pending_case;  // pending_next without and with a taken op
+  logic [3:0]      pending_next;
+  logic [1:0][1:0] hold_case;     // by taken and fifo_far_side
+  logic            hint_q;
+  logic            hint;
+  logic            taken;
 
+  // The credit is worked out from registered state for each value of taken
+  // and fifo_far_side, so that only a select follows the ports.
   assign taken = accept && next_stream;
-  assign pending_next = pending_q + 4'(taken) - 4'(stream_op);
+  assign pending_case[0] = pending_q - 4'(stream_op);
+  assign pending_case[1] = pending_q + 4'd1 - 4'(stream_op);
+  assign pending_next = pending_case[taken];
   assign hint = accept ? next_hint : hint_q;
+  assign hold = hint && hold_case[taken][fifo_far_side];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -55,10 +62,15 @@ module ls_slot #(
 
   if (WRITE) begin : g_input
     // CREDIT FOR THE NEXT SIN
-    logic [4:0] count_after;
+    logic [4:0] count_left;
 
-    assign count_after = 5'(fifo_count) + 5'(fifo_far_side) - 5'(fifo_step);
-    assign hold = hint && (count_after <= 5'(pending_next));
+    assign count_left = 5'(fifo_count) - 5'(fifo_step);
+
+    for (genvar t = 0; t < 2; t++) begin : g_taken
+      for (genvar f = 0; f < 2; f++) begin : g_far
+        assign hold_case[t][f] = (count_left + 5'(f)) <= 5'(pending_case[t]);
+      end
+    end
 
     // WRITE DATA REGISTER
     always_ff @(posedge gclk) begin
@@ -71,10 +83,16 @@ module ls_slot #(
 
   end else begin : g_output
     // CREDIT FOR THE NEXT SOUT
-    logic [4:0] used_after;
+    logic [4:0] count_used;
 
-    assign used_after = 5'(fifo_count) + 5'(fifo_step) - 5'(fifo_far_side) + 5'(pending_next);
-    assign hold = hint && (used_after >= 5'd8);
+    assign count_used = 5'(fifo_count) + 5'(fifo_step);
+
+    for (genvar t = 0; t < 2; t++) begin : g_taken
+      for (genvar f = 0; f < 2; f++) begin : g_far
+        assign hold_case[t][f] = (count_used - 5'(f) + 5'(pending_case[t])) >= 5'd8;
+      end
+    end
+
     assign wdata_q = '0;
 
     /* verilator lint_off UNUSEDSIGNAL */

@@ -43,12 +43,11 @@ module slot_pipe
   // multiply slot
   output logic [4:0]       mul_a_s3,
   output logic [4:0]       mul_b_s3,
+  output logic [1:0]       mul_op_s3,
+  output logic             mul_asrc_s3,
+  output logic             twiddle_s3,
   output logic             chain_valid_s4,
-  output logic [1:0]       mul_op_s4,
-  output logic             mul_asrc_s4,
-  output logic             twiddle_s4,
   output logic             second_pass_s4,  // VMUL or VMULC on three lanes
-  output logic             second_pass_s5,
   output logic             slipped_s6,      // chain one edge late, at E7
   output logic             addend_load,     // bfy_r is read in this cycle
   output logic [4:0]       bfy_r_s5,
@@ -348,12 +347,11 @@ module slot_pipe
 
   assign mul_a_s3 = chain_s3.mul_a;
   assign mul_b_s3 = chain_s3.mul_b;
+  assign mul_op_s3 = chain_s3.mul_op;
+  assign mul_asrc_s3 = chain_s3.mul_asrc;
+  assign twiddle_s3 = chain_s3.twiddle;
   assign chain_valid_s4 = chain_v[4];
-  assign mul_op_s4 = chain_s4.mul_op;
-  assign mul_asrc_s4 = chain_s4.mul_asrc;
-  assign twiddle_s4 = chain_s4.twiddle;
   assign second_pass_s4 = chain_v[4] && chain_s4.second_pass;
-  assign second_pass_s5 = chain_slip;
   assign slipped_s6 = chain_v[6] && chain_s6.second_pass;
 
   // The butterfly slot of a two-pass multiply reads bfy_r one edge late too.

@@ -134,11 +134,13 @@ module twiddle_unit (
     on_border_e3 <= on_border_e2;
   end
 
-  // OCTANT FOLD, E4
+  // OCTANT FOLD
   // With the entry (c, -s), octant o gives (c, -s), (s, -c), (-s, -c), (-c, -s),
   // (-c, s), (-s, c), (s, c) and (c, s) for o = 0 to 7. On an octant border
   // an even octant gives an exact move and an odd one the 45-degree constant.
   // The twiddle word is 0 whenever the mode is not a multiply.
+  // The outputs are not registered here. The multiply slot registers them at
+  // E4 with the operands they are selected against.
   logic [31:0] twiddle [3];
   logic [2:0]  lane_mode [3];
 
@@ -204,25 +206,20 @@ module twiddle_unit (
     end
   end
 
-  // OUTPUT REGISTERS, E4
+  assign w1 = twiddle[0];
+  assign w2 = twiddle[1];
+  assign w3 = twiddle[2];
+  assign mode1 = lane_mode[0];
+  assign mode2 = lane_mode[1];
+  assign mode3 = lane_mode[2];
+
+  // BUS ANSWER, E4
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      mode1 <= MODE_ONE;
-      mode2 <= MODE_ONE;
-      mode3 <= MODE_ONE;
       tbl_ack <= 1'b0;
     end else begin
-      mode1 <= lane_mode[0];
-      mode2 <= lane_mode[1];
-      mode3 <= lane_mode[2];
       tbl_ack <= table_e3;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    w1 <= twiddle[0];
-    w2 <= twiddle[1];
-    w3 <= twiddle[2];
   end
 
   always_ff @(posedge clk) begin

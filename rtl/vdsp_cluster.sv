@@ -189,12 +189,11 @@ module vdsp_cluster
   logic             sout_s4;
   logic [4:0]       mul_a_s3;
   logic [4:0]       mul_b_s3;
+  logic [1:0]       mul_op_s3;
+  logic             mul_asrc_s3;
+  logic             twiddle_s3;
   logic             chain_valid_s4;
-  logic [1:0]       mul_op_s4;
-  logic             mul_asrc_s4;
-  logic             twiddle_s4;
   logic             second_pass_s4;
-  logic             second_pass_s5;
   logic             slipped_s6;
   logic             addend_load;
   logic [4:0]       bfy_r_s5;
@@ -244,12 +243,11 @@ module vdsp_cluster
     .sout_s4        (sout_s4),
     .mul_a_s3       (mul_a_s3),
     .mul_b_s3       (mul_b_s3),
+    .mul_op_s3      (mul_op_s3),
+    .mul_asrc_s3    (mul_asrc_s3),
+    .twiddle_s3     (twiddle_s3),
     .chain_valid_s4 (chain_valid_s4),
-    .mul_op_s4      (mul_op_s4),
-    .mul_asrc_s4    (mul_asrc_s4),
-    .twiddle_s4     (twiddle_s4),
     .second_pass_s4 (second_pass_s4),
-    .second_pass_s5 (second_pass_s5),
     .slipped_s6     (slipped_s6),
     .addend_load    (addend_load),
     .bfy_r_s5       (bfy_r_s5),
@@ -415,35 +413,45 @@ module vdsp_cluster
   );
 
   // MULTIPLY SLOT OPERANDS, E4
-  logic [127:0]     operand_rf_q;
-  logic [127:0]     operand_b_q;
   logic [3:0][31:0] operand_a;
   logic [3:0][31:0] operand_b;
   logic [3:0][2:0]  lane_mode;
-
-  always_ff @(posedge gclk_mul) begin
-    operand_rf_q <= rf_rdata0;
-    operand_b_q <= rf_rdata1;
-  end
-
-  assign operand_a = mul_asrc_s4 ? operand_rf_q : lane_q;
+  logic [3:0][31:0] operand_a_q;
+  logic [3:0][31:0] operand_b_q;
+  logic [3:0][2:0]  lane_mode_q;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      operand_b[i] = operand_b_q[32*i +: 32];
-      case (mul_op_s4)
+      operand_a[i] = mul_asrc_s3 ? rf_rdata0[32*i +: 32] : lane_data[i];
+      operand_b[i] = rf_rdata1[32*i +: 32];
+      case (mul_op_s3)
         MUL_VMUL: lane_mode[i] = CMUL_MUL;
         MUL_VMULC: lane_mode[i] = CMUL_MULC;
         default: lane_mode[i] = CMUL_ONE;
       endcase
     end
-    if (twiddle_s4) begin
+    if (twiddle_s3) begin
       operand_b[1] = tw_w1;
       operand_b[2] = tw_w2;
       operand_b[3] = tw_w3;
       lane_mode[1] = tw_mode1;
       lane_mode[2] = tw_mode2;
       lane_mode[3] = tw_mode3;
+    end
+  end
+
+  // With three lanes the lane 1 registers feed multiplier 0, and a two-pass
+  // multiply reloads them from lane 0 at E5. No other bundle is in stage 4
+  // then, because bundle_ready is low in the cycle after a VMUL or VMULC.
+  // second_pass_s4 is never set with four lanes.
+  always_ff @(posedge gclk_mul) begin
+    operand_a_q <= operand_a;
+    operand_b_q <= operand_b;
+    lane_mode_q <= lane_mode;
+    if (second_pass_s4) begin
+      operand_a_q[1] <= operand_a_q[0];
+      operand_b_q[1] <= operand_b_q[0];
+      lane_mode_q[1] <= lane_mode_q[0];
     end
   end
 
@@ -455,9 +463,9 @@ module vdsp_cluster
     for (genvar i = 0; i < 4; i++) begin : g_lane
       cmul_lane u_cmul (
         .clk  (gclk_mul),
-        .a    (operand_a[i]),
-        .b    (operand_b[i]),
-        .mode (lane_mode[i]),
+        .a    (operand_a_q[i]),
+        .b    (operand_b_q[i]),
+        .mode (lane_mode_q[i]),
         .y_re (products[i][35:18]),
         .y_im (products[i][17:0])
       );
@@ -465,7 +473,7 @@ module vdsp_cluster
 
     /* verilator lint_off UNUSEDSIGNAL */
     logic unused;
-    assign unused = ^{chain_valid_s4, second_pass_s4, second_pass_s5, slipped_s6};
+    assign unused = ^{chain_valid_s4, slipped_s6};
     /* verilator lint_on UNUSEDSIGNAL */
 
   end else begin : g_three
@@ -473,42 +481,22 @@ module vdsp_cluster
     // move, delayed to match. A two-pass multiply takes lane 0 through
     // multiplier 0 one cycle later and holds lanes 1 to 3 for that cycle.
     logic [2:0][35:0] multiplier_y;
-    logic [31:0]      second_a_q;
-    logic [31:0]      second_b_q;
-    logic [2:0]       second_mode_q;
     logic [35:0]      move_s5_q;
     logic [35:0]      move_s6_q;
     logic [2:0][35:0] held_q;
 
     always_ff @(posedge gclk_mul) begin
-      second_a_q <= operand_a[0];
-      second_b_q <= operand_b[0];
-      second_mode_q <= lane_mode[0];
-      move_s5_q <= {{2{operand_a[0][31]}}, operand_a[0][31:16], {2{operand_a[0][15]}}, operand_a[0][15:0]};
+      move_s5_q <= {{2{operand_a_q[0][31]}}, operand_a_q[0][31:16], {2{operand_a_q[0][15]}}, operand_a_q[0][15:0]};
       move_s6_q <= move_s5_q;
       held_q <= multiplier_y;
     end
 
     for (genvar k = 0; k < 3; k++) begin : g_lane
-      logic [31:0] a;
-      logic [31:0] b;
-      logic [2:0]  mode;
-
-      if (k == 0) begin : g_shared
-        assign a = second_pass_s5 ? second_a_q : operand_a[1];
-        assign b = second_pass_s5 ? second_b_q : operand_b[1];
-        assign mode = second_pass_s5 ? second_mode_q : lane_mode[1];
-      end else begin : g_single
-        assign a = operand_a[k+1];
-        assign b = operand_b[k+1];
-        assign mode = lane_mode[k+1];
-      end
-
       cmul_lane u_cmul (
         .clk  (gclk_mul),
-        .a    (a),
-        .b    (b),
-        .mode (mode),
+        .a    (operand_a_q[k+1]),
+        .b    (operand_b_q[k+1]),
+        .mode (lane_mode_q[k+1]),
         .y_re (multiplier_y[k][35:18]),
         .y_im (multiplier_y[k][17:0])
       );
@@ -521,7 +509,7 @@ module vdsp_cluster
 
     /* verilator lint_off UNUSEDSIGNAL */
     logic unused;
-    assign unused = ^{chain_valid_s4, second_pass_s4};
+    assign unused = chain_valid_s4;
     /* verilator lint_on UNUSEDSIGNAL */
 
   end
