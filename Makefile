@@ -149,7 +149,7 @@ check-tools:
 signoff_out = $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/$(1))
 
 bench:
-	$(SIGNOFF) run -j $(THREADS) $(CONFIG) --only lock,design,bench $(call signoff_out,bench)
+	$(SIGNOFF) run -j $(THREADS) $(CONFIG) --only lock,design,bench,coverage,mutants $(call signoff_out,bench)
 
 early: $(PLACED_DEF)
 	$(SIGNOFF) run -j $(THREADS) $(CONFIG) --early $(PLACED_DEF) $(call signoff_out,early)

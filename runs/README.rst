@@ -38,3 +38,13 @@ Figures that rest on the typical-only SRAM model are estimates.
      - not run
      - 58,562
      - r02_first_placement.rst
+   * - 03
+     - ``104b573``
+     - placement
+     - +37.1
+     - 0.0
+     - not run
+     - 0 (456 edges over adjusted capacity, all with free tracks)
+     - not run
+     - 58,302
+     - r03_operand_registers.rst
