@@ -9,10 +9,11 @@ case. Nothing was run in the review. The architecture was changed for every
 finding, and *Grundyism-VDSP cluster design specification* and
 *Grundyism-VDSP cluster interface* describe the result.
 
-The last column names the test or run that covers each finding. The tests
-are being written now, and each name is marked as planned until it exists.
-The bench runs are ``workload``, ``fft_cases``, ``fft_gaps``, ``vecops``,
-``hazards``, ``streams``, ``resets``, ``ahb`` and ``ready``.
+The last column names the test or run that covers each finding, and says
+where a part of it is not run yet. The bench runs are ``workload``,
+``fft_cases``, ``fft_gaps``, ``programs``, ``hazards``, ``streams``,
+``resets``, ``registers`` and ``ready``; all twelve runs of the bench pass at
+commit ``2983090`` with ``CMUL_LANES`` = 3.
 
 .. list-table::
    :header-rows: 1
@@ -36,9 +37,9 @@ The bench runs are ``workload``, ``fft_cases``, ``fft_gaps``, ``vecops``,
        write is still in flight returns the old value, as the interface
        specification states.
      - ``hazards``: store then load at distances 0 to 10, and a random mix of
-       loads, stores and butterflies against a transaction model (planned).
+       loads, stores and butterflies against a transaction model (passes).
        Assertions in the bank scheduler: one operation per bank per edge,
-       reads at E3, no write after E14 (planned).
+       reads at E3, no write after E14 (on in every bench run).
    * - DR-2
      - serious
      - Nothing drained a stage. The first butterfly of stage s + 1 reads
@@ -53,7 +54,7 @@ The bench runs are ``workload``, ``fft_cases``, ``fft_gaps``, ``vecops``,
      - ``fft_cases`` and ``fft_gaps``: small random input with full-scale
        samples only in the last butterflies of a stage, without and with
        one-cycle gaps at odd cycles in stages 2 and 4, bit-exact against the
-       reference model (planned).
+       reference model (passes).
    * - DR-3
      - serious
      - Stream stores accepted before the registered ``bundle_ready`` can fall
@@ -67,8 +68,8 @@ The bench runs are ``workload``, ``fft_cases``, ``fft_gaps``, ``vecops``,
      - ``streams``: a full symbol in and out with random ``tvalid`` and
        ``tready`` gaps of up to 16 cycles, compared beat by beat with the
        model, hints and ``STATUS`` flags, with the assertions of DR-1 on
-       (planned). ``ready``: the conditions for a low ``bundle_ready``
-       (planned).
+       (passes). ``ready``: the conditions for a low ``bundle_ready``
+       (passes).
    * - DR-4
      - serious
      - A two-stage synchronous reset lags both edges. ``rst_n`` falling just
@@ -83,8 +84,8 @@ The bench runs are ``workload``, ``fft_cases``, ``fft_gaps``, ``vecops``,
        reset.
      - ``resets``: each reset alone at random phase in mid-traffic, failing
        any handshake completed while that domain's reset is low, with a
-       write and a read in the first cycle after each release (planned).
-       ``ahb`` (planned).
+       write and a read in the first cycle after each release (passes).
+       ``registers`` (passes).
    * - DR-5
      - serious
      - A one-sided reset of the crossing FIFO. With writes pending, the core
@@ -93,9 +94,13 @@ The bench runs are ``workload``, ``fft_cases``, ``fft_gaps``, ``vecops``,
        then read as seven entries, so each slot was applied twice.
      - A reset of either side raises a flush. Both sides stop, clear their
        own pointers, and reopen after a handshake.
-     - ``resets`` and ``ahb``: each reset alone at each pointer value with 0
-       to 4 writes queued and several phase offsets, with a scoreboard that
-       fails any write applied twice or after a flush (planned).
+     - ``resets`` and ``registers``: each reset alone at random pointer
+       values with 0 to 4 writes queued and random phase offsets, with a
+       scoreboard that fails any write applied twice or after a flush
+       (passes). Every pointer value at every phase is not swept. A core
+       reset shorter than one ``hclk`` cycle during a bus-reset flush can
+       let one held write through after the core reset (seen once in 60
+       random seeds of a unit test of the bus port); open.
    * - DR-6
      - serious
      - Full-scale products overflow Q1.15. (0x7FFF + j 0x7FFF) x W^256 gives
@@ -104,10 +109,10 @@ The bench runs are ``workload``, ``fft_cases``, ``fft_gaps``, ``vecops``,
      - Products of 18 bits into adders of 20 bits, block shifts of 0 to 3
        bits, and rounding and saturation only where a result is written to a
        bank or the register file.
-     - ``vecops``: the two products above and full-scale ``VMUL`` and
-       ``VMULC`` (planned). ``fft_cases``: full-scale transforms of the
+     - ``programs``: the two products above and full-scale ``VMUL`` and
+       ``VMULC`` (passes). ``fft_cases``: full-scale transforms of the
        constant 0x7FFF + j 0x7FFF and of alternating signs, bit-exact
-       against the model (planned).
+       against the model (passes).
    * - DR-7
      - serious
      - With ``CMUL_LANES`` = 3 a vector-by-vector multiply needs two passes,
@@ -116,9 +121,10 @@ The bench runs are ``workload``, ``fft_cases``, ``fft_gaps``, ``vecops``,
      - The interface specification states the multiply slot for both lane
        counts. With three lanes the operation keeps a fixed latency, one
        cycle longer, and holds ``bundle_ready`` low for the next cycle.
-     - ``vecops`` (back-to-back vector multiplies) and ``workload`` (the
-       sustained transform), with the assertions of DR-1, on a build with
-       each lane count (planned). ``ready`` (planned).
+     - ``programs`` and ``ready`` (back-to-back vector multiplies) and
+       ``workload`` (the sustained transform), with the assertions of DR-1,
+       at three lanes (passes). The bench cannot override the lane count,
+       so four lanes are not run by it.
    * - DR-8
      - minor
      - W^512 (-j), and every other exponent on an octant border, was built
@@ -128,7 +134,7 @@ The bench runs are ``workload``, ``fft_cases``, ``fft_gaps``, ``vecops``,
        move and negation or with the constant 23,170 for the 45-degree
        values.
      - ``fft_cases``: full-scale random transforms, bit-exact against the
-       model (planned). A transform forms the border exponents 0, 256, 512
+       model (passes). A transform forms the border exponents 0, 256, 512
        and 768 only, so 1,024 and 1,280 cannot be checked at the ports.
    * - DR-9
      - minor
@@ -137,18 +143,21 @@ The bench runs are ``workload``, ``fft_cases``, ``fft_gaps``, ``vecops``,
        which leaves the multiplier split 20 to 80 ps of margin.
      - Budget restated with its subtraction (design specification, section
        "Timing").
-     - Run record of placed timing at SS with OCV and uncertainty, with the
-       worst slack of each pipeline stage (planned).
+     - Run records 02 and 03: placed timing at SS with the 5% derates and
+       uncertainty, with the worst slack of each pipeline stage (multiply
+       +50.5 ps, butterfly +65.5 ps in run 03). Not yet after the clock
+       tree.
    * - DR-10
      - minor, serious if frozen early
      - The area counted 5,700 um2 of cells with unscanned flops. Counted
        from the units it is about 6,400 um2, and the 165 x 132 um outline
        then starts at 47%.
-     - Outline sized with every flop counted as SDFHx1 (about 171 x 137 um),
-       and the padding footprint reported beside the utilization.
+     - Outline sized with every flop counted as SDFHx1, and the padding
+       footprint reported beside the utilization. Sized from the synthesized
+       netlist in this way, the die is 195.7 x 156.6 um (run 03), larger
+       than the 171 x 137 um of the first estimate.
      - The floorplan check script, which reads the utilization from the
-       placed, scan-inserted design and reports the padded density
-       (planned).
+       placed, scan-inserted design (46.0%, 47.6% with padding in run 03).
    * - DR-11
      - minor
      - One more register stage on the data path makes D = 8. An address
@@ -157,7 +166,7 @@ The bench runs are ``workload``, ``fft_cases``, ``fft_gaps``, ``vecops``,
      - D is kept odd. Spare cycles go on the address side in any number, or
        on the data path in pairs.
      - The ``fft_cycles`` figure of the sustained transform run,
-       ``workload`` (planned).
+       ``workload``: 3,116 cycles against 3,300.
    * - DR-12
      - minor
      - M5 straps over the SRAMs put power on a signal layer, although the
@@ -165,7 +174,7 @@ The bench runs are ``workload``, ``fft_cases``, ``fft_gaps``, ``vecops``,
      - One M9 VDD and VSS pair over each SRAM, with via stacks to its M4
        stripes, and via landings on M6 and M7 kept off the reserved tracks.
      - The rule report (no block metal in reserved tracks) and the static IR
-       drop within 3% (planned).
+       drop within 3% (not run yet: they need the routed database).
 
 The review also recomputed the following and found them to hold: the bank
 map gives each sample one bank and row; with D = 7 no read meets a writeback

@@ -112,7 +112,9 @@ With four lanes the units add up to about 53,000 cells. Buffering, hold
 repair and timing repair bring the placed design near the 55,000 instances
 that the requirements estimate. The count is taken at the first synthesis,
 and the parameter ``CMUL_LANES`` (3 or 4, planned 4) is then set to come
-nearest that size. One lane is worth about 3,700 cells.
+nearest that size. The first synthesis gave 55,182 standard cells with four
+lanes and 53,199 with three, and placement adds about 5,300, so
+``CMUL_LANES`` is 3 (run 01).
 
 Three lanes keep the transform rate. In a radix-4 butterfly lane 0 has the
 twiddle W^0 and bypasses the multipliers, and in a radix-2 pair lanes 0 and 2
@@ -171,37 +173,40 @@ the cycle before it.
      - the sequencer drives the bundle
      - bundle in the bundle register
    * - E1
-     - field decode
-     - slot fields, clock-gate enables
+     - field decode, address generation, digit reversal, transform
+       sequencing
+     - slot fields, lane addresses with their banks and rows, twiddle
+       exponents, clock-gate enables
    * - E2
-     - address generation, digit reversal, bank map, twiddle exponents
-     - bank and row of each lane, exponents, whether the read at E3 meets a
-       bank write
+     - arbitration against the write buffer, address crossbar, permutation
+       of the lanes' bank selects
+     - bank port registers next to each SRAM, twiddle SRAM addresses
    * - E3
-     - arbitration against the write buffer, address crossbar, octant fold
-     - sample and twiddle SRAM read edge
+     - SRAM input setup
+     - sample and twiddle SRAM read edge (the macros register their data)
    * - E4
-     - SRAM access (218 ps typical)
-     - read data in the bank port registers, twiddle words, register-file
-       operands of the multiply slot
+     - SRAM access (218 ps typical), forwarding from the write buffer, read
+       crossbar into lane order, octant fold, operand selection
+     - lanes, multiplier operands
    * - E5
-     - read crossbar, permutation, twiddle unfold
-     - permuted lanes, ``LD`` result in the register file, ``SOUT`` beat in
-       the output FIFO
+     - first multiply stage (Booth encoding and compression)
+     - partial products, ``LD`` result in the register file, ``SOUT`` beat
+       in the output FIFO
    * - E6
-     - first multiply stage
-     - partial products
-   * - E7
      - second multiply stage and rounding
      - 18-bit products
-   * - E8
+   * - E7
      - first adder level
-     - partial sums, ``SIN`` beat taken from the input FIFO
+     - partial sums
+   * - E8
+     - second adder level, block shift, rounding, saturation
+     - write data (chain result, ``ST`` data or the ``SIN`` beat taken from
+       the input FIFO)
    * - E9
-     - second adder level, block shift, rounding, saturation, detector class
-     - chain result, register-file write of the chain
+     - write crossbar, detector class
+     - bank port registers for the write, register-file write of the chain
    * - E10
-     - write crossbar
+     - SRAM input setup
      - sample SRAM write edge
 
 A bundle's bank writes land at E10, 10 cycles after acceptance, against the
@@ -615,11 +620,14 @@ Without the SRAMs and the 576 um2 keep-out, 18,990 um2 are left for cells,
 at a density of about 34% (37% with padding), well below the 60% at which
 the reference processor's placement stalled.
 
-The outline is fixed at RTL freeze. RTL freeze has not been declared, so the
-figures above are the estimate from the unit table. They will be redone from
-the first synthesis on the same basis, and the project's
-floorplan check reports the plain and the padded utilization of the placed,
-scan-inserted design.
+The outline is fixed at RTL freeze, which has not been declared. Until then
+the floorplan stage sizes it from the synthesized netlist on the same basis.
+At commit ``2983090`` (run 03) that gives 8,957 um2 of cells with 11,638
+flops counted as SDFHx1, and a die of 195.696 x 156.600 um (core 191.376 x
+152.280 um), about 15% larger in each direction than the estimate above,
+because the slot pipelines carry more registers than the unit table counted.
+The project's floorplan check reports the plain and the padded utilization of
+the placed, scan-inserted design (46.0% and 47.6% in run 03).
 
 Macros
 ~~~~~~
