@@ -11,6 +11,8 @@ class vdsp_flight;
   bit          vmul_two_pass;
   int          chain_edge;            // register-file write of the chain result
   int          wb_edge;               // bank write of ST, WB or SIN
+  bit          sin_hinted;            // the bundle before set sin_next
+  bit          sout_hinted;           // the bundle before set sout_next
 
   logic [31:0] rd[4];                 // read lanes after the permutation
   bit          rd_known[4];

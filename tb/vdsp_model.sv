@@ -22,6 +22,7 @@ class vdsp_model;
   int accepted;
   int sout_pushed;
   int transforms;
+  int hinted_misses;                  // SIN underruns and SOUT overruns after a hint
 
   vdsp_flight        flights[$];
   vdsp_tb_pkg::beat_t in_fifo[$];
@@ -48,6 +49,7 @@ class vdsp_model;
     accepted = 0;
     sout_pushed = 0;
     transforms = 0;
+    hinted_misses = 0;
     reset_core();
   endfunction
 
@@ -258,6 +260,8 @@ class vdsp_model;
       if (fl.f.ls0_op == vdsp_tb_pkg::LS0_SOUT && t == fl.e0 + 5) begin
         if (out_fifo.size() >= 8) begin
           overrun = 1;
+          if (fl.sout_hinted)
+            hinted_misses++;
         end else begin
           vdsp_expected_beat b = new();
           for (int i = 0; i < 4; i++) begin
@@ -278,6 +282,8 @@ class vdsp_model;
       if (fl.f.ls1_op == vdsp_tb_pkg::LS1_SIN && t == fl.e0 + 8) begin
         if (in_fifo.size() == 0) begin
           underrun = 1;
+          if (fl.sin_hinted)
+            hinted_misses++;
           for (int i = 0; i < 4; i++) begin
             fl.store[i] = '0;
             fl.store_known[i] = 1;

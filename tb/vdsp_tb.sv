@@ -245,6 +245,14 @@ module vdsp_tb;
   realtime fft_start_time;
   realtime fft_end_time;
 
+  // Butterfly issue schedule of the running transform
+  bit      issue_active;              // butterflies are left to issue
+  int      issue_stage;
+  int      issue_count[2];            // butterflies issued per half in the stage
+  int      issue_barrier_end;         // first edge at which the stage may issue
+  int      issue_half[int];           // half of the butterfly with WB accepted at an edge
+  int      hinted_misses_seen;
+
   // Reset bookkeeping
   bit      core_in_reset;
   int      rise_edges;
@@ -329,12 +337,51 @@ module vdsp_tb;
     return 0;
   endfunction
 
+  // TRANSFORM ISSUE SCHEDULE
+  // A half is open at edge t when it has butterflies left and the writeback at the read
+  // edge t + 3 (of the butterfly accepted at t - 7) does not use it.
+  function automatic bit half_open(int h, int t);
+    return issue_count[h] < 256 && !(issue_half.exists(t - 7) && issue_half[t - 7] == h);
+  endfunction
+
+  function automatic bit issue_blocked(int t);
+    return issue_active && (t < issue_barrier_end || (!half_open(0, t) && !half_open(1, t)));
+  endfunction
+
+  function automatic void issue_butterfly(int t, bit writeback);
+    int h;
+    if (half_open(0, t) && half_open(1, t))
+      h = (issue_count[1] < issue_count[0]) ? 1 : 0;
+    else if (half_open(0, t))
+      h = 0;
+    else if (half_open(1, t))
+      h = 1;
+    else
+      h = (issue_count[0] >= 256) ? 1 : 0;
+    issue_count[h]++;
+    if (writeback)
+      issue_half[t] = h;
+    if (issue_half.exists(t - 8))
+      issue_half.delete(t - 8);
+    if (issue_count[0] == 256 && issue_count[1] == 256) begin
+      if (issue_stage == 5) begin
+        issue_active = 0;
+      end else begin
+        issue_stage++;
+        issue_count = '{0, 0};
+        issue_barrier_end = t + 8;
+      end
+    end
+  endfunction
+
   function automatic void core_reset_seen();
     model.reset_core();
     if (fft_running || cycle <= fft_end_edge)
       model.forget_memory();
     fft_running = 0;
     fft_end_edge = -100;
+    issue_active = 0;
+    issue_half.delete();
     beats_accepted = 0;
     sin_accepted = 0;
     sout_accepted = 0;
@@ -359,6 +406,7 @@ module vdsp_tb;
     bit  take_bundle;
     bit  take_in;
     bit  take_out;
+    bit  other_low;
     bit  allowed_low;
 
     t = cycle + 1;
@@ -394,8 +442,9 @@ module vdsp_tb;
     take_out = m_axis_tvalid && m_axis_tready;
 
     // bundle_ready against the hold list
-    allowed_low = lanes_probe || fft_running || (t - 1 <= fft_end_edge + 2) || collision_near(t - 1)
-                  || hold_sin[0] || hold_sin[1] || hold_sout[0] || hold_sout[1] || (vmul_edge == t - 1);
+    other_low = lanes_probe || collision_near(t - 1) || hold_sin[0] || hold_sin[1] || hold_sout[0] || hold_sout[1]
+                || (vmul_edge == t - 1);
+    allowed_low = other_low || fft_running || (t - 1 <= fft_end_edge + 2);
     if (!bundle_ready && !allowed_low)
       fail($sformatf("bundle_ready low with no hold of the list (last bundle %h at edge %0d, input FIFO %0d, output FIFO %0d, bank reads %b, writes %b at edge %0d)",
                      last_bundle, last_accept_edge, model.in_fifo.size(), model.out_fifo.size(),
@@ -403,6 +452,21 @@ module vdsp_tb;
                      model.write_banks.exists(t - 1) ? model.write_banks[t - 1] : 8'h0, t - 1));
     if (bundle_ready && model.lanes3 && vmul_edge == t - 1)
       fail("bundle_ready high in the cycle after a two-pass multiply");
+
+    // holds that are exact in the specification
+    if (bundle_ready && hold_sin[0])
+      fail($sformatf("bundle_ready high after sin_next with %0d beats in the input FIFO and %0d SIN bundles to take them",
+                     model.in_fifo.size(), model.pending(8, 1, t - 1)));
+    if (bundle_ready && hold_sout[0])
+      fail($sformatf("bundle_ready high after sout_next with %0d beats in the output FIFO and %0d SOUT bundles to push",
+                     model.out_fifo.size(), model.pending(5, 0, t - 1)));
+    if (bundle_ready && issue_blocked(t))
+      fail($sformatf("bundle_ready high in stage %0d with butterflies %0d and %0d issued, but the next can't issue (barrier to edge %0d, writeback half %0d)",
+                     issue_stage, issue_count[0], issue_count[1], issue_barrier_end,
+                     issue_half.exists(t - 7) ? issue_half[t - 7] : -1));
+    if (!bundle_ready && issue_active && !issue_blocked(t) && !other_low)
+      fail($sformatf("bundle_ready low in stage %0d with butterflies %0d and %0d issued, although the next can issue",
+                     issue_stage, issue_count[0], issue_count[1]));
 
     // input stream room
     if (!s_axis_tready && in_level[0] < 8 && in_level[1] < 8)
@@ -423,6 +487,10 @@ module vdsp_tb;
     m_last_before = m_axis_tlast;
 
     model.edge_step(t);
+    if (model.hinted_misses != hinted_misses_seen) begin
+      fail("SIN underrun or SOUT overrun although the bundle before it set the hint");
+      hinted_misses_seen = model.hinted_misses;
+    end
 
     if (take_bundle)
       bundle_accepted(t);
@@ -465,6 +533,8 @@ module vdsp_tb;
   function automatic void bundle_accepted(int t);
     vdsp_flight fl;
     fl = model.accept(bundle_current, t);
+    fl.sin_hinted = last_sin_next;
+    fl.sout_hinted = last_sout_next;
     bundle_taken = 1;
     last_bundle = bundle_current;
     last_accept_edge = t;
@@ -484,7 +554,13 @@ module vdsp_tb;
         fft_start_edge = t;
         fft_start_time = $realtime + 0.1 * period;
         fft_count = 0;
+        issue_active = 1;
+        issue_stage = 0;
+        issue_count = '{0, 0};
+        issue_barrier_end = t;
       end
+      if (issue_active)
+        issue_butterfly(t, fl.f.ls1_op == LS1_WB);
       if (fft_running) begin
         if (fft_count > 0 && fft_count % 512 == 0 && t - fft_previous_edge < 8)
           fail($sformatf("stage %0d started %0d edges after the last butterfly of stage %0d",
@@ -1038,22 +1114,34 @@ module vdsp_tb;
     wait_out(target);
   endtask
 
-  // Optional one-cycle gaps before odd butterflies of stages 2 and 4, most of them near the stage end.
-  task automatic run_transform(bit gaps);
+  // Gaps in bundle_valid before butterflies: 0 none, 1 one cycle before odd butterflies of
+  // stages 2 and 4 (most of them near the stage end), 2 one to three cycles anywhere, dense
+  // in the last 40 butterflies of a stage where one half runs out and the other is blocked.
+  function automatic void queue_transform(int gaps, int first_bundle = 0);
     int gap;
-    for (int k = 0; k < FFT_BUNDLES; k++) begin
+    for (int k = first_bundle; k < FFT_BUNDLES; k++) begin
       int stage = k / 512;
       int position = k % 512;
       gap = 0;
-      if (gaps && (stage == 2 || stage == 4) && position % 2 == 1)
+      if (gaps == 1 && (stage == 2 || stage == 4) && position % 2 == 1)
         gap = (position > 470 || rand_below(8) == 0) ? 1 : 0;
+      if (gaps == 2 && k > 0)
+        gap = (rand_below((position > 471) ? 3 : 12) == 0) ? 1 + rand_below(3) : 0;
       void'(queue_bundle(fft_bundle(k == 0), gap));
     end
-    fft_dense = !gaps;
+    fft_dense = (gaps == 0);
+  endfunction
+
+  task automatic wait_transform();
     wait_bundles();
     while (fft_running || cycle <= fft_end_edge + 2)
       @(posedge clk);
     fft_dense = 0;
+  endtask
+
+  task automatic run_transform(int gaps);
+    queue_transform(gaps);
+    wait_transform();
   endtask
 
   task automatic check_status(string where);
@@ -1073,7 +1161,7 @@ module vdsp_tb;
   endtask
 
   // One transform case from its reference files
-  task automatic fft_case(string name, bit gaps);
+  task automatic fft_case(string name, int gaps);
     logic [191:0] values[$];
     beat_t        beats[$];
     logic [31:0]  config_value;
@@ -1144,6 +1232,8 @@ module vdsp_tb;
     fft_case("lastbfly2", 1);
     fft_case("lastbfly4", 0);
     fft_case("lastbfly4", 1);
+    fft_case("lastbfly", 2);
+    fft_case("lastbfly4", 2);
     check_status("fft_gaps");
   endtask
 
@@ -1599,6 +1689,7 @@ module vdsp_tb;
   task automatic test_ready();
     int   held;
     int   follower;
+    int   run[12];
     fields_t f;
 
     init_memory(64);
@@ -1627,6 +1718,48 @@ module vdsp_tb;
       fail("bundle after sin_next not accepted once a beat arrived");
     void'(queue_bundle(nop_bundle(1, 0)));
     void'(queue_bundle(sin_bundle(0, 0, 0, 36, 0)));
+    wait_quiet();
+
+    // eight SIN bundles in flight from a full input FIFO
+    for (int k = model.in_fifo.size(); k < 8; k++)
+      queue_frame_beat(rand_beat());
+    wait_in_queue();
+    wait_cycles(4);
+    void'(queue_bundle(nop_bundle(1, 0)));
+    for (int k = 0; k < 12; k++)
+      run[k] = queue_bundle(sin_bundle(k < 11, 0, 0, 256 + 4 * k, 0));
+    wait_cycles(40);
+    for (int k = 1; k < 8; k++)
+      if (!tag_edge.exists(run[k]) || tag_edge[run[k]] != tag_edge[run[0]] + k)
+        fail($sformatf("SIN bundle %0d of a run from a full input FIFO not accepted on consecutive edges", k));
+    if (tag_edge.exists(run[8]))
+      fail("ninth SIN accepted while eight SIN bundles in flight hold the eight beats of the input FIFO");
+    for (int k = 0; k < 4; k++)
+      queue_frame_beat(rand_beat());
+    wait_quiet();
+    if (!tag_edge.exists(run[11]))
+      fail("SIN run not accepted after its beats arrived");
+    for (int k = 0; k < 12; k++)
+      void'(queue_bundle(single_sout(256 + 4 * k)));
+    wait_quiet();
+
+    // eight SIN bundles in flight without hints, then hinted ones
+    for (int k = model.in_fifo.size(); k < 8; k++)
+      queue_frame_beat(rand_beat());
+    wait_in_queue();
+    wait_cycles(4);
+    for (int k = 0; k < 4; k++)
+      queue_frame_beat(rand_beat());
+    for (int k = 0; k < 12; k++)
+      run[k] = queue_bundle(sin_bundle(k >= 8 && k < 11, 0, 0, 320 + 4 * k, 0));
+    wait_quiet();
+    for (int k = 1; k < 9; k++)
+      if (!tag_edge.exists(run[k]) || tag_edge[run[k]] != tag_edge[run[0]] + k)
+        fail($sformatf("SIN bundle %0d of an unhinted run not accepted on consecutive edges", k));
+    if (tag_edge.exists(run[9]) && tag_edge[run[9]] == tag_edge[run[8]] + 1)
+      fail("SIN accepted at the edge after a hinted SIN with eight SIN bundles in flight");
+    for (int k = 0; k < 12; k++)
+      void'(queue_bundle(single_sout(320 + 4 * k)));
     wait_quiet();
 
     // sout_next with a full output FIFO
@@ -1721,6 +1854,7 @@ module vdsp_tb;
     logic [31:0]  value;
     logic [31:0]  previous;
     logic [31:0]  candidates[$];
+    logic [31:0]  read_words[2];
     bit           error;
     vdsp_bus_item item;
 
@@ -1762,6 +1896,22 @@ module vdsp_tb;
     bus_sync();
     check_status("after reset in a transform");
 
+    // short core reset in a gapped transform, then a gapped transform from the first cycle
+    queue_transform(2);
+    first = 600 + rand_below(400);
+    while (fft_count < first)
+      @(posedge clk);
+    core_reset_assert();
+    flush_bundles();
+    flush_beats();
+    first = offer_first(fft_bundle(1), rand_beat());
+    queue_transform(2, 1);
+    core_reset_release(rand_below(2));
+    wait_transform();
+    check_first_cycle(first);
+    bus_sync();
+    check_status("after reset in a gapped transform");
+
     // core reset in mid-traffic
     init_memory(64);
     random_traffic(400);
@@ -1771,6 +1921,11 @@ module vdsp_tb;
     void'(bus_write(REG_CONFIG, 3));
     void'(bus_write(REG_CONFIG, 4));
     void'(bus_write(REG_CONFIG, 5));
+
+    // The CONFIG writes must be on the bus before the reset, because one that starts after
+    // the core is out of reset is applied and CONFIG is then no longer 0.
+    while (bus_queue.size() > 0)
+      @(posedge hclk);
     fork
       bus_traffic_during_reset();
     join_none
@@ -1867,6 +2022,37 @@ module vdsp_tb;
       void'(bus_check(REG_CONFIG, value, 32'h7));
       bus_sync();
     end
+
+    // bus resets while a read answer crosses back, at every delay from the address phase
+    read_words[0] = rand_word();
+    read_words[1] = rand_word();
+    void'(bus_write(REG_TWIDDLE + 4 * 120, read_words[0]));
+    void'(bus_write(REG_TWIDDLE + 4 * 121, read_words[1]));
+    bus_sync();
+    for (int rep = 0; rep < 24; rep++) begin
+      item = bus_check(REG_TWIDDLE + 4 * 120, read_words[0]);
+      while (bus_data != item && !item.done)
+        @(posedge hclk);
+      repeat (rep / 2)
+        @(posedge hclk);
+      bus_reset_pulse(1 + rand_below(2), 1);
+      void'(bus_check(REG_TWIDDLE + 4 * 121, read_words[1]));
+      void'(bus_check(REG_TWIDDLE + 4 * 120, read_words[0]));
+      bus_sync();
+    end
+
+    // core resets while a read is with the core or on its way back
+    for (int rep = 0; rep < 12; rep++) begin
+      item = bus_check(REG_TWIDDLE + 4 * 121, read_words[1]);
+      while (bus_data != item && !item.done)
+        @(posedge hclk);
+      repeat (rep / 2)
+        @(posedge hclk);
+      core_reset_pulse(rand_below(4));
+      void'(bus_check(REG_TWIDDLE + 4 * 120, read_words[0]));
+      void'(bus_check(REG_TWIDDLE + 4 * 121, read_words[1]));
+      bus_sync();
+    end
     void'(bus_write(REG_CONFIG, 0));
     bus_sync();
     check_status("resets");
@@ -1899,6 +2085,8 @@ module vdsp_tb;
     lanes_probe = 0;
     fft_running = 0;
     fft_end_edge = -100;
+    issue_active = 0;
+    hinted_misses_seen = 0;
     fft_dense = 0;
     fft_cycles = 0;
     core_in_reset = 1;
