@@ -91,3 +91,30 @@ set padding_sites      1
 set padding_patterns   {DFF* SDF* DLL* DHL* FA* XOR* XNOR*}
 set place_density      0.62
 set routing_adjustment 0.25
+
+# CORNERS
+# Hold is repaired at the fast corner beside the slow one. The SRAM has one view,
+# which serves both, with the 10% derate of the constraints.
+set fast_libs      [lmap lib $slow_libs {string map {_SS_ _FF_} $lib}]
+
+# CLOCK TREE
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer  BUFx16f_ASAP7_75t_L
+set clock_max_skew     40                 ;# ps, half the limit, the rest for routing
+set clock_max_slew     45                 ;# ps; an aim of 65 read 72 ps at typical after routing, against 60
+set sram_clock_pin     clk
+set clock_ports        {clk hclk}
+set trunk_access_margin 0.2               ;# um around a cell where pin-access metal below M6 may lie
+
+# TIMING REPAIR
+set setup_margin       10                 ;# ps
+set hold_margin        20                 ;# ps, sign-off extraction read about 10 ps less hold than the estimate
+set slvt_pattern       *_ASAP7_75t_SL
+set slvt_share_limit   0.28
+
+# ROUTING
+set route_congestion_iterations 100
+set detail_route_end_iteration 64
+
+# FINISH
+set filler_masters     {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}  ;# each threshold voltage, to match the implant of the cells beside

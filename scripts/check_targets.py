@@ -225,7 +225,7 @@ def outline_rows(data):
 
 def main():
     parser = argparse.ArgumentParser(description="Hold a layout database to the targets that the sign-off command does not measure.")
-    parser.add_argument("--database", help="laypnr database (.odb) to read through --pnr")
+    parser.add_argument("--database", help="layout database (.odb) to read through --pnr")
     parser.add_argument("--report", required=True, help="database report: written here, or read when --database is not given")
     parser.add_argument("--pnr", help="the layout tool's command line")
     parser.add_argument("--script", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "targets.tcl"))
