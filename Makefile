@@ -13,7 +13,7 @@ space := $(empty) $(empty)
 comma := ,
 
 .DELETE_ON_ERROR:
-.PHONY: all check-tools synth flow lec early bench tests ci ci-steps clean FORCE
+.PHONY: all check-tools synth flow lec early bench tests signoff ci ci-steps clean FORCE
 
 all: synth
 
@@ -153,6 +153,15 @@ bench:
 
 early: $(PLACED_DEF)
 	$(SIGNOFF) run -j $(THREADS) $(CONFIG) --early $(PLACED_DEF) $(call signoff_out,early)
+
+# FULL SIGN-OFF
+# The whole flow to GDS, the sign-off command on it, the rule report and the
+# project's own checks. Every part runs; the call fails if any failed.
+signoff: synth layout
+	@failed=""; \
+	$(SIGNOFF) run -j $(THREADS) $(CONFIG) $(call signoff_out,signoff) || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 # PROJECT TESTS
 # The reference model, its generated cases and the floorplan check's bad inputs.
