@@ -620,12 +620,33 @@ Without the SRAMs and the 576 um2 keep-out, 18,990 um2 are left for cells,
 at a density of about 34% (37% with padding), well below the 60% at which
 the reference processor's placement stalled.
 
-The outline is fixed at RTL freeze, which has not been declared. Until then
-the floorplan stage sizes it from the synthesized netlist on the same basis.
-At commit ``2983090`` (run 03) that gives 8,957 um2 of cells with 11,638
-flops counted as SDFHx1, and a die of 195.696 x 156.600 um (core 191.376 x
-152.280 um), about 15% larger in each direction than the estimate above,
-because the slot pipelines carry more registers than the unit table counted.
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``104b573`` with ``CMUL_LANES`` = 3. Its
+synthesis has 53,285 standard cells (11,640 registers) and 11 SRAMs, and the
+placed design 58,302 standard cells without taps (run 03). The floorplan stage
+sized the outline from that netlist on the basis above: 8,957 um2 of cells
+with every flop counted as SDFHx1, and 3,862 um2 of SRAM, at 44.0%. The
+outline is now fixed in the flow's settings:
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+     - Height (um)
+   * - die
+     - 195.696
+     - 156.600
+   * - core
+     - 191.376
+     - 152.280
+
+It is about 15% larger in each direction than the estimate above, because
+the slot pipelines carry more registers than the unit table counted. An RTL
+change after the freeze needs a reason from a report, a review or a failing
+test, given in its commit message.
 The project's floorplan check reports the plain and the padded utilization of
 the placed, scan-inserted design (46.0% and 47.6% in run 03).
 

@@ -28,7 +28,7 @@ set site_width     0.054
 # FLOORPLAN
 set target_utilization 0.44
 set aspect_ratio       1.25               ;# width over height
-set frozen_die         {}                 ;# width and height in um, fixed at RTL freeze
+set frozen_die         {195.696 156.600}  ;# width and height in um, fixed at RTL freeze
 set scan_flop_area     [expr {1.350 * 0.270}]   ;# SDFHx1, counted for every flop with a scan twin
 set core_margin        2.16               ;# 8 rows and 40 sites, keeps macros on the M4 pin grid
 set macro_grid         2.16               ;# macro heights, a multiple of the row height and the M4 pitch
