@@ -48,3 +48,13 @@ Figures that rest on the typical-only SRAM model are estimates.
      - not run
      - 58,302
      - r03_operand_registers.rst
+   * - 04
+     - ``003a816``
+     - GDS and a whole sign-off run
+     - +28.5 (sign-off)
+     - 0.0
+     - +12.6 func FF; -177.8 shift SS (two ``hresetn`` paths)
+     - 0
+     - 0 (router)
+     - 65,141
+     - r04_first_full_pass.rst
