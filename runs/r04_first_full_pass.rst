@@ -92,4 +92,56 @@ bounded crossing. The tester holds the bus reset inactive while it shifts, so
 ``9962f37``). That fix has been checked only by a partial sign-off run of the
 timing checks on this layout (run record addendum below), not by a whole run.
 
-The remaining checks of the whole run are listed below as they completed.
+The rest of the whole run::
+
+    PASS  macros       7 of 7 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  gatesim      24 of 24 items passed
+    FAIL  drc          3 of 4 items passed
+          fail rule/M8.S.5: 14 of 'Min. spacing between two M8' edges, when
+          one of the edges is >= 80 nm and < 120 nm : 80nm' at (115.69, 37.04)
+          in vdsp_cluster, (132.98, 106.16) in vdsp_cluster, (150.25, 28.40)
+          in vdsp_cluster and 11 more; stock blocks have none
+    FAIL  rtl          5 of 6 items passed
+          fail registers: 432 of 11651 registers' next states differ from the
+          RTL: g_three.g_lane[0].u_cmul.carry_q[0][10], ...
+    FAIL  exceptions   2 of 3 items passed
+          fail paths: 2 of 11 exceptions match no path in any mode:
+          set_max_delay at constraints/shift.sdc:62, set_false_path at
+          constraints/shift.sdc:63
+    PASS  constrained  19 of 19 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  sdc          23 of 23 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  goals        1 of 1 items passed
+    ERROR record       0 of 1 items passed
+    SIGNOFF FAIL vdsp_cluster (not signed off): 24 passed; failed: rtl, drc,
+    slack, exceptions, record
+
+The run's figures: ``bench_fft_cycles`` 3,116, 53,285 synthesized cells,
+die 30,646 um2, cell area 10,032 um2, 556,500 um of signal wire, 57.7 mW at
+the workload (typical corner; the SRAMs' share is the 1.5 mW each that the
+limits add, so the figure is an estimate).
+
+Causes and what follows:
+
+- ``slack``: the ``shift`` mode's ``hresetn`` hold miss above. With
+  ``hresetn`` held at 1 in ``shift.sdc``, a partial run of the slack check on
+  the same layout (run directory ``so_shift``) passed 42 of 42 items.
+- ``rtl``: every differing register is in the multiplier lanes' first stage
+  (414 differ, 37 have no partner). Synthesis re-encodes the carry-save rows
+  that stage registers. The project's equivalence check proves the placed
+  netlist equal to the RTL as a whole in every CI run, and ``equiv`` passed
+  here, so the lanes are listed under ``[[retimed]]``. No whole run has judged
+  that yet.
+- ``drc``: 14 M8 spacing markers, in the power grid (the block routes no
+  signal on M8). The grid stage is to be changed; open.
+- ``exceptions``: the delay bound and hold false path on ``rst_n`` in
+  ``shift.sdc`` match no path in the ``shift`` mode. They stay until a run
+  shows that mode fully constrained without them; open.
+- ``record``: ``runs/signoff.csv`` is written by a whole run with
+  ``--record``; open until the next whole run.
+
+The two mutants that survive (19, 109) change no output at the ports; the
+testbench's README says why.
