@@ -145,8 +145,8 @@ commit ``2983090`` with ``CMUL_LANES`` = 3.
        "Timing").
      - Run records 02 and 03: placed timing at SS with the 5% derates and
        uncertainty, with the worst slack of each pipeline stage (multiply
-       +50.5 ps, butterfly +65.5 ps in run 03). Not yet after the clock
-       tree.
+       +50.5 ps, butterfly +65.5 ps in run 03), and run 04's whole
+       sign-off run on the routed layout (setup +28.5 ps at SS).
    * - DR-10
      - minor, serious if frozen early
      - The area counted 5,700 um2 of cells with unscanned flops. Counted
@@ -173,8 +173,9 @@ commit ``2983090`` with ``CMUL_LANES`` = 3.
        SRAMs' M4 supply stripes can be reached from M9 directly.
      - One M9 VDD and VSS pair over each SRAM, with via stacks to its M4
        stripes, and via landings on M6 and M7 kept off the reserved tracks.
-     - The rule report (no block metal in reserved tracks) and the static IR
-       drop within 3% (not run yet: they need the routed database).
+     - The rule report (no block metal in reserved tracks: 0 in run 04) and
+       the static IR drop within 3% (0.68% in run 04, an estimate on the
+       typical-only SRAM views).
 
 The review also recomputed the following and found them to hold: the bank
 map gives each sample one bank and row; with D = 7 no read meets a writeback
