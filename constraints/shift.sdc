@@ -48,12 +48,20 @@ set_output_delay {*}$clk_outside -min 0 [get_ports {scan_out[*]}]
 # AHB-LITE PORT (hclk)
 set hclk_outside [at_mean_arrival hclk]
 
-set bus_inputs [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hwdata[*] hready}]
+set bus_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hwdata[*] hready}]
 set bus_outputs [get_ports {hreadyout hrdata[*] hresp}]
 set_input_delay {*}$hclk_outside -max 2000 $bus_inputs
 set_input_delay {*}$hclk_outside -min 0 $bus_inputs
 set_output_delay {*}$hclk_outside -max 2000 $bus_outputs
 set_output_delay {*}$hclk_outside -min 0 $bus_outputs
+
+# BUS RESET
+# The tester holds the bus reset inactive while it shifts. Timed as a data input
+# here, hresetn would reach the clk side's reset synchronizers with the two clocks
+# in phase and miss hold by the insertion difference of the two trees, although
+# those flops are synchronizer first stages that functional mode bounds as a
+# crossing.
+set_case_analysis 1 [get_ports hresetn]
 
 # CORE RESET
 # rst_n is asynchronous in every mode. It drives the asynchronous pins of the reset
