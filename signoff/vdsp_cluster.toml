@@ -102,6 +102,11 @@ from = ["u_ahb.u_answer_fifo.entries"]
 to = ["u_ahb.hrdata"]
 reason = "read-answer FIFO words, read on hclk only after the synchronized write pointer shows them written"
 
+# RETIMED REGISTERS
+[[retimed]]
+registers = ["g_three.g_lane*.u_cmul.*"]
+reason = "synthesis re-encodes the carry-save rows that the first multiplier stage registers, so 414 of them differ from the RTL one by one and 37 have no partner (run 04); the project's equivalence check proves the netlist equal to the RTL as a whole"
+
 # POWER
 [power]
 workload = "test=workload"
