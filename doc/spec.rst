@@ -637,16 +637,22 @@ outline is now fixed in the flow's settings:
      - Width (um)
      - Height (um)
    * - die
-     - 195.696
-     - 156.600
+     - 195.840
+     - 156.800
    * - core
-     - 191.376
+     - 191.484
      - 152.280
 
 It is about 15% larger in each direction than the estimate above, because
 the slot pipelines carry more registers than the unit table counted. An RTL
 change after the freeze needs a reason from a report, a review or a failing
 test, given in its commit message.
+
+The outline first frozen was 195.696 x 156.600 um. It was rounded to whole
+reserved-track pitches (0.320 um), so that copies keep the top level's tracks
+(design review finding DR-18). The core keeps its south-west margin of
+2.16 um and whole rows and sites, and the east and north margins take the
+rest (2.196 and 2.360 um). Utilization stays at 44.0%.
 The project's floorplan check reports the plain and the padded utilization of
 the placed, scan-inserted design (46.0% and 47.6% in run 03).
 
@@ -728,6 +734,12 @@ Signals route on M2 to M7 (M1 inside the cells). Power uses M1 and M2 rails
 and M8 and M9 straps, joined by via stacks. Every fifth track of M6 and M7 is
 blocked for the block's wires, and each via landing on M6 or M7 is
 placed between the reserved tracks.
+
+The M6 and M7 tracks (pitch 0.064 um) start 0.160 um from the die's south and
+west edges, so the reserved tracks lie at 0.160 + 0.320k um. The die is a
+whole number of 0.320 um pitches each way, so the pattern is the same seen
+from the opposite edge, and a mirrored or rotated copy keeps it (see
+Integration notes).
 
 Clock tree
 ----------
@@ -896,3 +908,24 @@ these views:
      - the constraints of each mode (``func``, ``shift``)
    * - rule report
      - the three zero counts of the manufacturability rules
+
+Integration notes
+~~~~~~~~~~~~~~~~~
+
+- The block's origin is the south-west corner of its die, 195.840 x
+  156.800 um. Its reserved M6 and M7 tracks lie at 0.160 + 0.320k um from
+  the die's south edge (M6) and west edge (M7).
+- A copy must be placed with its origin at a whole multiple of 0.320 um from
+  the chip's reserved-track origin less 0.160 um in each direction, so that its
+  reserved tracks fall on the chip's. Since the die is a whole number of
+  0.320 um pitches, a copy in any of the orientations R0, MX, MY and R180
+  keeps the pattern. The chip's M6 and M7 tracks must have the 0.064 um pitch
+  of the kit and their reserved tracks at every fifth.
+- The block has no pin and no metal on M8 and M9 outside its supply straps,
+  which are VDD and VSS pins on M9 across the core. The chip's grid joins
+  them from above.
+- The 24 x 24 um keep-out at the south-west corner of each copy holds the
+  chip's process monitor. It is free of cells and of metal on M1 to M4.
+- The rule report of the final database gives zero block wires on reserved
+  tracks, measured in the block's own coordinates. It holds for every copy
+  placed by the rules above, and for no other placement.

@@ -35,12 +35,16 @@ if {[llength $frozen_die] == 2} {
     set die_height [expr {(2*$m*(1+$a) + sqrt(pow(2*$m*(1+$a), 2) - 4*$a*(4*$m*$m - $core_area))) / (2*$a)}]
     set die_width  [expr {$a * $die_height}]
 }
-set core_rows  [expr {round(($die_height - 2*$m) / $row_height)}]
-set core_sites [expr {round(($die_width - 2*$m) / $site_width)}]
+
+# The die is a whole number of reserved-track pitches each way, so that copies
+# side by side keep the top level's tracks. The core fills it with whole rows
+# and sites from the south-west margin.
+set die_width   [expr {$outline_grid * round($die_width / $outline_grid)}]
+set die_height  [expr {$outline_grid * round($die_height / $outline_grid)}]
+set core_rows   [expr {int(($die_height - 2*$m) / $row_height + 1e-6)}]
+set core_sites  [expr {int(($die_width - 2*$m) / $site_width + 1e-6)}]
 set core_width  [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
-set die_width   [expr {$core_width + 2*$m}]
-set die_height  [expr {$core_height + 2*$m}]
 
 puts [format "outline: cells %.1f um2 (%d flops as scan flops), macros %.1f um2" $cell_area $flop_count $macro_area]
 puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um, utilization %.1f%%" \
@@ -51,6 +55,23 @@ initialize_floorplan -site $site \
     -die_area  [list 0 0 $die_width $die_height] \
     -core_area [list $m $m [expr {$m + $core_width}] [expr {$m + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
+
+# The M6 and M7 tracks start half a reserved pitch in from the die edge, so the
+# reserved pattern is the same in a copy that is mirrored or rotated by 180
+# degrees. Only the offset across each layer's direction changes.
+foreach layer_name $reserved_layers {
+    set grid [[block] findTrackGrid [tech_layer $layer_name]]
+    lassign [$grid getGridPatternX 0] x_origin x_count x_step
+    lassign [$grid getGridPatternY 0] y_origin y_count y_step
+    odb::dbTrackGrid_destroy $grid
+    if {[[tech_layer $layer_name] getDirection] eq "HORIZONTAL"} {
+        set y_origin [dbu $reserved_track_offset]
+    } else {
+        set x_origin [dbu $reserved_track_offset]
+    }
+    make_tracks $layer_name -x_offset [microns $x_origin] -x_pitch [microns $x_step] \
+        -y_offset [microns $y_origin] -y_pitch [microns $y_step]
+}
 
 set core_lx $m
 set core_ly $m

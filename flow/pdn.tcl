@@ -74,23 +74,65 @@ pdngen
 set clearance [expr {[[tech_layer M6] getWidth] / 2 + [dbu $reserved_spacing]}]
 set m6_tracks [dict get $reserved M6]
 
-proc shift_needed {low high} {
-    # nearest shift of the span [low high] that keeps it clear of every reserved M6 track
-    set best ""
+proc shift_choices {low high} {
+    # shifts of the span [low high] that clear every reserved M6 track, nearest first
     foreach track $::m6_tracks {
-        if {$high < $track - $::clearance - $::reserved_pitch || $low > $track + $::clearance + $::reserved_pitch} {
-            continue
-        }
         if {$high > $track - $::clearance && $low < $track + $::clearance} {
             set up [expr {$track + $::clearance - $low}]
             set down [expr {$track - $::clearance - $high}]
-            set best [expr {abs($up) < abs($down) ? $up : $down}]
+            return [expr {abs($up) < abs($down) ? [list $up $down] : [list $down $up]}]
         }
     }
-    return $best
+    return {}
+}
+
+# The rule deck asks 80 nm between an M8 landing and the end of an M8 strap
+# (an edge of 80 to 120 nm), which the router's LEF does not know. A stack
+# whose landing would come nearer than that to a strap end is moved away from
+# it in the same way.
+set m8_spacing [dbu $m8_landing_spacing]
+set m8_strap_min_length 1.0
+set m8_straps {}
+foreach net_name {VDD VSS} {
+    foreach swire [[[block] findNet $net_name] getSWires] {
+        foreach shape [$swire getWires] {
+            if {![$shape isVia] && [[$shape getTechLayer] getName] eq $strap_layer_h
+                    && [$shape getDX] > [dbu $m8_strap_min_length]} {
+                lappend m8_straps [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+    }
+}
+
+proc m8_clear {left bottom right top} {
+    return [expr {[m8_escapes $left $bottom $right $top] eq ""}]
+}
+
+proc m8_escapes {left bottom right top} {
+    # shifts that take the landing [left bottom right top] clear of each strap end it is near
+    set escapes {}
+    foreach strap $::m8_straps {
+        lassign $strap strap_left strap_bottom strap_right strap_top
+        if {$top <= $strap_bottom - $::m8_spacing || $bottom >= $strap_top + $::m8_spacing} {
+            continue
+        }
+        foreach end [list $strap_left $strap_right] {
+            if {$end > $left - $::m8_spacing && $end < $right + $::m8_spacing} {
+                lappend escapes [expr {$strap_bottom - $::m8_spacing - $top}]
+                lappend escapes [expr {$strap_top + $::m8_spacing - $bottom}]
+                break
+            }
+        }
+    }
+    return $escapes
+}
+
+proc m6_clear {low high} {
+    return [expr {[shift_choices $low $high] eq ""}]
 }
 
 set moved 0
+set dropped 0
 foreach net_name {VDD VSS} {
     set stacks [dict create]
     foreach swire [[[block] findNet $net_name] getSWires] {
@@ -117,6 +159,10 @@ foreach net_name {VDD VSS} {
     dict for {key shapes} $stacks {
         set low ""
         set high ""
+        set m8_low ""
+        set m8_high ""
+        set m8_left ""
+        set m8_right ""
         set bottom_level 99
         foreach shape $shapes {
             if {[$shape isVia]} {
@@ -124,9 +170,15 @@ foreach net_name {VDD VSS} {
                 set bottom [expr {$via eq "NULL" ? [[$shape getTechVia] getBottomLayer] : [$via getBottomLayer]}]
                 set bottom_level [expr {min($bottom_level, [$bottom getRoutingLevel])}]
                 foreach box [$shape getViaBoxes] {
-                    if {[[$box getTechLayer] getName] eq "M6"} {
+                    set box_layer [[$box getTechLayer] getName]
+                    if {$box_layer eq "M6"} {
                         set low  [expr {$low eq "" ? [$box yMin] : min($low, [$box yMin])}]
                         set high [expr {$high eq "" ? [$box yMax] : max($high, [$box yMax])}]
+                    } elseif {$box_layer eq $strap_layer_h} {
+                        set m8_low   [expr {$m8_low eq "" ? [$box yMin] : min($m8_low, [$box yMin])}]
+                        set m8_high  [expr {$m8_high eq "" ? [$box yMax] : max($m8_high, [$box yMax])}]
+                        set m8_left  [expr {$m8_left eq "" ? [$box xMin] : min($m8_left, [$box xMin])}]
+                        set m8_right [expr {$m8_right eq "" ? [$box xMax] : max($m8_right, [$box xMax])}]
                     }
                 }
             } elseif {[[$shape getTechLayer] getName] eq "M6"} {
@@ -137,8 +189,38 @@ foreach net_name {VDD VSS} {
         if {$low eq ""} {
             continue
         }
-        set dy [shift_needed $low $high]
+        # Candidate shifts: none, those that clear the reserved track, those that
+        # clear a strap end, and the track shifts again from each of the latter.
+        set choices [list 0 {*}[shift_choices $low $high]]
+        if {$m8_low ne ""} {
+            foreach escape [m8_escapes $m8_left $m8_low $m8_right $m8_high] {
+                lappend choices $escape
+                foreach choice [shift_choices [expr {$low + $escape}] [expr {$high + $escape}]] {
+                    lappend choices [expr {$escape + $choice}]
+                }
+            }
+        }
+        set dy ""
+        foreach choice [lsort -command {apply {{a b} {expr {abs($a) - abs($b)}}}} $choices] {
+            if {![m6_clear [expr {$low + $choice}] [expr {$high + $choice}]]} {
+                continue
+            }
+            if {$m8_low eq "" || [m8_clear $m8_left [expr {$m8_low + $choice}] $m8_right [expr {$m8_high + $choice}]]} {
+                set dy $choice
+                break
+            }
+        }
+        if {$dy ne "" && $dy == 0} {
+            continue
+        }
+
+        # With no clear place the stack is left out, and the rail is fed by its
+        # other stacks.
         if {$dy eq ""} {
+            foreach shape $shapes {
+                odb::dbSBox_destroy $shape
+            }
+            incr dropped
             continue
         }
         set jog_level [expr {$bottom_level + 1}]
@@ -190,7 +272,7 @@ foreach net_name {VDD VSS} {
         incr moved
     }
 }
-puts "power grid: $moved stacks moved off reserved M6 tracks"
+puts "power grid: $moved stacks moved off reserved M6 tracks, $dropped left out for lack of a clear place"
 
 foreach item $lifted {
     lassign $item layer x1 y1 x2 y2

@@ -28,7 +28,8 @@ set site_width     0.054
 # FLOORPLAN
 set target_utilization 0.44
 set aspect_ratio       1.25               ;# width over height
-set frozen_die         {195.696 156.600}  ;# width and height in um, fixed at RTL freeze
+set frozen_die         {195.840 156.800}  ;# width and height in um, fixed at RTL freeze
+set outline_grid       0.320              ;# five M6 and M7 pitches, the reserved-track pitch
 set scan_flop_area     [expr {1.350 * 0.270}]   ;# SDFHx1, counted for every flop with a scan twin
 set core_margin        2.16               ;# 8 rows and 40 sites, keeps macros on the M4 pin grid
 set macro_grid         2.16               ;# macro heights, a multiple of the row height and the M4 pitch
@@ -56,6 +57,7 @@ set signal_layers      M2-M7
 set clock_layers       M6-M7
 set reserved_layers    {M6 M7}
 set reserved_track_step 5                 ;# every fifth track belongs to the top level
+set reserved_track_offset 0.160           ;# first M6 and M7 track, half the reserved pitch from the die edge
 
 set tap_master         TAPCELL_ASAP7_75t_R
 set tap_distance       25
@@ -71,6 +73,7 @@ set vss_strap_shift    4.16               ;# 13 reserved pitches
 set reserved_spacing   0.040              ;# supply metal to a reserved track's wire
 set cut_pitch_stack    0.114              ;# V6 needs 0.078 and V8 needs 0.114
 set cut_pitch_m8_m9    0.114
+set m8_landing_spacing 0.080              ;# rule deck, M8 landing to a strap end
 set layer_rc_m8        8.4e-3
 set layer_rc_m9        8.9e-3
 
@@ -96,6 +99,7 @@ set routing_adjustment 0.25
 # Hold is repaired at the fast corner beside the slow one. The SRAM has one view,
 # which serves both, with the 10% derate of the constraints.
 set fast_libs      [lmap lib $slow_libs {string map {_SS_ _FF_} $lib}]
+set typical_libs   [lmap lib $slow_libs {string map {_SS_ _TT_} $lib}]
 
 # CLOCK TREE
 set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}

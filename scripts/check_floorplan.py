@@ -235,11 +235,23 @@ def check(design, settings, macros):
         if name not in ("VDD", "VSS"):
             faults.append(f"special net {name} is not a supply")
     step = int(settings["reserved_track_step"])
+    grid = float(settings["outline_grid"])
+    offset = float(settings["reserved_track_offset"])
     for layer in settings["reserved_layers"]:
-        count = sum(1 for kind, _ in design.blockages if kind == layer)
         span = die_h if layer == "M6" else die_w
-        if count < span / (0.064 * step) - 2:
-            faults.append(f"only {count} reserved-track blockages on {layer}")
+        centres = [(box[1] + box[3]) / 2 if layer == "M6" else (box[0] + box[2]) / 2
+                   for kind, box in design.blockages if kind == layer]
+        if len(centres) < span / (0.064 * step) - 2:
+            faults.append(f"only {len(centres)} reserved-track blockages on {layer}")
+        stray = [c for c in centres if abs((c - offset) / grid - round((c - offset) / grid)) > 1e-3]
+        if stray:
+            faults.append(f"{len(stray)} reserved tracks on {layer} are off the pattern {offset} + k * {grid} um, "
+                          f"the first at {min(stray):.3f} um")
+
+    # Outline grid
+    for name, size in (("width", die_w), ("height", die_h)):
+        if abs(size / grid - round(size / grid)) > 1e-3:
+            faults.append(f"die {name} {size:.3f} um is not a whole number of {grid} um reserved-track pitches")
     return faults
 
 

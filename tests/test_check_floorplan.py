@@ -24,7 +24,7 @@ def um(value):
 
 def layout(mutation=None):
     """A small placed DEF that meets the settings, with one fault if mutation names it."""
-    die_w, die_h = 125.0, 100.0
+    die_w, die_h = (125.0, 100.0) if mutation == "outline_grid" else (124.8, 99.84)
     margin = 2.16
     keepout = 24.0
     scale = 1.2 if mutation == "outline" else 1.0
@@ -99,11 +99,12 @@ def layout(mutation=None):
         if mutation == "keepout_layer" and layer == "M3":
             continue
         blockages.append("- LAYER %s RECT ( 0 0 ) ( %d %d ) ;" % (layer, um(keepout), um(keepout)))
-    position = 0.016
+    first = 0.016 if mutation == "track_offset" else 0.16
+    position = first
     while position < die_h:
         blockages.append("- LAYER M6 RECT ( 0 %d ) ( %d %d ) ;" % (um(position - 0.016), um(die_w), um(position + 0.016)))
         position += 0.32
-    position = 0.016
+    position = first
     while position < die_w:
         blockages.append("- LAYER M7 RECT ( %d 0 ) ( %d %d ) ;" % (um(position - 0.016), um(position + 0.016), um(die_h)))
         position += 0.32
@@ -163,6 +164,8 @@ def test_good_layout_passes(tmp_path):
     ("unbalanced", "not balanced"),
     ("sync_tail", "ends on a synchronizer's first stage"),
     ("outline", "utilization"),
+    ("outline_grid", "is not a whole number of 0.32 um reserved-track pitches"),
+    ("track_offset", "reserved tracks on M6 are off the pattern"),
 ])
 def test_broken_layout_fails(tmp_path, mutation, message):
     status, output = run_check(tmp_path, mutation)
