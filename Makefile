@@ -155,11 +155,12 @@ early: $(PLACED_DEF)
 	$(SIGNOFF) run -j $(THREADS) $(CONFIG) --early $(PLACED_DEF) $(call signoff_out,early)
 
 # FULL SIGN-OFF
-# The whole flow to GDS, the sign-off command on it, the rule report and the
-# project's own checks. Every part runs; the call fails if any failed.
-signoff: synth layout
+# The whole flow to GDS, the hand-off views, the sign-off command on it, the rule
+# report and the project's own checks. Every part runs; the call fails if any
+# failed. SIGNOFF_FLAGS = --record renews runs/signoff.csv.
+signoff: synth layout handoff
 	@failed=""; \
-	$(SIGNOFF) run -j $(THREADS) $(CONFIG) $(call signoff_out,signoff) || failed="$$failed signoff"; \
+	$(SIGNOFF) run -j $(THREADS) $(CONFIG) $(SIGNOFF_FLAGS) $(call signoff_out,signoff) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 

@@ -1,11 +1,14 @@
 # LAYOUT STAGES
 # Each stage reads the previous stage's database and writes its own .odb and
 # .def, with its log beside them. A stage that fails leaves no database.
+# A stage's stamp holds the hashes of the previous stage's stamp and of its own
+# scripts, so a stage is redone when what it reads has changed in content, and
+# every stage after it follows.
 LAYOUT_COMMON := flow/settings.tcl flow/common.tcl tools/tools.mk
 LAYOUT_IMAGE  := $(BUILD)/$(TOP)_placed.png
 
-.PHONY: floorplan pdn place cts global-route detail-route final gds rule-report layout \
-        layout-image routed-image check-floorplan
+.PHONY: floorplan pdn place cts global-route detail-route trunk-repair final gds rule-report layout \
+        layout-image routed-image check-floorplan handoff
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 pdn: $(LAYOUT_DIR)/2_pdn.odb
@@ -17,13 +20,22 @@ define run_stage
 	$(PNR) $(2) > $(LAYOUT_DIR)/$(1).log 2>&1 || { tail -30 $(LAYOUT_DIR)/$(1).log; exit 1; }
 endef
 
-$(LAYOUT_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) flow/floorplan.tcl flow/scan.tcl $(LAYOUT_COMMON)
+$(STAMPS)/1_floorplan: $(STAMPS)/synth flow/floorplan.tcl flow/scan.tcl $(LAYOUT_COMMON) FORCE
+	$(call content_stamp,$(PNR))
+
+$(LAYOUT_DIR)/1_floorplan.odb: $(STAMPS)/1_floorplan | $(SYNTH_NETLIST)
 	$(call run_stage,1_floorplan,flow/floorplan.tcl)
 
-$(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_DIR)/1_floorplan.odb flow/pdn.tcl $(LAYOUT_COMMON)
+$(STAMPS)/2_pdn: $(STAMPS)/1_floorplan flow/pdn.tcl $(LAYOUT_COMMON) FORCE
+	$(call content_stamp,$(PNR))
+
+$(LAYOUT_DIR)/2_pdn.odb: $(STAMPS)/2_pdn | $(LAYOUT_DIR)/1_floorplan.odb
 	$(call run_stage,2_pdn,flow/pdn.tcl)
 
-$(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/2_pdn.odb flow/place.tcl flow/scan.tcl $(FUNC_SDC) $(LAYOUT_COMMON)
+$(STAMPS)/3_place: $(STAMPS)/2_pdn flow/place.tcl flow/scan.tcl $(FUNC_SDC) $(LAYOUT_COMMON) FORCE
+	$(call content_stamp,$(PNR))
+
+$(LAYOUT_DIR)/3_place.odb: $(STAMPS)/3_place | $(LAYOUT_DIR)/2_pdn.odb
 	$(call run_stage,3_place,flow/place.tcl)
 
 # CLOCK TREE, ROUTING AND FINISH
@@ -37,24 +49,51 @@ CLOSING_COMMON := flow/closing.tcl $(LAYOUT_COMMON) $(FUNC_SDC)
 cts: $(LAYOUT_DIR)/4_cts.odb
 global-route: $(LAYOUT_DIR)/5_1_grt.odb
 detail-route: $(LAYOUT_DIR)/5_2_route.odb
+trunk-repair: $(LAYOUT_DIR)/5_3_trunks.odb
 final: $(LAYOUT_DIR)/6_final.odb
 
-$(LAYOUT_DIR)/4_1_cts.odb: $(LAYOUT_DIR)/3_place.odb flow/cts.tcl $(CLOSING_COMMON)
+$(STAMPS)/4_1_cts: $(STAMPS)/3_place flow/cts.tcl $(CLOSING_COMMON) FORCE
+	$(call content_stamp,$(PNR))
+
+$(LAYOUT_DIR)/4_1_cts.odb: $(STAMPS)/4_1_cts | $(LAYOUT_DIR)/3_place.odb
 	$(call run_stage,4_1_cts,flow/cts.tcl)
 
-$(LAYOUT_DIR)/4_2_repair.odb: $(LAYOUT_DIR)/4_1_cts.odb flow/cts_repair.tcl $(CLOSING_COMMON)
+$(STAMPS)/4_2_repair: $(STAMPS)/4_1_cts flow/cts_repair.tcl $(CLOSING_COMMON) FORCE
+	$(call content_stamp,$(PNR))
+
+$(LAYOUT_DIR)/4_2_repair.odb: $(STAMPS)/4_2_repair | $(LAYOUT_DIR)/4_1_cts.odb
 	$(call run_stage,4_2_repair,flow/cts_repair.tcl)
 
-$(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/4_2_repair.odb flow/shift_repair.tcl $(SHIFT_SDC) $(CLOSING_COMMON)
+$(STAMPS)/4_cts: $(STAMPS)/4_2_repair flow/shift_repair.tcl $(SHIFT_SDC) $(CLOSING_COMMON) FORCE
+	$(call content_stamp,$(PNR))
+
+$(LAYOUT_DIR)/4_cts.odb: $(STAMPS)/4_cts | $(LAYOUT_DIR)/4_2_repair.odb
 	$(call run_stage,4_cts,flow/shift_repair.tcl)
 
-$(LAYOUT_DIR)/5_1_grt.odb: $(LAYOUT_DIR)/4_cts.odb flow/global_route.tcl $(TRUNK_LAYER_HOOK) $(CLOSING_COMMON)
+$(STAMPS)/5_1_grt: $(STAMPS)/4_cts flow/global_route.tcl $(TRUNK_LAYER_HOOK) $(CLOSING_COMMON) FORCE
+	$(call content_stamp,$(PNR))
+
+$(LAYOUT_DIR)/5_1_grt.odb: $(STAMPS)/5_1_grt | $(LAYOUT_DIR)/4_cts.odb
 	$(call run_stage,5_1_grt,flow/global_route.tcl)
 
-$(LAYOUT_DIR)/5_2_route.odb: $(LAYOUT_DIR)/5_1_grt.odb flow/detail_route.tcl $(TRUNK_LAYER_HOOK) $(CLOSING_COMMON)
+$(STAMPS)/5_2_route: $(STAMPS)/5_1_grt flow/detail_route.tcl $(TRUNK_LAYER_HOOK) $(CLOSING_COMMON) FORCE
+	$(call content_stamp,$(PNR))
+
+$(LAYOUT_DIR)/5_2_route.odb: $(STAMPS)/5_2_route | $(LAYOUT_DIR)/5_1_grt.odb
 	$(call run_stage,5_2_route,flow/detail_route.tcl)
 
-$(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/5_2_route.odb flow/finish.tcl $(CLOSING_COMMON)
+# The trunk repair is an ECO on the routed database: it routes again any clock
+# trunk net that the router took below M6 away from its cells.
+$(STAMPS)/5_3_trunks: $(STAMPS)/5_2_route flow/trunk_eco.tcl $(TRUNK_LAYER_HOOK) $(CLOSING_COMMON) FORCE
+	$(call content_stamp,$(PNR))
+
+$(LAYOUT_DIR)/5_3_trunks.odb: $(STAMPS)/5_3_trunks | $(LAYOUT_DIR)/5_2_route.odb
+	$(call run_stage,5_3_trunks,flow/trunk_eco.tcl)
+
+$(STAMPS)/6_final: $(STAMPS)/5_3_trunks flow/finish.tcl $(CLOSING_COMMON) FORCE
+	$(call content_stamp,$(PNR))
+
+$(LAYOUT_DIR)/6_final.odb: $(STAMPS)/6_final | $(LAYOUT_DIR)/5_3_trunks.odb
 	$(call run_stage,6_final,flow/finish.tcl)
 
 # GDS
@@ -67,8 +106,11 @@ GDS_EMPTY     := fakeram7_256x32
 
 gds: $(GDS_FILE)
 
-$(GDS_FILE): $(LAYOUT_DIR)/6_final.def scripts/merge_gds.py
-	$(PYTHON) scripts/merge_gds.py $< $@ --tech $(GDS_TECH) $(addprefix --lef ,$(KIT_LEFS)) \
+$(STAMPS)/gds: $(STAMPS)/6_final scripts/merge_gds.py FORCE
+	$(call content_stamp,$(GDS_TECH) $(GDS_CELLS) $(GDS_EMPTY))
+
+$(GDS_FILE): $(STAMPS)/gds | $(LAYOUT_DIR)/6_final.def
+	$(PYTHON) scripts/merge_gds.py $(LAYOUT_DIR)/6_final.def $@ --tech $(GDS_TECH) $(addprefix --lef ,$(KIT_LEFS)) \
 	    $(addprefix --cells ,$(GDS_CELLS)) --allow-empty '$(GDS_EMPTY)' > $(LAYOUT_DIR)/6_final_gds.log 2>&1 \
 	    || { cat $(LAYOUT_DIR)/6_final_gds.log; exit 1; }
 	@cat $(LAYOUT_DIR)/6_final_gds.log
@@ -78,8 +120,11 @@ RULE_REPORT := $(LAYOUT_DIR)/6_final_rules.rpt
 
 rule-report: $(RULE_REPORT)
 
-$(RULE_REPORT): $(LAYOUT_DIR)/6_final.def scripts/rule_report.py flow/settings.tcl
-	$(PYTHON) scripts/rule_report.py $< --settings flow/settings.tcl --platform $(PLATFORM_DIR) --report $@.new
+$(STAMPS)/rule-report: $(STAMPS)/6_final scripts/rule_report.py flow/settings.tcl FORCE
+	$(call content_stamp,)
+
+$(RULE_REPORT): $(STAMPS)/rule-report | $(LAYOUT_DIR)/6_final.def
+	$(PYTHON) scripts/rule_report.py $(LAYOUT_DIR)/6_final.def --settings flow/settings.tcl --platform $(PLATFORM_DIR) --report $@.new
 	mv $@.new $@
 
 layout: $(GDS_FILE) $(RULE_REPORT) routed-image
@@ -93,13 +138,58 @@ ROUTED_IMAGE := $(BUILD)/$(TOP)_routed.png
 layout-image: $(LAYOUT_IMAGE)
 routed-image: $(ROUTED_IMAGE)
 
-$(ROUTED_IMAGE): $(GDS_FILE) scripts/routed_image.py
-	@mkdir -p $(@D)
-	$(PYTHON) scripts/routed_image.py --width 800 $< $@
+$(STAMPS)/routed-image: $(STAMPS)/gds scripts/routed_image.py FORCE
+	$(call content_stamp,)
 
-$(LAYOUT_IMAGE): $(LAYOUT_DIR)/3_place.def scripts/layout_image.py
+$(ROUTED_IMAGE): $(STAMPS)/routed-image | $(GDS_FILE)
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/layout_image.py --platform $(PLATFORM_DIR) $< $@
+	$(PYTHON) scripts/routed_image.py --width 800 $(GDS_FILE) $@
+
+$(STAMPS)/layout-image: $(STAMPS)/3_place scripts/layout_image.py FORCE
+	$(call content_stamp,)
+
+$(LAYOUT_IMAGE): $(STAMPS)/layout-image | $(LAYOUT_DIR)/3_place.def
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/layout_image.py --platform $(PLATFORM_DIR) $(LAYOUT_DIR)/3_place.def $@
 
 check-floorplan: $(LAYOUT_DIR)/3_place.def scripts/check_floorplan.py
 	$(PYTHON) scripts/check_floorplan.py --platform $(PLATFORM_DIR) --settings flow/settings.tcl $<
+
+# HAND-OFF VIEWS
+# GDS, abstract, netlist, parasitics, constraints of both modes, a timing model
+# for each corner and the rule report, all from the final database.
+HANDOFF_DIR     := $(BUILD)/handoff
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODELS  := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
+HANDOFF_VIEWS   := $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).spef \
+                   $(HANDOFF_DIR)/$(TOP)_func.sdc
+export HANDOFF_DIR
+
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/$(TOP)_shift.sdc $(HANDOFF_MODELS) \
+         $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP)_rules.rpt
+	@ls -l $(HANDOFF_DIR)
+
+$(STAMPS)/handoff: $(STAMPS)/6_final flow/handoff.tcl $(SHIFT_SDC) FORCE
+	$(call content_stamp,$(PNR) $(HANDOFF_CORNERS))
+
+$(HANDOFF_VIEWS) &: $(STAMPS)/handoff | $(LAYOUT_DIR)/6_final.odb
+	@mkdir -p $(HANDOFF_DIR)
+	HANDOFF_PART=views $(PNR) flow/handoff.tcl > $(HANDOFF_DIR)/views.log 2>&1 || { tail -20 $(HANDOFF_DIR)/views.log; exit 1; }
+
+$(HANDOFF_DIR)/$(TOP)_shift.sdc: $(STAMPS)/handoff | $(LAYOUT_DIR)/6_final.odb
+	@mkdir -p $(HANDOFF_DIR)
+	HANDOFF_PART=shift $(PNR) flow/handoff.tcl > $(HANDOFF_DIR)/shift.log 2>&1 || { tail -20 $(HANDOFF_DIR)/shift.log; exit 1; }
+
+$(HANDOFF_DIR)/model.sdc: $(FUNC_SDC)
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell/d' $< > $@
+
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_DIR)/model.sdc
+	HANDOFF_PART=lib_$* MODEL_SDC=$(HANDOFF_DIR)/model.sdc $(PNR) flow/handoff.tcl > $(HANDOFF_DIR)/$*.log 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/$*.log; exit 1; }
+
+$(HANDOFF_DIR)/$(TOP).gds: $(GDS_FILE)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(TOP)_rules.rpt: $(RULE_REPORT)
+	cp $< $@

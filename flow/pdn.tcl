@@ -87,8 +87,9 @@ proc shift_choices {low high} {
 }
 
 # The rule deck asks 80 nm between an M8 landing and the end of an M8 strap
-# (an edge of 80 to 120 nm), which the router's LEF does not know. A stack
-# whose landing would come nearer than that to a strap end is moved away from
+# (an edge of 80 to 120 nm), which the router's LEF does not know, and a shift
+# toward a strap can bring the stack's V8 cut too near the strap's own. A stack
+# whose landing would come nearer than 80 nm to any M8 strap is moved away from
 # it in the same way.
 set m8_spacing [dbu $m8_landing_spacing]
 set m8_strap_min_length 1.0
@@ -109,20 +110,18 @@ proc m8_clear {left bottom right top} {
 }
 
 proc m8_escapes {left bottom right top} {
-    # shifts that take the landing [left bottom right top] clear of each strap end it is near
+    # shifts that take the landing [left bottom right top] clear of each strap it is near
     set escapes {}
     foreach strap $::m8_straps {
         lassign $strap strap_left strap_bottom strap_right strap_top
         if {$top <= $strap_bottom - $::m8_spacing || $bottom >= $strap_top + $::m8_spacing} {
             continue
         }
-        foreach end [list $strap_left $strap_right] {
-            if {$end > $left - $::m8_spacing && $end < $right + $::m8_spacing} {
-                lappend escapes [expr {$strap_bottom - $::m8_spacing - $top}]
-                lappend escapes [expr {$strap_top + $::m8_spacing - $bottom}]
-                break
-            }
+        if {$right <= $strap_left - $::m8_spacing || $left >= $strap_right + $::m8_spacing} {
+            continue
         }
+        lappend escapes [expr {$strap_bottom - $::m8_spacing - $top}]
+        lappend escapes [expr {$strap_top + $::m8_spacing - $bottom}]
     }
     return $escapes
 }
@@ -272,7 +271,7 @@ foreach net_name {VDD VSS} {
         incr moved
     }
 }
-puts "power grid: $moved stacks moved off reserved M6 tracks, $dropped left out for lack of a clear place"
+puts "power grid: $moved stacks moved off reserved M6 tracks or away from M8 straps, $dropped left out for lack of a clear place"
 
 foreach item $lifted {
     lassign $item layer x1 y1 x2 y2

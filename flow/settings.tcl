@@ -73,7 +73,7 @@ set vss_strap_shift    4.16               ;# 13 reserved pitches
 set reserved_spacing   0.040              ;# supply metal to a reserved track's wire
 set cut_pitch_stack    0.114              ;# V6 needs 0.078 and V8 needs 0.114
 set cut_pitch_m8_m9    0.114
-set m8_landing_spacing 0.080              ;# rule deck, M8 landing to a strap end
+set m8_landing_spacing 0.080              ;# rule deck, M8 landing to a strap end, and to its side
 set layer_rc_m8        8.4e-3
 set layer_rc_m9        8.9e-3
 
@@ -109,6 +109,7 @@ set clock_max_slew     45                 ;# ps; an aim of 65 read 72 ps at typi
 set sram_clock_pin     clk
 set clock_ports        {clk hclk}
 set trunk_access_margin 0.2               ;# um around a cell where pin-access metal below M6 may lie
+set trunk_detour_margin 0.15              ;# um of M2 to M5 blocked around a trunk detour while it is routed again
 
 # TIMING REPAIR
 set setup_margin       10                 ;# ps
