@@ -75,9 +75,11 @@ set_output_delay {*}$hclk_outside -max 1100 $bus_outputs
 set_output_delay {*}$hclk_outside -min 0 $bus_outputs
 
 # CORE RESET
-# rst_n is asynchronous. It drives the asynchronous pins of the reset synchronizer,
-# and through them drops the three handshake outputs without a clock edge, so it
-# gets a delay bound and no hold check.
+# rst_n is asynchronous to clk and drives only the D pin of the reset synchronizer's
+# first flop. Its timing is set by that synchronizer, so it gets a delay bound of one
+# core period without clock latency and no hold check. The input delay of zero only
+# gives the path a launching clock, so that its endpoint counts as constrained.
+set_input_delay {*}$clk_outside 0 [get_ports rst_n]
 set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

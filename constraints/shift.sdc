@@ -64,8 +64,10 @@ set_output_delay {*}$hclk_outside -min 0 $bus_outputs
 set_case_analysis 1 [get_ports hresetn]
 
 # CORE RESET
-# rst_n is asynchronous in every mode. It drives the asynchronous pins of the reset
-# synchronizer, and through them drops the three handshake outputs without a clock
-# edge, so it gets a delay bound and no hold check.
+# rst_n is asynchronous in every mode and drives only the D pin of the reset
+# synchronizer's first flop, which shifts like any other scan flop. It keeps the
+# functional bound of one core period without clock latency and no hold check, and
+# an input delay of zero that only gives the path a launching clock.
+set_input_delay {*}$clk_outside 0 [get_ports rst_n]
 set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

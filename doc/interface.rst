@@ -96,9 +96,7 @@ Ports
      -
      - scan chain heads and tails (stitched in the layout, ``scan_out`` is 0 in the RTL)
 
-Every output except the three stream and bundle handshakes comes straight from
-a flop. ``bundle_ready``, ``s_axis_tready`` and ``m_axis_tvalid`` are a flop
-gated by the core reset, so they fall as soon as ``rst_n`` falls.
+Every output comes straight from a flop.
 
 Bundle handshake and timing
 ---------------------------
@@ -187,12 +185,12 @@ When ``bundle_ready`` is low
 ``bundle_ready`` is low in a cycle when, at the start of that cycle, any of
 the following holds:
 
-- the core is in reset, that is from ``rst_n`` falling until the second rising
-  edge of ``clk`` after it rises;
+- the core is in reset or about to enter it (see Resets);
 - a transform is running and its next butterfly cannot be issued (stage
   barrier, or a half that would meet a writeback, see below);
-- a sample-bank write is waiting in the write buffer, or will enter it at the
-  next edge;
+- a sample-bank write will enter the write buffer two edges later (its edge
+  meets a read of its bank), or a write will still be waiting in the buffer
+  after the next edge;
 - the last accepted bundle set ``sin_next`` and the input FIFO, less the beats
   that accepted ``SIN`` bundles will still take, is empty;
 - the last accepted bundle set ``sout_next`` and the output FIFO, less the
@@ -624,8 +622,9 @@ running. A table read reads bank 0 the same way.
 While the core is in reset, every transfer gets an ERROR response: one cycle
 with ``hreadyout`` low and ``hresp`` high, then one with both high. The core
 reset reaches the bus port through a synchronizer, so a transfer whose address
-phase comes less than two ``hclk`` cycles after ``rst_n`` falls, or less than
-four after the core leaves reset, may end either way.
+phase comes less than six ``hclk`` cycles after ``rst_n`` falls, or less than
+four after the core leaves reset, may end either way. A write that ends with
+OKAY in that window may have been discarded by the reset.
 
 Resets
 ------
@@ -633,23 +632,56 @@ Resets
 ``rst_n`` resets the core, ``hresetn`` the bus port. A reset of one domain
 leaves the other running.
 
+``rst_n`` is synchronized to ``clk`` in both directions, so the core enters and
+leaves reset at clock edges. In the table, edge 1 is the first rising edge of
+``clk`` at which the synchronizer samples the new level of ``rst_n``. That is
+the first rising edge after the change, or the second when the change comes
+within the flop's setup and hold window of the first. Later edges are counted
+from there.
+
 .. list-table::
    :header-rows: 1
 
    * - Event
      - Outcome
    * - ``rst_n`` falls
-     - ``bundle_ready``, ``s_axis_tready`` and ``m_axis_tvalid`` fall at once, without a clock edge. Bundles, stream beats and transforms in flight are lost, the FIFOs empty, the pointers, ``CONFIG``, ``STATUS`` and ``FRAME`` return to their reset values. The sample banks, twiddle banks and register file keep their contents, except for words being written when the reset came.
+     - ``bundle_ready``, ``s_axis_tready`` and ``m_axis_tvalid`` are low after
+       edge 3. A transfer at edge 3 or earlier completes its handshake as
+       usual. The core is in reset from edge 4: bundles, stream beats and
+       transforms in flight, the write buffer and the FIFOs are lost, and the
+       pointers, ``CONFIG``, ``STATUS`` and ``FRAME`` return to their reset
+       values. The sample banks, twiddle banks and register file keep their
+       contents, except that a bank or register-file write of a bundle in
+       flight may or may not be made.
    * - ``rst_n`` rises
-     - the core leaves reset at the second rising ``clk`` edge after it, and may take a bundle or a stream beat in the next cycle. The bus port answers OKAY again once the release has crossed to ``hclk``, within four ``hclk`` cycles of it; a transfer before then gets ERROR
+     - the core takes its reset for the last time at edge 5. The handshake
+       outputs can be high after edge 6, so the first bundle or stream beat can
+       be accepted at edge 7. The bus port answers OKAY again once the release
+       has crossed to ``hclk``, within four ``hclk`` cycles of edge 5; a
+       transfer before then gets ERROR
+   * - short ``rst_n`` pulse
+     - once the synchronizer has sampled ``rst_n`` low, the core stays in
+       reset at three edges at least (edges 4, 5 and 6 for a pulse seen at one
+       edge only). A pulse that no edge samples low has no effect, so
+       ``rst_n`` must stay low for at least one ``clk`` period plus the flop's
+       setup and hold time to be sure of a reset.
+   * - power-up
+     - ``rst_n`` and ``hresetn`` must be low together for at least 20 ns
+       (eight ``hclk`` cycles), with both clocks running, before either is
+       released, so that the bus crossing reaches a known state
    * - ``hresetn`` low
-     - ``hreadyout`` is high, ``hresp`` low, ``hrdata`` zero; writes queued for the core that have not taken effect are discarded
+     - ``hreadyout`` is high, ``hresp`` low, ``hrdata`` zero; writes queued for
+       the core that have not taken effect are discarded
    * - ``hresetn`` rises
      - a transfer may start in the first cycle after the release
    * - core reset with bus writes queued
-     - the queued writes are discarded; none is applied after the core leaves reset
+     - the queued writes are discarded; none is applied after the core leaves
+       reset
    * - either reset
      - no queued write is applied twice
+
+``hresetn`` is synchronous to ``hclk`` in both directions, as the bus system
+drives it from an ``hclk`` flop, and it is timed like the other bus inputs.
 
 A bus write that got an OKAY response has been applied exactly once unless a
 reset of either domain discarded it before it took effect.

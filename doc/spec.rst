@@ -324,22 +324,25 @@ bank has no read.
   returns the old value. The interface specification states this as a
   minimum distance of 8 bundles, and the compiler keeps such reads apart.
 
-The meeting is known one cycle ahead, because the bank of each read lane is
-registered at E2 and the banks of the writes in flight are registered long
-before. ``bundle_ready`` is low in a cycle at whose end a write will enter
-the buffer, and while any entry waits.
+The meeting is known two cycles ahead, because the bank of each read lane is
+registered at E1 and the banks of the writes in flight are registered long
+before. The buffer sits at the bank port registers, which are loaded one edge
+before the SRAM edge, so ``bundle_ready`` is low in the cycle that ends one
+edge before a write meets a read, and in every cycle after which an entry
+still waits.
 
-This bounds the wait. Let a write enter a bank's buffer at edge t. The
-bundles that can still read that bank were accepted at t - 3 (whose read
-caused the meeting), t - 2 and t - 1, and they read at t, t + 1 and t + 2.
-From t + 3 on the bank has no read until its buffer is empty, and at each
-edge one entry retires while at most one arrives. No entry therefore waits
-more than three cycles and no buffer holds more than three entries. A write
-lands by E13, or by E14 for the ``WB`` of a three-lane vector multiply, within
+This bounds the wait. Let a write meet a read at edge t. The bundles that can
+still read that bank were accepted at t - 3 (whose read caused the meeting)
+and t - 2, and they read at t and t + 1, because ``bundle_ready`` is low at
+t - 1. From t + 2 on the bank has no read until its buffer is empty, and at
+each edge one entry retires while at most one arrives. No entry therefore
+waits more than two cycles and no buffer holds more than two entries. A write
+lands by E12, or by E13 for the ``WB`` of a three-lane vector multiply, within
 the limit of 14.
 
-The bank scheduler carries assertions for these rules: one operation per
-bank per edge, reads at E3, and no write after E14.
+The bank scheduler carries assertions for the limits: one operation per bank
+per edge, reads at E3, no buffered write after E14, and no overflow of the
+four-entry buffer.
 
 Stage barrier
 -------------
@@ -509,32 +512,82 @@ Clocks, resets and modes
 
 Each domain has an active-low reset.
 
-- ``rst_n`` is asynchronous. It enters a ``reset_sync`` whose two stages are
-  the kit's asynchronous-clear flop (DFFASRHQNx1), so the core reset asserts
-  at once and releases after two ``clk`` edges. The other core flops use that
-  output as a synchronous reset, because no ASAP7 scan flop has an
-  asynchronous reset. ``bundle_ready``, ``s_axis_tready`` and
-  ``m_axis_tvalid`` are gated by the same output, so they fall as soon as
-  ``rst_n`` falls and rise no earlier than the first cycle out of reset.
+- ``rst_n`` is asynchronous. ``reset_sync`` samples it with a chain of four
+  plain flops (DFFHQNx1, the flop of ``sync_cell``) and drives two resets from
+  them, both synchronous to ``clk``. The core reset comes from a fifth flop and
+  is used as a synchronous reset by every core flop, because no ASAP7 scan
+  flop has an asynchronous reset. The handshake reset clears only the flops
+  that drive ``bundle_ready``, ``s_axis_tready`` and ``m_axis_tvalid``.
 - ``hresetn`` is released synchronously to ``hclk`` by the bus system, as
   AHB-Lite provides. The bus port uses it directly as a synchronous reset,
   timed as an input like the other bus signals, so it can take a transfer in
   the first cycle after the release. ``hreadyout`` is high in reset.
 
+Both edges of ``rst_n`` pass the synchronizer, so every core flop enters and
+leaves reset at the same ``clk`` edge, and static timing covers the assertion
+as well as the release. A reset that asserted without a clock edge would reach
+some flops one edge before others, for example an SRAM address flop cleared
+while its write enable is not, and RTL simulation would not show it.
+
+With edge 1 as the first edge that samples the new level of ``rst_n``, the
+handshake outputs are low after edge 3, the core is in reset from edge 4, and
+after the release both resets are taken for the last time at edge 5
+(*Grundyism-VDSP cluster interface*, section "Resets"). The handshake reset
+leads by one edge, so that no bundle or stream beat is taken at the edge at
+which the core enters reset. The core reset flop loads the AND of the second to
+fourth stages, so once asserted the core reset lasts three edges at least
+(3.75 ns), edges 4 to 6 for a pulse that one edge samples. That is longer than
+one ``hclk`` period (2.5 ns) plus the setup and hold window of the bus port's
+synchronizer, so the bus port sees every core reset.
+
 A reset of one domain leaves the other running. The bus port learns of a core
-reset through a synchronizer, and while the core is in reset a
-bus access to a core register or the table ends with an ERROR response.
+reset through a ``sync_cell`` on ``hclk``, and while it sees the core in reset a
+bus access to a core register or the table ends with an ERROR response. The
+interface allows either response for an address phase less than six ``hclk``
+cycles after ``rst_n`` falls, or less than four after the core leaves reset. We
+derive both bounds with a metastable first stage in each synchronizer.
+
+- Fall. Edge 1 comes at most 1.25 ns after the fall, plus the flop's setup and
+  hold window when the first edge misses the new level. The core reset flop
+  changes after edge 3, 2.5 ns and one clock-to-output delay later. The bus
+  port's synchronizer passes the change to the port logic within 7.5 ns plus
+  one window (three ``hclk`` edges, one of them lost to metastability), so an
+  address phase sampled 11.25 ns plus two windows and one clock-to-output delay
+  after the fall, about 4.6 cycles, ends with ERROR. This leaves more than one
+  ``hclk`` cycle of margin to the six cycles of the interface.
+- Release. The core reset flop rises one clock-to-output delay after edge 5,
+  and the bus port sees it within 7.5 ns plus one window, so an address phase
+  four cycles (10 ns) after edge 5 ends with OKAY. The margin is 2.5 ns less
+  that delay and window.
+
+A write can end with OKAY and still be discarded by the core reset only if its
+address phase comes before the bus port has closed the crossing. That happens
+at most four ``hclk`` edges after the first edge of the core reset. Its last
+edge comes at least two ``clk`` periods (2.5 ns) later, so these address phases
+all fall within the four cycles after the core leaves reset.
 
 The crossing between ``hclk`` and ``clk`` is a four-entry FIFO with
 Gray-coded pointers, and it never clears a pointer on one side alone. A reset
 of either side raises a flush. Each side, on its own reset or on the flush
 seen through its synchronizer, stops pushing or popping and clears its own
 pointers, and the crossing reopens only after a request and acknowledge
-handshake across it once both resets have been released. No queued write is
-therefore applied twice or after the flush. The paths into the
+handshake across it once both resets have been released. Each request carries
+a phase bit that toggles from one flush to the next, and the acknowledge
+returns it. The write side takes only an acknowledge of its own phase, and the
+read side acknowledges only a phase that it has not acknowledged yet, so a late
+request or acknowledge of an earlier flush never ends the current one. No
+queued write is therefore applied twice or after the flush. The paths into the
 synchronizers, and ``rst_n`` into ``reset_sync``, are bounded to one core
 period (1.25 ns) without clock latency, because their timing is set by the
 synchronizers and not by a clock relation.
+
+While both resets are asserted, each side of the crossing forces its half of
+the handshake to a fixed state, because at power-up the handshake flops hold no
+value. The write side is forced once it sees the core reset, and the read side
+once it sees the forced request. That takes up to 3.75 ns for the core reset,
+7.5 ns for its view on ``hclk``, one ``hclk`` edge (2.5 ns) and 5 ns back on
+``clk``, 18.75 ns in all. ``rst_n`` and ``hresetn`` must therefore be low
+together for at least 20 ns (eight ``hclk`` cycles) at power-up.
 
 The modes are ``func`` and ``shift``. ``scan_en`` is 0 by case analysis in
 ``func`` and is timed as an input in ``shift``.
@@ -548,16 +601,17 @@ The modes are ``func`` and ``shift``. ``scan_en`` is 0 by case analysis in
   ``scan_en``), so gated flops shift.
 - SRAM chip enables are held off while ``scan_en`` is high, so shifting
   cannot write a bank.
-- The two ``reset_sync`` flops have no scan version and stay out of the
-  chains.
+- The five ``reset_sync`` flops are plain DFFHQNx1 flops like those of
+  ``sync_cell``, so they are swapped for scan flops and shift on the chains
+  like any other flop. Their first flop, like the first flop of every
+  synchronizer, never ends a chain.
 
 Ports and budgets
 ~~~~~~~~~~~~~~~~~
 
 The budget of an interface applies to its signals in both directions. Port
 delays count from the mean clock arrival at the port registers. Every output
-comes straight from a flop, apart from the reset gating of the three
-handshake outputs above.
+comes straight from a flop.
 
 .. list-table:: Port budgets in ``func``
    :header-rows: 1
@@ -876,7 +930,7 @@ Latency and other targets
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Results are in the banks 10 cycles after acceptance, against the limit of
-  14. A write that waits in the write buffer lands by E13 (E14 for a
+  14. A write that waits in the write buffer lands by E12 (E13 for a
   three-lane vector multiply).
 - SLVT cells make up at most 28% of the cells. LVT is the default and is free,
   and SLVT is left to repair on the multiply and adder stages.

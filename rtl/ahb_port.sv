@@ -252,7 +252,7 @@ module ahb_port (
     // CORE INTERFACE
     // At most one read is with the core. Later requests wait until its answer is
     // back, so that an answer from before a flush can be recognised and dropped.
-    // The core reset asserts without a clock edge, so it also masks the request.
+    // No request is offered while the core is in reset.
     assign req_valid = request_held & request_read_open & core_rst_n;
     assign request_taken = req_valid & req_ready;
     assign read_block = read_outstanding | answer_valid | (request_taken & ~req_write);

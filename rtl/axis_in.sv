@@ -2,6 +2,7 @@
 module axis_in (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         early_rst_n,
     input  logic         s_axis_tvalid,
     input  logic [127:0] s_axis_tdata,
     input  logic         s_axis_tlast,
@@ -21,14 +22,14 @@ module axis_in (
     logic [2:0]   read_index;
     logic [3:0]   level;
     logic [3:0]   level_next;
-    logic         room;            // registered copy of level below DEPTH
+    logic         room;            // registered copy of level below DEPTH, the port's tready
     logic         push;
     logic         take;
     logic [9:0]   frame_position;  // beats since the last tlast, held at 512
     logic         frame_end;
 
     // HANDSHAKE
-    assign s_axis_tready = room & rst_n;
+    assign s_axis_tready = room;
     assign push = s_axis_tvalid & s_axis_tready;
     assign take = pop & ~empty;
 
@@ -37,14 +38,11 @@ module axis_in (
     assign count = level;
     assign empty = (level == 4'd0);
 
-    // Room resets high and the port still shows tready low in reset because of the
-    // gating above. A beat can then be taken in the first cycle out of reset.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             write_index <= '0;
             read_index <= '0;
             level <= '0;
-            room <= 1'b1;
         end else begin
             if (push) begin
                 write_index <= write_index + 3'd1;
@@ -53,6 +51,15 @@ module axis_in (
                 read_index <= read_index + 3'd1;
             end
             level <= level_next;
+        end
+    end
+
+    // Room is cleared by the early reset, one edge before the FIFO, so no beat is
+    // taken at the edge at which the FIFO is emptied.
+    always_ff @(posedge clk) begin
+        if (!early_rst_n) begin
+            room <= 1'b0;
+        end else begin
             room <= (level_next != 4'(DEPTH));
         end
     end

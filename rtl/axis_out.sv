@@ -2,6 +2,7 @@
 module axis_out (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         early_rst_n,
     input  logic         push,
     input  logic [127:0] push_data,
     output logic         full,
@@ -34,7 +35,7 @@ module axis_out (
     logic [128:0] ring_head;
 
     // HANDSHAKE
-    assign m_axis_tvalid = head_valid & rst_n;
+    assign m_axis_tvalid = head_valid;
     assign send = m_axis_tvalid & m_axis_tready;
     assign accept = push & ~full;
 
@@ -54,7 +55,6 @@ module axis_out (
             ring_level <= '0;
             write_index <= '0;
             read_index <= '0;
-            head_valid <= 1'b0;
         end else begin
             level <= level + {3'd0, accept} - {3'd0, send};
             ring_level <= ring_level + {2'd0, ring_write} - {2'd0, head_from_ring};
@@ -64,9 +64,16 @@ module axis_out (
             if (head_from_ring) begin
                 read_index <= (read_index == 3'(RING - 1)) ? 3'd0 : read_index + 3'd1;
             end
-            if (head_free) begin
-                head_valid <= head_from_ring | head_from_push;
-            end
+        end
+    end
+
+    // The head is emptied by the early reset, one edge before the ring, so no beat
+    // is sent at the edge at which the FIFO is emptied.
+    always_ff @(posedge clk) begin
+        if (!early_rst_n) begin
+            head_valid <= 1'b0;
+        end else if (head_free) begin
+            head_valid <= head_from_ring | head_from_push;
         end
     end
 

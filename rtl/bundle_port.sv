@@ -4,6 +4,7 @@ module bundle_port
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         early_rst_n,
   input  logic         scan_en,
 
   input  logic         bundle_valid,
@@ -24,14 +25,19 @@ module bundle_port
   assign accept = bundle_valid && bundle_ready;
 
   // READY
-  // The flop has no reset of its own. Its input is high while the core is
-  // held in reset, so bundle_ready rises in the first cycle out of reset, and
-  // the AND with the reset drops it at once when rst_n falls.
+  // The early reset clears the flop one edge before the core reset, so no bundle
+  // is taken at the edge at which the core enters reset. Its input is high while
+  // the core is held in reset, so bundle_ready rises at the first edge after both
+  // resets release.
   always_ff @(posedge clk) begin
-    ready_q <= ready_next;
+    if (!early_rst_n) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= ready_next;
+    end
   end
 
-  assign bundle_ready = ready_q && rst_n;
+  assign bundle_ready = ready_q;
 
   // BUNDLE REGISTER
   clock_gate u_gate (

@@ -47,11 +47,13 @@ module vdsp_cluster
 
   // CORE RESET
   logic core_rst_n;
+  logic handshake_rst_n;  // bundle_ready, s_axis_tready and m_axis_tvalid only
 
   reset_sync u_reset (
-    .clk       (clk),
-    .rst_n_in  (rst_n),
-    .rst_n_out (core_rst_n)
+    .clk             (clk),
+    .rst_n_in        (rst_n),
+    .rst_n_out       (core_rst_n),
+    .early_rst_n_out (handshake_rst_n)
   );
 
   // BUNDLE PORT
@@ -63,6 +65,7 @@ module vdsp_cluster
   bundle_port u_bundle (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .early_rst_n  (handshake_rst_n),
     .scan_en      (scan_en),
     .bundle_valid (bundle_valid),
     .bundle_data  (bundle_data),
@@ -565,6 +568,7 @@ module vdsp_cluster
   axis_in u_axis_in (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .early_rst_n   (handshake_rst_n),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tlast  (s_axis_tlast),
@@ -580,6 +584,7 @@ module vdsp_cluster
   axis_out u_axis_out (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .early_rst_n   (handshake_rst_n),
     .push          (out_push),
     .push_data     (lane_q),
     .full          (out_full),

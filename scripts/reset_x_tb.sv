@@ -6,8 +6,8 @@ module reset_x_tb;
     localparam realtime CLK_PERIOD  = 1.25ns;
     localparam realtime HCLK_PERIOD = 2.5ns;
     localparam realtime HCLK_OFFSET = 0.37ns;     // hclk is asynchronous, so its edges are kept off clk's
-    localparam int  RESET_CYCLES = 16;        // clk cycles with rst_n low
-    localparam int  BUS_RESET_CYCLES = 6;     // hclk cycles with hresetn low
+    localparam int  RESET_CYCLES = 24;        // clk cycles with rst_n low
+    localparam int  BUS_RESET_CYCLES = 10;    // hclk cycles with hresetn low, 20 ns together with rst_n at least
     localparam int  RUN_CYCLES = 400;         // clk cycles after both releases
 
     logic         clk = 1'b0;
@@ -99,11 +99,15 @@ module reset_x_tb;
         counts[name]++;
     endtask
 
-    // The three handshakes are gated by the core reset. rst_n is low from time zero
-    // without an edge, which the cell models of the reset synchronizer do not see
-    // before the first clk edge, so this check starts at the first falling edge.
+    // The three handshakes are low from the third clk edge that samples rst_n low.
+    int low_edges = 0;
+
+    always @(posedge clk) begin
+        low_edges <= rst_n ? 0 : low_edges + 1;
+    end
+
     always @(negedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n && low_edges >= 3) begin
             expect_value("bundle_ready in reset", 32'(bundle_ready), 32'd0);
             expect_value("s_axis_tready in reset", 32'(s_axis_tready), 32'd0);
             expect_value("m_axis_tvalid in reset", 32'(m_axis_tvalid), 32'd0);
@@ -175,14 +179,30 @@ module reset_x_tb;
         expect_value("hreadyout at rest", 32'(hreadyout), 32'd1);
         expect_value("hresp at rest", 32'(hresp), 32'd0);
 
+        // CROSSING STATE
+        expect_known("request fifo write open", dut.u_ahb.u_request_fifo.wr_open);
+        expect_known("request fifo read open", dut.u_ahb.u_request_fifo.rd_open);
+        expect_known("request fifo phases", dut.u_ahb.u_request_fifo.request_phase ^ dut.u_ahb.u_request_fifo.ack_phase);
+        expect_known("answer fifo write open", dut.u_ahb.u_answer_fifo.wr_open);
+        expect_known("answer fifo read open", dut.u_ahb.u_answer_fifo.rd_open);
+        expect_known("answer fifo phases", dut.u_ahb.u_answer_fifo.request_phase ^ dut.u_ahb.u_answer_fifo.ack_phase);
+        expect_known("req_valid", dut.u_ahb.req_valid);
+        expect_value("request fifo open both sides", 32'({dut.u_ahb.u_request_fifo.wr_open, dut.u_ahb.u_request_fifo.rd_open}), 32'd3);
+        expect_value("answer fifo open both sides", 32'({dut.u_ahb.u_answer_fifo.wr_open, dut.u_ahb.u_answer_fifo.rd_open}), 32'd3);
+
         // RESET AGAIN
-        // A fall of rst_n between clk edges must drop the handshakes before the next edge.
+        // A fall of rst_n between clk edges is sampled by the next edge (edge 1). The
+        // handshakes are still up after edge 2 and low after edge 3.
         @(posedge clk);
         #(CLK_PERIOD / 4) rst_n = 1'b0;
-        #(CLK_PERIOD / 4);
-        expect_value("bundle_ready at once", 32'(bundle_ready), 32'd0);
-        expect_value("s_axis_tready at once", 32'(s_axis_tready), 32'd0);
-        expect_value("m_axis_tvalid at once", 32'(m_axis_tvalid), 32'd0);
+        repeat (2) @(posedge clk);
+        @(negedge clk);
+        expect_value("bundle_ready after edge 2", 32'(bundle_ready), 32'd1);
+        expect_value("s_axis_tready after edge 2", 32'(s_axis_tready), 32'd1);
+        @(negedge clk);
+        expect_value("bundle_ready after edge 3", 32'(bundle_ready), 32'd0);
+        expect_value("s_axis_tready after edge 3", 32'(s_axis_tready), 32'd0);
+        expect_value("m_axis_tvalid after edge 3", 32'(m_axis_tvalid), 32'd0);
 
         // RESULT
         foreach (unknown_count[name]) begin

@@ -70,14 +70,14 @@ reason = "AHB-Lite fields that the slave does not decode: it takes word transfer
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb.u_request_fifo.write_gray", "u_ahb.u_request_fifo.read_gray", "u_ahb.u_request_fifo.flush_request", "u_ahb.u_request_fifo.flush_ack", "u_ahb.u_request_fifo.reset_request", "u_ahb.u_answer_fifo.write_gray", "u_ahb.u_answer_fifo.read_gray", "u_ahb.u_answer_fifo.flush_request", "u_ahb.u_answer_fifo.flush_ack", "u_ahb.u_answer_fifo.reset_request"]
-reason = "Gray-coded pointers and the flush handshake of the bus port's two crossing FIFOs, each bit through a two-flop synchronizer"
+from = ["u_ahb.u_request_fifo.write_gray", "u_ahb.u_request_fifo.read_gray", "u_ahb.u_request_fifo.flush_request", "u_ahb.u_request_fifo.request_phase", "u_ahb.u_request_fifo.flush_ack", "u_ahb.u_request_fifo.ack_phase", "u_ahb.u_request_fifo.reset_request", "u_ahb.u_answer_fifo.write_gray", "u_ahb.u_answer_fifo.read_gray", "u_ahb.u_answer_fifo.flush_request", "u_ahb.u_answer_fifo.request_phase", "u_ahb.u_answer_fifo.flush_ack", "u_ahb.u_answer_fifo.ack_phase", "u_ahb.u_answer_fifo.reset_request"]
+reason = "Gray-coded pointers and the flush handshake with its phase bits of the bus port's two crossing FIFOs, each bit through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_reset.u_first", "u_reset.u_second"]
-reason = "the asynchronous core reset enters only its reset synchronizer, which asserts at once and releases after two clk edges"
+to = ["u_reset.u_first"]
+reason = "the asynchronous core reset enters only the first flop of its reset synchronizer, a chain of plain flops that asserts and releases the core reset at clk edges"
 
 [[crossing]]
 scheme = "reset"
@@ -87,7 +87,7 @@ reason = "the bus reset reaches the clk side of each crossing FIFO only through 
 
 [[crossing]]
 scheme = "reset"
-from = ["u_reset.u_second"]
+from = ["u_reset.u_core"]
 reason = "the synchronized core reset reaches the hclk side only through synchronizers (the bus port's core-reset flag and each FIFO's reset request)"
 
 [[crossing]]
