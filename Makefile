@@ -13,7 +13,7 @@ space := $(empty) $(empty)
 comma := ,
 
 .DELETE_ON_ERROR:
-.PHONY: all check-tools synth flow lec early bench tests signoff ci ci-steps clean FORCE
+.PHONY: all check-tools synth flow lec early bench bench-bus tests signoff ci ci-steps clean FORCE
 
 all: synth
 
@@ -151,6 +151,30 @@ signoff_out = $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/$(1))
 bench:
 	$(SIGNOFF) run -j $(THREADS) $(CONFIG) --only lock,design,bench,coverage,mutants $(call signoff_out,bench)
 
+# BUS PORT CROSSING
+# The bus port, its two crossing FIFOs and the core reset synchronizer alone, under
+# random and back-to-back core and bus resets, with synchronizers whose first stage
+# resolves at random near an edge. Four modes by seed; a seed without its result
+# line fails.
+BUS_BENCH_DIR   := $(BUILD)/bench_bus
+BUS_BENCH_RTL   ?= rtl
+BUS_BENCH_SEEDS ?= 400
+
+bench-bus:
+	@rm -rf $(BUS_BENCH_DIR)
+	@mkdir -p $(BUS_BENCH_DIR)
+	@verilator --binary --timing -j $(THREADS) --build-jobs $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	    --top-module bus_flush_tb -Mdir $(BUS_BENCH_DIR)/obj -o bench tb/bus_port/bus_flush_tb.sv \
+	    tb/bus_port/sync_cell_metastable.sv $(addprefix $(BUS_BENCH_RTL)/,reset_sync.sv cdc_fifo.sv ahb_port.sv) \
+	    tb/cells/DFFHQNx1_ASAP7_75t_R.sv > $(BUS_BENCH_DIR)/build.log 2>&1 || \
+	    { tail -20 $(BUS_BENCH_DIR)/build.log; echo "bench-bus: FAIL, the bench did not build"; exit 1; }
+	@seq 1 $(BUS_BENCH_SEEDS) | xargs -P $(THREADS) -I{} sh -c \
+	    '$(BUS_BENCH_DIR)/obj/bench +verilator+seed+{} +mode=$$(({} % 4)) > $(BUS_BENCH_DIR)/seed_{}.log 2>&1; true'
+	@failed=$$(grep -L "^RESULT errors=0 " $(BUS_BENCH_DIR)/seed_*.log | wc -l); \
+	    for log in $$(grep -L "^RESULT errors=0 " $(BUS_BENCH_DIR)/seed_*.log | head -5); do \
+	        echo "$$log: $$(grep -m1 -E 'FAIL|RESULT|Error' $$log)"; done; \
+	    echo "bench-bus: $$failed of $(BUS_BENCH_SEEDS) seeds failed"; test $$failed -eq 0
+
 early: $(PLACED_DEF)
 	$(SIGNOFF) run -j $(THREADS) $(CONFIG) --early $(PLACED_DEF) $(call signoff_out,early)
 
@@ -171,7 +195,7 @@ tests:
 
 # CI
 # Steps in order; the first failure ends the run, and steps after it count as failed.
-CI_STEPS := check-tools tests bench flow lec early check-floorplan check-scan check-reset
+CI_STEPS := check-tools tests bench bench-bus flow lec early check-floorplan check-scan check-reset
 
 ci-steps:
 	@echo $(CI_STEPS)

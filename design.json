@@ -71,15 +71,15 @@
       "+test=workload",
       "+test=fft_cases",
       "+test=fft_gaps",
-      "+test=programs",
+      "+test=programs,port_meet",
       "+test=hazards",
       "+test=hazards +seed=2",
-      "+test=streams",
+      "+test=streams,idle_streams",
       "+test=streams +seed=3",
       "+test=resets",
       "+test=resets +seed=4",
-      "+test=registers",
-      "+test=ready"
+      "+test=registers,reset_tables",
+      "+test=ready,bank_stress"
     ]
   },
   "spec": "doc/spec.rst",

@@ -16,6 +16,8 @@ class vdsp_flight;
 
   logic [31:0] rd[4];                 // read lanes after the permutation
   bit          rd_known[4];
+  logic [31:0] rd_choice[4][4];       // values an unknown lane may hold after a reset
+  int          rd_choices[4];
   logic [31:0] op_a[4];
   bit          op_a_known[4];
   logic [31:0] op_b[4];
@@ -26,4 +28,13 @@ class vdsp_flight;
   bit          store_known[4];
   logic [31:0] chain[4];
   bit          chain_known[4];
+  bit          store_taken;
+  bit          chain_done;
+
+  // bank words before this bundle's write, kept until a reset can no longer cut it
+  bit          write_done;
+  logic [31:0] old_word[4];
+  bit          old_known[4];
+  logic [31:0] old_choice[4][4];
+  int          old_choices[4];
 endclass

@@ -3,6 +3,8 @@
 class vdsp_model;
   logic [31:0] mem[2048];
   bit          mem_known[2048];
+  logic [31:0] mem_choice[2048][4];   // values an unknown word may hold after a reset cut its writes
+  int          mem_choices[2048];     // 0 when the word is known or wholly unknown
   logic [31:0] rf[32][4];
   bit          rf_known[32][4];
   logic [31:0] table_word[256];
@@ -36,6 +38,7 @@ class vdsp_model;
     for (int n = 0; n < 2048; n++) begin
       mem[n] = '0;
       mem_known[n] = 0;
+      mem_choices[n] = 0;
     end
     for (int q = 0; q < 32; q++)
       for (int i = 0; i < 4; i++) begin
@@ -54,13 +57,12 @@ class vdsp_model;
   endfunction
 
   // CORE RESET
-  // Writes still in flight may or may not land, so their targets become unknown.
+  // Writes still in flight may or may not land. A bank word keeps the set of values it may
+  // hold, and a register-file quarter becomes unknown.
   function void reset_core();
+    cut_writes();
     foreach (flights[k]) begin
       vdsp_flight fl = flights[k];
-      if (fl.writes_bank)
-        for (int i = 0; i < 4; i++)
-          mem_known[fl.wr_addr[i]] = 0;
       if (fl.f.ls0_op == vdsp_tb_pkg::LS0_LD)
         for (int i = 0; i < 4; i++)
           rf_known[fl.f.ls0_dst][i] = 0;
@@ -91,9 +93,114 @@ class vdsp_model;
   endfunction
 
   function void forget_memory();
-    for (int n = 0; n < 2048; n++)
+    for (int n = 0; n < 2048; n++) begin
       mem_known[n] = 0;
+      mem_choices[n] = 0;
+    end
     detector_known = 0;
+  endfunction
+
+  // CUT WRITES
+  // Each word written by a bundle in flight holds its value from before the first of those
+  // writes or the value of one of them. The set is dropped when a member is unknown.
+  function void cut_writes();
+    int touched[int];
+    foreach (flights[k])
+      if (flights[k].writes_bank)
+        for (int i = 0; i < 4; i++)
+          touched[flights[k].wr_addr[i]] = 1;
+
+    foreach (touched[a]) begin
+      logic [31:0] values[$];
+      bit          known;
+      vdsp_flight  first;
+      int          first_lane;
+
+      first = null;
+      first_lane = 0;
+      foreach (flights[k]) begin
+        vdsp_flight fl = flights[k];
+        if (fl.writes_bank && fl.write_done)
+          for (int i = 0; i < 4; i++)
+            if (fl.wr_addr[i] == a && (first == null || fl.wb_edge < first.wb_edge)) begin
+              first = fl;
+              first_lane = i;
+            end
+      end
+
+      known = 1;
+      if (first != null)
+        add_word(values, known, first.old_word[first_lane], first.old_known[first_lane],
+                 first.old_choice[first_lane], first.old_choices[first_lane]);
+      else
+        add_word(values, known, mem[a], mem_known[a], mem_choice[a], mem_choices[a]);
+
+      foreach (flights[k]) begin
+        vdsp_flight fl = flights[k];
+        if (fl.writes_bank)
+          for (int i = 0; i < 4; i++)
+            if (fl.wr_addr[i] == a) begin
+              logic [31:0] v;
+              bit          v_known;
+              cut_value(fl, i, v, v_known);
+              add_value(values, known, v, v_known);
+            end
+      end
+
+      if (!known || values.size() > 4) begin
+        mem_known[a] = 0;
+        mem_choices[a] = 0;
+      end else if (values.size() == 1) begin
+        mem[a] = values[0];
+        mem_known[a] = 1;
+        mem_choices[a] = 0;
+      end else begin
+        mem_known[a] = 0;
+        mem_choices[a] = values.size();
+        foreach (values[m])
+          mem_choice[a][m] = values[m];
+      end
+    end
+  endfunction
+
+  function void add_value(ref logic [31:0] values[$], ref bit known, input logic [31:0] v, input bit v_known);
+    if (!v_known) begin
+      known = 0;
+      return;
+    end
+    foreach (values[m])
+      if (values[m] === v)
+        return;
+    values.push_back(v);
+  endfunction
+
+  function void add_word(ref logic [31:0] values[$], ref bit known, input logic [31:0] v, input bit v_known,
+                         input logic [31:0] choice[4], input int choices);
+    if (choices > 0) begin
+      for (int m = 0; m < choices; m++)
+        add_value(values, known, choice[m], 1);
+    end else begin
+      add_value(values, known, v, v_known);
+    end
+  endfunction
+
+  // Lane value that a bundle cut by a reset would have written. ST data not read yet comes
+  // from its quarter, unless a register-file write in flight may change that quarter.
+  function void cut_value(vdsp_flight fl, int lane, output logic [31:0] v, output bit v_known);
+    if (fl.f.ls1_op == vdsp_tb_pkg::LS1_WB) begin
+      v = fl.chain[lane];
+      v_known = fl.chain_done && fl.chain_known[lane];
+    end else if (fl.store_taken || fl.f.ls1_op == vdsp_tb_pkg::LS1_SIN) begin
+      v = fl.store[lane];
+      v_known = fl.store_taken && fl.store_known[lane];
+    end else begin
+      v = rf[fl.f.ls1_src][lane];
+      v_known = rf_known[fl.f.ls1_src][lane];
+      foreach (flights[k])
+        if ((flights[k].f.ls0_op == vdsp_tb_pkg::LS0_LD && flights[k].f.ls0_dst == fl.f.ls1_src)
+            || (flights[k].f.bfy_wen && flights[k].f.bfy_dst == fl.f.ls1_src))
+          v_known = 0;
+    end
   endfunction
 
   // ACCEPTANCE
@@ -161,6 +268,17 @@ class vdsp_model;
     return buffer_busy.exists(at_edge) && buffer_busy[at_edge];
   endfunction
 
+  // A write enters a bank's buffer at this edge: its bank is read then or still holds waiting
+  // writes. Call before edge_step of the same edge.
+  function bit write_enters(int at_edge);
+    bit [7:0] reads = read_banks.exists(at_edge) ? read_banks[at_edge] : 8'd0;
+    bit [7:0] writes = write_banks.exists(at_edge) ? write_banks[at_edge] : 8'd0;
+    for (int b = 0; b < 8; b++)
+      if (writes[b] && (reads[b] || queue_level[b] > 0))
+        return 1;
+    return 0;
+  endfunction
+
   // Stream operations accepted but not yet at their FIFO edge
   function int pending(int op_edge, bit input_side, int t);
     int count = 0;
@@ -217,11 +335,13 @@ class vdsp_model;
         for (int i = 0; i < 4; i++)
           if (rf[fl.f.bfy_r][i] != fl.op_r[i] || !rf_known[fl.f.bfy_r][i])
             fl.op_r_known[i] = 0;
-      if (t == fl.e0 + 7)
+      if (t == fl.e0 + 7 && fl.f.ls1_op != vdsp_tb_pkg::LS1_SIN) begin
         for (int i = 0; i < 4; i++) begin
           fl.store[i] = rf[fl.f.ls1_src][i];
           fl.store_known[i] = rf_known[fl.f.ls1_src][i];
         end
+        fl.store_taken = 1;
+      end
     end
 
     // bank reads see writes of earlier edges only
@@ -230,10 +350,13 @@ class vdsp_model;
       if (t == fl.e0 + 3) begin
         logic [31:0] raw[4];
         bit          raw_known[4];
+        int          raw_address[4];
         for (int i = 0; i < 4; i++) begin
+          raw_address[i] = -1;
           if (fl.reads_bank) begin
             raw[i] = mem[fl.rd_addr[i]];
             raw_known[i] = mem_known[fl.rd_addr[i]];
+            raw_address[i] = fl.rd_addr[i];
           end else begin
             raw[i] = '0;
             raw_known[i] = 1;
@@ -243,6 +366,11 @@ class vdsp_model;
           int from = (i + ((fl.f.perm_sel >> (2 * i)) & 3)) & 3;
           fl.rd[i] = raw[from];
           fl.rd_known[i] = raw_known[from];
+          fl.rd_choices[i] = 0;
+          if (raw_address[from] >= 0) begin
+            fl.rd_choices[i] = mem_choices[raw_address[from]];
+            fl.rd_choice[i] = mem_choice[raw_address[from]];
+          end
         end
         if (!fl.f.mul_asrc)
           for (int i = 0; i < 4; i++) begin
@@ -267,6 +395,8 @@ class vdsp_model;
           for (int i = 0; i < 4; i++) begin
             b.data[32*i +: 32] = fl.rd[i];
             b.known[i] = fl.rd_known[i];
+            b.choices[i] = fl.rd_choices[i];
+            b.choice[i] = fl.rd_choice[i];
           end
           b.e0 = fl.e0;
           b.index = sout_pushed;
@@ -295,6 +425,7 @@ class vdsp_model;
             fl.store_known[i] = 1;
           end
         end
+        fl.store_taken = 1;
       end
     end
 
@@ -307,8 +438,14 @@ class vdsp_model;
           bit          known;
           w = (fl.f.ls1_op == vdsp_tb_pkg::LS1_WB) ? fl.chain[i] : fl.store[i];
           known = (fl.f.ls1_op == vdsp_tb_pkg::LS1_WB) ? fl.chain_known[i] : fl.store_known[i];
+          fl.old_word[i] = mem[fl.wr_addr[i]];
+          fl.old_known[i] = mem_known[fl.wr_addr[i]];
+          fl.old_choice[i] = mem_choice[fl.wr_addr[i]];
+          fl.old_choices[i] = mem_choices[fl.wr_addr[i]];
+          fl.write_done = 1;
           mem[fl.wr_addr[i]] = w;
           mem_known[fl.wr_addr[i]] = known;
+          mem_choices[fl.wr_addr[i]] = 0;
           if (!known)
             detector_known = 0;
           else if (vdsp_tb_pkg::word_class(w) > detector)
@@ -405,6 +542,7 @@ class vdsp_model;
       fl.chain[i] = vdsp_tb_pkg::word(r, m);
       fl.chain_known[i] = zk[i];
     end
+    fl.chain_done = 1;
   endfunction
 
   // TRANSFORM

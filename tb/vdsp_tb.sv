@@ -84,6 +84,7 @@ module vdsp_tb;
   int        bus_errors;
   int        core_resets;
   int        bus_resets;
+  int        buffer_entries;           // edges at which a bank write entered the write buffer
 
   // Own generator, so that a run repeats whatever the simulator does with $urandom.
   function automatic int unsigned rand32();
@@ -229,6 +230,10 @@ module vdsp_tb;
   bit    m_last_before;
   int    m_first_seen;
   bit    lanes_probe;
+  bit    exact_buffer_hold;
+  int    previous_sample_edge = -10;  // the last edge whose bundle_ready was sampled outside reset
+  bit    previous_ready;
+  bit    previous_allowed_low;        // other holds than the write buffer's at that edge
   int    vmul_edge;
   int    last_in_edge;
   bundle_t last_bundle;
@@ -254,11 +259,23 @@ module vdsp_tb;
   int      hinted_misses_seen;
 
   // Reset bookkeeping
-  bit      core_in_reset;
-  int      rise_edges;
-  int      core_out_edge;
+  localparam real SAMPLE_WINDOW = 0.05; // ns before a clk edge in which a change of rst_n may miss it
+  bit      core_in_reset;             // the model takes the core reset at the coming edge
+  int      core_out_edge;             // last edge at which the core took its reset
+  bit      release_uncertain;         // the release was sampled in the window, so one edge earlier is allowed
+  int      reset_entry_edge;
+  bit      reset_entry_certain;
+  int      reset_entries;             // resets taken by the model
+  int      reset_sample[int];         // rst_n seen at each edge: 0, 1, or 2 for a change in the window
+  int      reset_raw[int];            // the same before the outputs settled an uncertain sample
+  realtime rst_change_time[$];
+  bit      rst_change_level[$];
+  bit      rst_level_before;          // level before the first logged change
   realtime core_fall_time;
-  realtime core_out_time;
+  realtime core_rise_time;            // negative while rst_n is low
+  realtime clk_edge_time;             // a recent rising edge of clk
+  realtime posedge_time;              // the edge that started this core cycle
+  int      first_in_edge;             // first input beat after the last core reset
   int      bus_low_samples;
   realtime bus_fall_time;
 
@@ -327,6 +344,8 @@ module vdsp_tb;
     endcase
   endtask
 
+  // Holds of the write buffer, with a cycle of slack at each end and four edges after a
+  // meeting to retire. Runs that set exact_buffer_hold check the hold edge for edge instead.
   function automatic bit collision_near(int t);
     for (int tc = t - 5; tc <= t + 2; tc++)
       if (model.collision(tc))
@@ -335,6 +354,90 @@ module vdsp_tb;
       if (model.buffer_waiting(tc))
         return 1;
     return 0;
+  endfunction
+
+  // CORE RESET SAMPLES
+  // Edge 1 of a change of rst_n is the first edge that samples the new level. With edge 1 of
+  // the fall at e, the handshake outputs are low at edges e + 3 on and the core takes its
+  // reset from e + 3. A low sample at edge k therefore keeps the outputs low at edges k + 3
+  // to k + 6 and the core in reset at k + 3 to k + 5.
+  function automatic void set_core_reset(bit level);
+    if (rst_n === level)
+      return;
+    rst_n = level;
+    rst_change_time.push_back($realtime);
+    rst_change_level.push_back(level);
+    if (!level) begin
+      core_fall_time = $realtime;
+      core_rise_time = -1.0;
+      core_resets++;
+    end else begin
+      core_rise_time = $realtime;
+    end
+    while (rst_change_time.size() > 8) begin
+      rst_level_before = rst_change_level[0];
+      void'(rst_change_time.pop_front());
+      void'(rst_change_level.pop_front());
+    end
+  endfunction
+
+  function automatic int rst_sampled(realtime edge_at);
+    bit level = rst_level_before;
+    for (int k = 0; k < rst_change_time.size(); k++) begin
+      if (rst_change_time[k] > edge_at + 1e-6)
+        break;
+      if (rst_change_time[k] > edge_at - SAMPLE_WINDOW + 1e-6)
+        return 2;
+      level = rst_change_level[k];
+    end
+    return level;
+  endfunction
+
+  function automatic int sample_at(int k);
+    return reset_sample.exists(k) ? reset_sample[k] : 0;
+  endfunction
+
+  function automatic bit samples_low(int first, int last, bit certain);
+    for (int k = first; k <= last; k++)
+      if (sample_at(k) == 0 || (!certain && sample_at(k) == 2))
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic string samples_text(int first, int last);
+    string text = "";
+    for (int k = first; k <= last; k++)
+      text = {text, (sample_at(k) == 2) ? "x" : $sformatf("%0d", sample_at(k))};
+    return text;
+  endfunction
+
+  // Settle uncertain samples from the outputs at edge t. A high handshake output rules out a
+  // low sample at t - 6 to t - 3. All outputs low where s_axis_tready had to be high means
+  // that the one uncertain sample there was low.
+  function automatic void resolve_samples(int t, bit handshake, bit tready_due);
+    int uncertain[$];
+    for (int k = t - 6; k <= t - 3; k++)
+      if (sample_at(k) == 2)
+        uncertain.push_back(k);
+    if (uncertain.size() == 0 || samples_low(t - 6, t - 3, 1))
+      return;
+    if (handshake) begin
+      foreach (uncertain[i])
+        reset_sample[uncertain[i]] = 1;
+    end else if (tready_due && uncertain.size() == 1) begin
+      reset_sample[uncertain[0]] = 0;
+    end
+  endfunction
+
+  function automatic bit first_edge_ok(int at_edge);
+    return at_edge == core_out_edge + 2 || (release_uncertain && at_edge == core_out_edge + 1);
+  endfunction
+
+  // Clk edge at or after a time, from the edge grid
+  function automatic realtime edge_at_or_after(realtime x);
+    real k;
+    k = $ceil((x - clk_edge_time) / period - 1e-6);
+    return clk_edge_time + k * period;
   endfunction
 
   // TRANSFORM ISSUE SCHEDULE
@@ -399,6 +502,7 @@ module vdsp_tb;
     vmul_edge = -100;
     config_expect = 0;
     frame_expect = 511;
+    first_in_edge = -1;
   endfunction
 
   task automatic core_sample();
@@ -406,35 +510,45 @@ module vdsp_tb;
     bit  take_bundle;
     bit  take_in;
     bit  take_out;
+    bit  handshake;
+    bit  reset_low;
+    bit  buffer_hold;
     bit  other_low;
     bit  allowed_low;
 
     t = cycle + 1;
+    handshake = bundle_ready || s_axis_tready || m_axis_tvalid;
 
     // core reset
-    if (!rst_n) begin
-      if (!core_in_reset)
+    reset_sample[t - 1] = rst_sampled(posedge_time);
+    reset_raw[t - 1] = reset_sample[t - 1];
+    if (reset_sample.exists(t - 12)) begin
+      reset_sample.delete(t - 12);
+      reset_raw.delete(t - 12);
+    end
+    resolve_samples(t, handshake, in_level[0] < 8 && in_level[1] < 8);
+    if (core_in_reset && !reset_entry_certain && !samples_low(reset_entry_edge - 5, reset_entry_edge - 3, 0))
+      fail($sformatf("handshake output high at edge %0d, although the bench took the reset from edge %0d on an uncertain rst_n sample with no output to tell",
+                     t, reset_entry_edge));
+    reset_low = samples_low(t - 6, t - 3, 0);
+    if (handshake && samples_low(t - 6, t - 3, 1))
+      fail($sformatf("handshake output high at edge %0d in reset (ready %b, tready %b, tvalid %b, rst_n at edges %0d to %0d: %s)",
+                     t, bundle_ready, s_axis_tready, m_axis_tvalid, t - 6, t - 1, samples_text(t - 6, t - 1)));
+    if (samples_low(t - 5, t - 3, 0)) begin
+      if (!core_in_reset) begin
         core_reset_seen();
-      core_in_reset = 1;
-      rise_edges = 0;
-      if (bundle_ready || s_axis_tready || m_axis_tvalid)
-        fail($sformatf("handshake output high while rst_n is low (ready %b, tready %b, tvalid %b)",
-                       bundle_ready, s_axis_tready, m_axis_tvalid));
+        core_in_reset = 1;
+        reset_entry_edge = t;
+        reset_entry_certain = samples_low(t - 5, t - 3, 1);
+        reset_entries++;
+      end
       cycle = t;
       return;
     end
     if (core_in_reset) begin
-      if (bundle_ready || s_axis_tready || m_axis_tvalid)
-        fail($sformatf("handshake output high at edge %0d after rst_n rose (ready %b, tready %b, tvalid %b)",
-                       rise_edges + 1, bundle_ready, s_axis_tready, m_axis_tvalid));
-      rise_edges++;
-      if (rise_edges == 2) begin
-        core_in_reset = 0;
-        core_out_edge = t;
-        core_out_time = $realtime + 0.1 * period;
-      end
-      cycle = t;
-      return;
+      core_in_reset = 0;
+      core_out_edge = t - 1;
+      release_uncertain = reset_raw.exists(t - 6) && reset_raw[t - 6] == 2;
     end
 
     take_bundle = bundle_valid && bundle_ready;
@@ -442,14 +556,32 @@ module vdsp_tb;
     take_out = m_axis_tvalid && m_axis_tready;
 
     // bundle_ready against the hold list
-    other_low = lanes_probe || collision_near(t - 1) || hold_sin[0] || hold_sin[1] || hold_sout[0] || hold_sout[1]
-                || (vmul_edge == t - 1);
-    allowed_low = other_low || fft_running || (t - 1 <= fft_end_edge + 2);
-    if (!bundle_ready && !allowed_low)
+    // The write-buffer hold of the bundle_ready seen at edge t - 1 depends on a write
+    // entering at edge t and on the buffer after edge t - 1, so in the exact runs that
+    // value is judged here, one edge late, with the other holds as they stood then.
+    buffer_hold = model.buffer_waiting(t - 1) || model.write_enters(t);
+    other_low = lanes_probe || (exact_buffer_hold ? 1'b0 : collision_near(t - 1)) || hold_sin[0] || hold_sin[1] || hold_sout[0] || hold_sout[1]
+                || (model.lanes3 && vmul_edge == t - 1);
+    allowed_low = other_low || reset_low || fft_running || (t - 1 <= fft_end_edge + 2);
+    if (!exact_buffer_hold && !bundle_ready && !allowed_low)
       fail($sformatf("bundle_ready low with no hold of the list (last bundle %h at edge %0d, input FIFO %0d, output FIFO %0d, bank reads %b, writes %b at edge %0d)",
                      last_bundle, last_accept_edge, model.in_fifo.size(), model.out_fifo.size(),
                      model.read_banks.exists(t - 1) ? model.read_banks[t - 1] : 8'h0,
                      model.write_banks.exists(t - 1) ? model.write_banks[t - 1] : 8'h0, t - 1));
+    if (exact_buffer_hold && previous_sample_edge == t - 1) begin
+      if (!previous_ready && !previous_allowed_low && !buffer_hold)
+        fail($sformatf("bundle_ready low at edge %0d with no hold of the list (last bundle %h, bank reads %b, writes %b at edge %0d)",
+                       t - 1, last_bundle,
+                       model.read_banks.exists(t) ? model.read_banks[t] : 8'h0,
+                       model.write_banks.exists(t) ? model.write_banks[t] : 8'h0, t));
+      if (previous_ready && buffer_hold)
+        fail($sformatf("bundle_ready high at edge %0d while a bank write enters the write buffer at edge %0d or waits in it after edge %0d (bank reads %b, writes %b)",
+                       t - 1, t, t - 1, model.read_banks.exists(t) ? model.read_banks[t] : 8'h0,
+                       model.write_banks.exists(t) ? model.write_banks[t] : 8'h0));
+    end
+    previous_sample_edge = t;
+    previous_ready = bundle_ready;
+    previous_allowed_low = allowed_low;
     if (bundle_ready && model.lanes3 && vmul_edge == t - 1)
       fail("bundle_ready high in the cycle after a two-pass multiply");
 
@@ -464,16 +596,16 @@ module vdsp_tb;
       fail($sformatf("bundle_ready high in stage %0d with butterflies %0d and %0d issued, but the next can't issue (barrier to edge %0d, writeback half %0d)",
                      issue_stage, issue_count[0], issue_count[1], issue_barrier_end,
                      issue_half.exists(t - 7) ? issue_half[t - 7] : -1));
-    if (!bundle_ready && issue_active && !issue_blocked(t) && !other_low)
+    if (!bundle_ready && issue_active && !issue_blocked(t) && !other_low && !reset_low)
       fail($sformatf("bundle_ready low in stage %0d with butterflies %0d and %0d issued, although the next can issue",
                      issue_stage, issue_count[0], issue_count[1]));
 
     // input stream room
-    if (!s_axis_tready && in_level[0] < 8 && in_level[1] < 8)
+    if (!s_axis_tready && in_level[0] < 8 && in_level[1] < 8 && !reset_low)
       fail($sformatf("s_axis_tready low with %0d beats in the input FIFO", in_level[0]));
 
     // output stream
-    if (m_valid_before && !m_ready_before) begin
+    if (m_valid_before && !m_ready_before && !reset_low) begin
       if (!m_axis_tvalid || m_axis_tdata !== m_data_before || m_axis_tlast !== m_last_before)
         fail("m_axis beat changed or withdrawn before m_axis_tready");
     end
@@ -486,6 +618,8 @@ module vdsp_tb;
     m_data_before = m_axis_tdata;
     m_last_before = m_axis_tlast;
 
+    if (model.write_enters(t))
+      buffer_entries++;
     model.edge_step(t);
     if (model.hinted_misses != hinted_misses_seen) begin
       fail("SIN underrun or SOUT overrun although the bundle before it set the hint");
@@ -516,6 +650,8 @@ module vdsp_tb;
       end
       in_taken = 1;
       last_in_edge = t;
+      if (first_in_edge < 0)
+        first_in_edge = t;
     end
 
     if (model.in_fifo.size() > 8)
@@ -598,10 +734,22 @@ module vdsp_tb;
         fail($sformatf("SOUT beat %0d of the bundle accepted at edge %0d shown at edge %0d, before E5",
                        expected.index, expected.e0, m_first_seen));
       if (model_checks)
-        for (int i = 0; i < 4; i++)
+        for (int i = 0; i < 4; i++) begin
           if (expected.known[i] && m_axis_tdata[32*i +: 32] !== expected.data[32*i +: 32])
             fail($sformatf("SOUT beat %0d (bundle at edge %0d) lane %0d: got %h, bench model %h",
                            expected.index, expected.e0, i, m_axis_tdata[32*i +: 32], expected.data[32*i +: 32]));
+          if (!expected.known[i] && expected.choices[i] > 0) begin
+            bit    found = 0;
+            string listed = "";
+            for (int m = 0; m < expected.choices[i]; m++) begin
+              found |= (m_axis_tdata[32*i +: 32] === expected.choice[i][m]);
+              listed = {listed, $sformatf(" %h", expected.choice[i][m])};
+            end
+            if (!found)
+              fail($sformatf("SOUT beat %0d (bundle at edge %0d) lane %0d: got %h, neither the old word nor a write cut by the reset (%s)",
+                             expected.index, expected.e0, i, m_axis_tdata[32*i +: 32], listed.substr(1, listed.len() - 1)));
+          end
+        end
     end
 
     if (reference_beats.size() > 0) begin
@@ -612,10 +760,14 @@ module vdsp_tb;
     end
   endfunction
 
+  always @(posedge clk)
+    clk_edge_time = $realtime;
+
   initial begin : core_loop
     wait (period > 0.0);
     forever begin
       @(posedge clk);
+      posedge_time = $realtime;
       #(0.2 * period);
       core_drive();
       #(0.7 * period);
@@ -684,11 +836,25 @@ module vdsp_tb;
     @(posedge hclk);
   endtask
 
+  // A transfer gets ERROR while the core is in reset, from six hclk cycles after rst_n falls to
+  // edge 5 of the release, and OKAY from four hclk cycles after that edge. The reset is certain
+  // when some edge samples rst_n low outside the window. An uncertain release edge moves
+  // edge 5 by one.
   function automatic vdsp_bus_item::expect_t response_for(realtime t);
-    if (core_in_reset || !rst_n)
-      return (t - core_fall_time >= 2.0 * hperiod) ? vdsp_bus_item::ERROR_ONLY : vdsp_bus_item::EITHER;
-    // the release reaches the bus port through a synchronizer within four hclk cycles
-    if (t - core_out_time < 4.0 * hperiod)
+    realtime first_low;
+    realtime release_edge;
+    bit      certain;
+    bit      late;
+    if (core_rise_time < 0.0)
+      return (t - core_fall_time >= 6.0 * hperiod) ? vdsp_bus_item::ERROR_ONLY : vdsp_bus_item::EITHER;
+    first_low = edge_at_or_after(core_fall_time + SAMPLE_WINDOW);
+    certain = core_rise_time > first_low + 1e-6;
+    release_edge = edge_at_or_after(core_rise_time);
+    late = (release_edge - core_rise_time < SAMPLE_WINDOW - 1e-6);
+    release_edge += 4.0 * period;
+    if (certain && t - core_fall_time >= 6.0 * hperiod && t < release_edge)
+      return vdsp_bus_item::ERROR_ONLY;
+    if (t < release_edge + (late ? period : 0.0) + 4.0 * hperiod)
       return vdsp_bus_item::EITHER;
     return vdsp_bus_item::OKAY_ONLY;
   endfunction
@@ -704,6 +870,10 @@ module vdsp_tb;
       bus_transfers++;
       bus_errors += item.resp_error;
     end
+    // rst_n may have fallen between the sample point and the address phase, so the response is
+    // judged once the transfer has ended.
+    if (item.kind == vdsp_bus_item::WRITE || item.kind == vdsp_bus_item::READ)
+      item.expect_resp = response_for(item.address_time);
     if (core_fall_time > item.address_time)
       item.expect_resp = vdsp_bus_item::EITHER;
     if (item.kind == vdsp_bus_item::IDLE) begin
@@ -712,8 +882,8 @@ module vdsp_tb;
       return;
     end
     if (item.expect_resp == vdsp_bus_item::OKAY_ONLY && item.resp_error)
-      fail($sformatf("bus %s at %h got ERROR with the core out of reset (address phase %.3f ns after the core left reset)",
-                     item.kind.name(), item.addr, item.address_time - core_out_time));
+      fail($sformatf("bus %s at %h got ERROR with the core out of reset (address phase %.3f ns after rst_n rose)",
+                     item.kind.name(), item.addr, item.address_time - core_rise_time));
     if (item.expect_resp == vdsp_bus_item::ERROR_ONLY && !item.resp_error)
       fail($sformatf("bus %s at %h got OKAY while the core was in reset", item.kind.name(), item.addr));
     if (item.no_wait && item.wait_cycles > 0)
@@ -774,11 +944,8 @@ module vdsp_tb;
         bus_complete(bus_data);
       bus_data = bus_address;
       bus_address = null;
-      if (bus_data != null) begin
+      if (bus_data != null)
         bus_data.address_time = $realtime + 0.1 * hperiod;
-        if (bus_data.kind == vdsp_bus_item::WRITE || bus_data.kind == vdsp_bus_item::READ)
-          bus_data.expect_resp = response_for(bus_data.address_time);
-      end
     end
   endtask
 
@@ -864,27 +1031,45 @@ module vdsp_tb;
   end
 
   // RESET PULSES
-  // rst_n moves well inside a core cycle so that the sample point sees the level of the coming edge.
+  // rst_n moves at any phase of clk. Near an edge the bench accepts either sample.
   task automatic core_reset_assert();
     @(posedge clk);
-    #((0.3 + 0.5 * rand_below(1000) / 1000.0) * period);
-    rst_n = 0;
-    core_fall_time = $realtime;
-    core_resets++;
+    #(rand_below(1000) / 1000.0 * period);
+    set_core_reset(0);
+    while (!core_in_reset)
+      @(posedge clk);
   endtask
 
   task automatic core_reset_release(int low_cycles);
-    repeat (low_cycles + 1)
+    repeat (low_cycles)
       @(posedge clk);
-    #((0.3 + 0.5 * rand_below(1000) / 1000.0) * period);
-    rst_n = 1;
-    while (core_in_reset)
-      @(posedge clk);
+    #(rand_below(1000) / 1000.0 * period);
+    set_core_reset(1);
+    wait_core_release();
   endtask
 
   task automatic core_reset_pulse(int low_cycles);
     core_reset_assert();
     core_reset_release(low_cycles);
+  endtask
+
+  // rst_n low for low_ns from a phase after a clk edge. Returns once the core has taken the
+  // reset, or eight edges after the pulse when it has not.
+  task automatic core_reset_glitch(real phase, real low_ns);
+    int rise_cycle;
+    @(posedge clk);
+    #(phase);
+    set_core_reset(0);
+    #(low_ns);
+    set_core_reset(1);
+    rise_cycle = cycle;
+    while (!core_in_reset && cycle < rise_cycle + 8)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_core_release();
+    while (core_in_reset)
+      @(posedge clk);
   endtask
 
   task automatic bus_reset_pulse(int low_cycles, bit at_random_phase);
@@ -929,99 +1114,18 @@ module vdsp_tb;
   endtask
 
   // FILES
-  task automatic read_hex(string path, int digits, output logic [191:0] values[$]);
-    int    fd;
-    int    line_number;
-    string line;
-    values.delete();
-    fd = $fopen(path, "r");
-    if (fd == 0) begin
-      fail($sformatf("cannot open %s", path));
+  task automatic read_count(string path, int count, int digits, output logic [191:0] values[$]);
+    string problems[$];
+    read_hex(path, digits, values, problems);
+    foreach (problems[k])
+      fail(problems[k]);
+    if (values.size() != count) begin
+      fail($sformatf("%s holds %0d values, expected %0d", path, values.size(), count));
       finish_run();
     end
-    line_number = 0;
-    while ($fgets(line, fd) > 0) begin
-      logic [191:0] value;
-      int count;
-      bit comment;
-      line_number++;
-      value = '0;
-      count = 0;
-      comment = 0;
-      for (int k = 0; k < line.len(); k++) begin
-        byte c = line[k];
-        int d;
-        if (c == "/" && k + 1 < line.len() && line[k + 1] == "/") begin
-          comment = 1;
-          break;
-        end
-        if (c == " " || c == "\t" || c == "\n" || c == "\r" || c == "_")
-          continue;
-        d = parse_hex_digit(c);
-        if (d < 0) begin
-          fail($sformatf("%s line %0d: not a hex digit '%s'", path, line_number, line.substr(k, k)));
-          break;
-        end
-        value = (value << 4) | 192'(d);
-        count++;
-      end
-      if (count > digits)
-        fail($sformatf("%s line %0d: %0d digits, at most %0d expected", path, line_number, count, digits));
-      if (count > 0)
-        values.push_back(value);
-    end
-    $fclose(fd);
-  endtask
-
-  task automatic read_count(string path, int count, int digits, output logic [191:0] values[$]);
-    read_hex(path, digits, values);
-    if (values.size() != count)
-      fail($sformatf("%s holds %0d values, expected %0d", path, values.size(), count));
   endtask
 
   // BUNDLE BUILDERS
-  function automatic bundle_t sin_bundle(int sin_next, int rev = 1, int mode = 1, int imm = 0, int step = 4);
-    fields_t f = no_fields();
-    f.ls1_op = LS1_SIN;
-    f.ls1_mode = mode;
-    f.ls1_imm = imm;
-    f.ls1_step = step;
-    f.ls1_rev = rev;
-    f.sin_next = sin_next;
-    return pack(f);
-  endfunction
-
-  function automatic bundle_t sout_bundle(int sout_next, int mode = 1, int imm = 0, int step = 4, int rev = 0);
-    fields_t f = no_fields();
-    f.ls0_op = LS0_SOUT;
-    f.ls0_mode = mode;
-    f.ls0_imm = imm;
-    f.ls0_step = step;
-    f.ls0_rev = rev;
-    f.sout_next = sout_next;
-    return pack(f);
-  endfunction
-
-  function automatic bundle_t store_bundle(int addr, int source);
-    fields_t f = no_fields();
-    f.ls1_op = LS1_ST;
-    f.ls1_imm = addr;
-    f.ls1_src = source;
-    return pack(f);
-  endfunction
-
-  function automatic bundle_t load_bundle(int addr, int destination);
-    fields_t f = no_fields();
-    f.ls0_op = LS0_LD;
-    f.ls0_imm = addr;
-    f.ls0_dst = destination;
-    return pack(f);
-  endfunction
-
-  function automatic bundle_t single_sout(int addr);
-    return sout_bundle(0, 0, addr, 0, 0);
-  endfunction
-
   // Random bundle for the hazard mixes, addresses inside window quads from window_base
   function automatic bundle_t random_bundle(int window_base, int window_quads);
     fields_t f = no_fields();
@@ -1056,14 +1160,15 @@ module vdsp_tb;
   endfunction
 
   // COMMON STEPS
+  // At power-up both resets stay low together for 20 ns at least, so that the bus
+  // crossing reaches a known state.
   task automatic start_run();
-    rst_n = 0;
-    hresetn = 0;
-    wait_cycles(6);
+    wait_cycles(18);
     bus_reset_pulse(0, 0);
-    core_reset_pulse(0);
+    core_reset_release(0);
     wait_cycles(2);
     probe_lanes();
+    wait_release_window();
   endtask
 
   // A two-pass multiply holds bundle_ready for one cycle, which tells the lane count.
@@ -1815,14 +1920,36 @@ module vdsp_tb;
     return next_tag - 1;
   endfunction
 
+  // The first transfer after a release is due at edge 7 of it, two edges after the core
+  // takes its reset for the last time.
   task automatic check_first_cycle(int tag);
-    if (!tag_edge.exists(tag) || tag_edge[tag] != core_out_edge + 1)
-      fail($sformatf("first bundle after reset accepted at edge %0d, core left reset at edge %0d",
+    if (!tag_edge.exists(tag) || !first_edge_ok(tag_edge[tag]))
+      fail($sformatf("first bundle after reset accepted at edge %0d, core took its reset last at edge %0d",
                      tag_edge.exists(tag) ? tag_edge[tag] : -1, core_out_edge));
-    if (last_in_edge != core_out_edge + 1)
-      fail($sformatf("first beat after reset accepted at edge %0d, core left reset at edge %0d",
-                     last_in_edge, core_out_edge));
+    if (!first_edge_ok(first_in_edge))
+      fail($sformatf("first beat after reset accepted at edge %0d, core took its reset last at edge %0d",
+                     first_in_edge, core_out_edge));
   endtask
+
+  // Waits until a transfer would be past the window after the last core release.
+  task automatic wait_release_window();
+    while (response_for($realtime + hperiod) != vdsp_bus_item::OKAY_ONLY)
+      @(posedge hclk);
+  endtask
+
+  // A write refused with ERROR is not applied, and one that ends with OKAY in the window of a
+  // core reset may have been discarded.
+  function automatic void check_window_write(vdsp_bus_item write, vdsp_bus_item read, logic [31:0] old_value,
+                                             logic [31:0] mask, string name);
+    logic [31:0] got = read.data & mask;
+    bit          applied = (got === (write.data & mask));
+    bit          kept = (got === (old_value & mask));
+    if (read.resp_error)
+      return;
+    if (write.resp_error ? !kept : (write.expect_resp == vdsp_bus_item::OKAY_ONLY) ? !applied : !(applied || kept))
+      fail($sformatf("%s reads %h after a write of %h that ended with %s (%s), old value %h", name, read.data,
+                     write.data, write.resp_error ? "ERROR" : "OKAY", write.expect_resp.name(), old_value));
+  endfunction
 
   task automatic bus_traffic_during_reset();
     vdsp_bus_item item;
@@ -1849,8 +1976,54 @@ module vdsp_tb;
     end
   endfunction
 
+  // Pulses shorter than a clk period in traffic: inside one cycle (no effect), around an
+  // edge with room on both sides (a reset), and falling in the window before an edge (either).
+  // No input beats are offered, so s_axis_tready shows whether an uncertain pulse was taken.
+  task automatic short_pulses();
+    int taken[3] = '{0, 0, 0};
+    flush_beats();
+    init_memory(64);
+    for (int k = 0; k < 12; k++) begin
+      int  kind = k % 3;
+      int  entries_before;
+      real phase;
+      real low_ns;
+      for (int j = 0; j < 30; j++)
+        void'(queue_bundle(random_bundle(0, 64), (rand_below(4) == 0) ? 1 : 0));
+      wait_cycles(8 + rand_below(12));
+      case (kind)
+        0: begin
+          phase = (0.2 + 0.1 * rand_below(100) / 100.0) * period;
+          low_ns = (0.3 + 0.2 * rand_below(100) / 100.0) * period;
+        end
+        1: begin
+          phase = (0.6 + 0.1 * rand_below(100) / 100.0) * period;
+          low_ns = (0.55 + 0.1 * rand_below(100) / 100.0) * period;
+        end
+        default: begin
+          phase = period - SAMPLE_WINDOW * rand_below(100) / 100.0;
+          low_ns = 0.5 * period;
+        end
+      endcase
+      entries_before = reset_entries;
+      core_reset_glitch(phase, low_ns);
+      wait_core_release();
+      taken[kind] += reset_entries - entries_before;
+    end
+    wait_quiet();
+    if (taken[0] != 0 || taken[1] != 4)
+      fail($sformatf("short pulses: %0d of 4 inside a cycle and %0d of 4 around an edge taken as resets", taken[0], taken[1]));
+    $display("short pulses: %0d of 4 inside a cycle, %0d of 4 around an edge, %0d of 4 in an edge's window taken as resets",
+             taken[0], taken[1], taken[2]);
+    for (int q = 0; q < 64; q++)
+      void'(queue_bundle(single_sout(4 * q)));
+    wait_quiet();
+  endtask
+
   task automatic test_resets();
     int           first;
+    vdsp_bus_item early_write;
+    vdsp_bus_item early_read;
     logic [31:0]  value;
     logic [31:0]  previous;
     logic [31:0]  candidates[$];
@@ -1879,11 +2052,16 @@ module vdsp_tb;
     first = offer_first(store_bundle(128, 5), rand_beat());
     void'(queue_bundle(load_bundle(132, 6)));
     core_reset_release(8 + rand_below(12));
-    void'(bus_write(REG_CONFIG, 2));
-    void'(bus_check(REG_CONFIG, 2, 32'h7));
+    early_write = bus_write(REG_CONFIG, 2);
+    early_read = bus_put(vdsp_bus_item::READ, REG_CONFIG);
     void'(bus_check(REG_FRAME, 511, 32'h1FF));
     wait_quiet();
     check_first_cycle(first);
+    bus_wait(early_read);
+    check_window_write(early_write, early_read, 0, 32'h7, "CONFIG");
+    wait_release_window();
+    void'(bus_write(REG_CONFIG, 2));
+    void'(bus_check(REG_CONFIG, 2, 32'h7));
     void'(queue_bundle(nop_bundle(1, 0)));
     void'(queue_bundle(sin_bundle(0, 0, 0, 136, 0)));
     wait_quiet();
@@ -1897,16 +2075,19 @@ module vdsp_tb;
     check_status("after reset in a transform");
 
     // short core reset in a gapped transform, then a gapped transform from the first cycle
+    // The pulse lasts one or two clk periods plus a fifth, so at least one edge samples it low.
     queue_transform(2);
     first = 600 + rand_below(400);
     while (fft_count < first)
       @(posedge clk);
-    core_reset_assert();
+    core_reset_glitch(rand_below(1000) / 1000.0 * period, (1.2 + rand_below(2)) * period);
+    if (!core_in_reset)
+      fail("rst_n low for more than a clk period and its window was not taken as a reset");
     flush_bundles();
     flush_beats();
     first = offer_first(fft_bundle(1), rand_beat());
     queue_transform(2, 1);
-    core_reset_release(rand_below(2));
+    wait_core_release();
     wait_transform();
     check_first_cycle(first);
     bus_sync();
@@ -1938,11 +2119,14 @@ module vdsp_tb;
     void'(queue_bundle(sin_bundle(0, 0, 0, 72, 0)));
     core_reset_release(4 + rand_below(20));
     void'(bus_check(REG_CONFIG, 0, 32'h7));
-    void'(bus_write(REG_FRAME, 100));
-    void'(bus_check(REG_FRAME, 100, 32'h1FF));
+    early_write = bus_write(REG_FRAME, 100);
+    early_read = bus_put(vdsp_bus_item::READ, REG_FRAME);
     void'(bus_check(REG_CONFIG, 0, 32'h7));
     wait_quiet();
     check_first_cycle(first);
+    bus_wait(early_read);
+    check_window_write(early_write, early_read, 511, 32'h1FF, "FRAME");
+    wait_release_window();
     void'(bus_write(REG_FRAME, 511));
     bus_sync();
     in_queue_position = in_position;
@@ -1951,6 +2135,10 @@ module vdsp_tb;
     dump_state();
     bus_sync();
     check_status("after reset in traffic");
+
+    // pulses shorter than a clk period
+    short_pulses();
+    check_status("after short pulses");
 
     // bus reset in mid-traffic while the core keeps running
     random_traffic(300);
@@ -2013,6 +2201,8 @@ module vdsp_tb;
         core_reset_pulse(6 + rand_below(8));
         void'(bus_check(REG_CONFIG, 0, 32'h7));
         void'(bus_check(REG_FRAME, 511, 32'h1FF));
+        bus_sync();
+        wait_release_window();
       end
       value = (previous + 5) % 8;
       void'(bus_write(REG_CONFIG, value));
@@ -2058,6 +2248,560 @@ module vdsp_tb;
     check_status("resets");
   endtask
 
+  // IDLE STREAMS
+  // With no gaps a transform takes FFT_BUNDLES - 1 edges of butterflies, seven barrier
+  // cycles between each pair of its six stages and ten edges to the last writeback.
+  localparam int DENSE_FFT_CYCLES = (FFT_BUNDLES - 1) + 5 * 7 + 10;
+
+  task automatic fill_output_fifo();
+    out_mode = 2;
+    void'(queue_bundle(nop_bundle(0, 1)));
+    for (int k = 0; k < 8; k++)
+      void'(queue_bundle(sout_bundle(k < 7, 0, 4 * k, 0)));
+    wait_quiet();
+    if (model.out_fifo.size() != 8)
+      fail($sformatf("output FIFO holds %0d beats in the bench model, 8 wanted", model.out_fifo.size()));
+  endtask
+
+  task automatic check_dense_transform(string where, int exponent);
+    logic [31:0] status;
+    bit          error;
+    if (fft_cycles != DENSE_FFT_CYCLES)
+      fail($sformatf("%s: transform took %0d cycles, %0d with no gaps", where, fft_cycles, DENSE_FFT_CYCLES));
+    bus_read(REG_STATUS, status, error);
+    if (error || int'(status[8:4]) != exponent)
+      fail($sformatf("%s: STATUS.blk_exp %0d, reference %0d", where, status[8:4], exponent));
+    $display("%s: transform in %0d cycles", where, fft_cycles);
+  endtask
+
+  // Loads, stores and multiplies that use no stream. Loads read the lower half and stores
+  // write the upper half back with its own data, so no write meets a read and the spectrum
+  // is kept. None of them may wait but for the two-pass multiply.
+  task automatic plain_bundles(string where);
+    int upper[8];
+    int tags[$];
+    bit multiply[$];
+    for (int k = 0; k < 8; k++) begin
+      upper[k] = 1024 + 4 * rand_below(256);
+      void'(queue_bundle(load_bundle(upper[k], 16 + k)));
+    end
+    wait_quiet();
+
+    for (int k = 0; k < 48; k++) begin
+      fields_t f = no_fields();
+      int      kind = k % 6;
+      int      j = rand_below(8);
+      if (kind == 0 || kind == 3 || kind == 5) begin
+        f.ls0_op = LS0_LD;
+        f.ls0_imm = 4 * rand_below(256);
+        f.ls0_dst = rand_below(8);
+        f.perm_sel = rand_below(256);
+      end
+      if (kind == 1 || kind == 3 || kind == 4) begin
+        f.ls1_op = LS1_ST;
+        f.ls1_imm = upper[j];
+        f.ls1_src = 16 + j;
+      end
+      if (kind == 2 || kind == 4 || kind == 5) begin
+        f.mul_op = (k % 4 < 2) ? MUL_VMUL : MUL_VMULC;
+        f.mul_asrc = 1;
+        f.mul_a = 8 + rand_below(8);
+        f.mul_b = 8 + rand_below(8);
+        f.bfy_wen = 1;
+        f.bfy_dst = 24 + rand_below(8);
+      end
+      tags.push_back(queue_bundle(pack(f)));
+      multiply.push_back(f.mul_op == MUL_VMUL || f.mul_op == MUL_VMULC);
+    end
+    wait_quiet();
+
+    for (int k = 1; k < tags.size(); k++) begin
+      int due = tag_edge[tags[k - 1]] + ((model.lanes3 && multiply[k - 1]) ? 2 : 1);
+      if (tag_edge[tags[k]] != due)
+        fail($sformatf("%s: plain bundle %0d accepted at edge %0d, due at %0d", where, k, tag_edge[tags[k]], due));
+    end
+  endtask
+
+  task automatic test_idle_streams();
+    logic [191:0] values[$];
+    beat_t        symbol[$];
+    beat_t        spectrum[$];
+    int           exponent;
+    int           target;
+
+    exact_buffer_hold = 1;
+    load_twiddle();
+    read_count("tests/cases/fft_random_cfg.hex", 1, 8, values);
+    void'(bus_write(REG_CONFIG, values[0][31:0]));
+    bus_sync();
+    read_count("tests/cases/fft_random_exp.hex", 1, 8, values);
+    exponent = int'(values[0][31:0]);
+    read_count("tests/cases/fft_random_in.hex", FFT_BEATS, 32, values);
+    foreach (values[k])
+      symbol.push_back(values[k][127:0]);
+    read_count("tests/cases/fft_random_out.hex", FFT_BEATS, 32, values);
+    foreach (values[k])
+      spectrum.push_back(values[k][127:0]);
+
+    // output FIFO full and input FIFO empty through a transform and plain bundles
+    load_symbol(symbol, 0);
+    fill_output_fifo();
+    run_transform(0);
+    check_dense_transform("full output FIFO", exponent);
+    if (model.out_fifo.size() != 8 || model.in_fifo.size() != 0)
+      fail($sformatf("FIFOs moved during the transform: %0d output beats, %0d input beats",
+                     model.out_fifo.size(), model.in_fifo.size()));
+    plain_bundles("full output FIFO");
+
+    // the receiver takes the eight beats from before the transform, then the spectrum
+    target = out_beats + 8;
+    out_mode = 0;
+    wait_out(target);
+    wait_quiet();
+    reference_beats = spectrum;
+    reference_name = "fft_random";
+    unload_symbol(FFT_BEATS);
+    if (reference_beats.size() != 0)
+      fail($sformatf("fft_random: %0d reference beats not seen", reference_beats.size()));
+    reference_name = "";
+
+    // the source sends five beats of a next symbol during the transform and stops
+    load_symbol(symbol, 0);
+    for (int k = 0; k < 5; k++)
+      queue_frame_beat(rand_beat());
+    run_transform(0);
+    check_dense_transform("source stopped", exponent);
+    if (model.in_fifo.size() != 5)
+      fail($sformatf("input FIFO holds %0d beats after the transform, 5 sent", model.in_fifo.size()));
+    reference_beats = spectrum;
+    reference_name = "fft_random";
+    unload_symbol(FFT_BEATS);
+    if (reference_beats.size() != 0)
+      fail($sformatf("fft_random: %0d reference beats not seen", reference_beats.size()));
+    reference_name = "";
+
+    // results of the plain bundles
+    for (int q = 0; q < 8; q++) begin
+      void'(queue_bundle(store_bundle(4 * q, q)));
+      void'(queue_bundle(store_bundle(32 + 4 * q, 24 + q)));
+    end
+    wait_quiet();
+    for (int q = 0; q < 16; q++)
+      void'(queue_bundle(single_sout(4 * q)));
+    wait_quiet();
+    check_status("idle_streams");
+  endtask
+
+  // BANK STRESS
+  // A quad whose four lanes use banks 0 to 3 (natural order, lower half) or banks 0, 1, 4
+  // and 5 (digit-reversed order).
+  function automatic int stress_quad(bit reversed);
+    int base;
+    bit [7:0] banks;
+    do begin
+      base = 4 * rand_below(reversed ? 512 : 256);
+      banks = 0;
+      for (int i = 0; i < 4; i++)
+        banks |= 8'(1 << bank_of(lane_address(base, i, reversed)));
+    end while (reversed && banks != 8'h33);
+    return base;
+  endfunction
+
+  // Bundles on every edge, each reading one quad and writing another in the same four banks.
+  // Mode 2 adds two-pass multiplies whose WB writes at E11, and stores followed by a load of
+  // the same quad seven to nine bundles later.
+  task automatic stress_run(int mode, int count);
+    int repeat_quad[int];
+    for (int k = 0; k < count; k++) begin
+      fields_t f = no_fields();
+      bit      reversed = (mode == 1);
+      f.ls0_op = LS0_LD;
+      f.ls0_imm = repeat_quad.exists(k) ? repeat_quad[k] : stress_quad(reversed);
+      f.ls0_rev = reversed;
+      f.ls0_dst = rand_below(32);
+      f.perm_sel = rand_below(256);
+      f.ls1_op = LS1_ST;
+      f.ls1_imm = stress_quad(reversed);
+      f.ls1_rev = reversed;
+      f.ls1_src = rand_below(32);
+      if (mode == 2 && rand_below(3) == 0) begin
+        f.mul_op = rand_below(2) ? MUL_VMUL : MUL_VMULC;
+        f.mul_asrc = 1;
+        f.mul_a = rand_below(32);
+        f.mul_b = rand_below(32);
+        f.bfy_op = rand_below(2) ? BFY_ADD : BFY_PASS;
+        f.bfy_r = rand_below(32);
+        f.bfy_shift = rand_below(4);
+        f.bfy_wen = rand_below(2);
+        f.bfy_dst = rand_below(32);
+        f.ls1_op = LS1_WB;
+      end else if (mode == 2 && rand_below(4) == 0) begin
+        repeat_quad[k + 7 + rand_below(3)] = f.ls1_imm;
+      end
+      void'(queue_bundle(pack(f)));
+    end
+    wait_quiet();
+  endtask
+
+  // A store and a load of its quad at distances 7, 8 and 9 edges, with loads of another
+  // quad of the same banks from distance 7 so that the store waits in the buffer.
+  task automatic store_load_meetings();
+    int group = 0;
+    for (int d = 7; d <= 9; d++)
+      for (int variant = 0; variant <= d - 7; variant++) begin
+        int          quad = stress_quad(0);
+        int          other = stress_quad(0);
+        int          source = 16 + group;
+        int          destination = 24 + group;
+        int          writer;
+        int          reader;
+        int          actual;
+        logic [31:0] old_data[4];
+        logic [31:0] new_data[4];
+        while (other == quad)
+          other = stress_quad(0);
+        wait_quiet();
+        for (int i = 0; i < 4; i++) begin
+          old_data[i] = model.mem[quad + i];
+          new_data[i] = model.rf[source][i];
+        end
+        writer = queue_bundle(store_bundle(quad, source));
+        for (int k = 1; k < d; k++)
+          void'(queue_bundle((k >= 7 && k < 7 + variant) ? load_bundle(other, 31) : nop_bundle()));
+        reader = queue_bundle(load_bundle(quad, destination));
+        wait_quiet();
+        // Where the store meets a read at its E10, the write-buffer hold comes at the
+        // edge before, so a reader offered at distance 9 is taken later. The hold itself
+        // is checked edge for edge, and the data against the distance that came out.
+        actual = tag_edge[reader] - tag_edge[writer];
+        if (actual != d && !(d == 9 && variant > 0))
+          fail($sformatf("store-load distance %0d came out as %0d", d, actual));
+        for (int i = 0; i < 4; i++)
+          if (model.rf[destination][i] !== ((actual >= 8) ? new_data[i] : old_data[i]))
+            fail($sformatf("bench model breaks the store-load rule at distance %0d", actual));
+        group++;
+      end
+  endtask
+
+  task automatic test_bank_stress();
+    int entries;
+    exact_buffer_hold = 1;
+    init_memory(512);
+    entries = buffer_entries;
+    stress_run(0, 96);
+    stress_run(1, 96);
+    stress_run(2, 128);
+    store_load_meetings();
+    if (buffer_entries == entries)
+      fail("no bank write met a read, so the write buffer was not used");
+    $display("bank_stress: %0d edges at which a write entered the write buffer", buffer_entries - entries);
+    dump_state();
+    check_status("bank_stress");
+  endtask
+
+  // PORT MEET
+  // Chain result of a PASS + ADD (kind 0) or VMUL + PASS (kind 1) bundle from the model's
+  // register file, which the test does not write while the chain is in flight.
+  function automatic void chain_value(int kind, int operand_a, int operand_r, output logic [31:0] value[4]);
+    for (int i = 0; i < 4; i++) begin
+      int ar = re16(model.rf[operand_a][i]);
+      int ai = im16(model.rf[operand_a][i]);
+      int br = re16(model.rf[operand_r][i]);
+      int bi = im16(model.rf[operand_r][i]);
+      int zr;
+      int zi;
+      if (kind == 0) begin
+        zr = ar + br;
+        zi = ai + bi;
+      end else begin
+        cmul(ar, ai, br, bi, 0, zr, zi);
+      end
+      value[i] = word(sat16(zr), sat16(zi));
+    end
+  endfunction
+
+  // One chain bundle and an LD at a distance in bundles, moved by a gap (mover 1 and 2) or
+  // by a two-pass multiply in between (mover 3). Returns 1 when both results were due at one
+  // edge.
+  task automatic port_case(int kind, int mover, int distance, bit same, output bit met);
+    fields_t     f;
+    int          operand_a = rand_below(8);
+    int          operand_r = 8 + rand_below(8);
+    int          chain_quarter = 16 + rand_below(8);
+    int          load_quarter = same ? chain_quarter : 24 + rand_below(8);
+    int          quad = 4 * rand_below(64);
+    int          perm = 1 + rand_below(255);
+    int          chain_tag;
+    int          load_tag;
+    int          chain_edge;
+    int          load_edge;
+    logic [31:0] chained[4];
+    logic [31:0] loaded[4];
+
+    chain_value(kind, operand_a, operand_r, chained);
+    for (int i = 0; i < 4; i++)
+      loaded[i] = model.mem[quad + ((i + ((perm >> (2 * i)) & 3)) & 3)];
+
+    f = no_fields();
+    f.mul_asrc = 1;
+    f.mul_a = operand_a;
+    f.bfy_wen = 1;
+    f.bfy_dst = chain_quarter;
+    if (kind == 0) begin
+      f.bfy_op = BFY_ADD;
+      f.bfy_r = operand_r;
+    end else begin
+      f.mul_op = MUL_VMUL;
+      f.mul_b = operand_r;
+    end
+    if (distance == 0) begin
+      f.ls0_op = LS0_LD;
+      f.ls0_imm = quad;
+      f.ls0_dst = load_quarter;
+      f.perm_sel = perm;
+    end
+    chain_tag = queue_bundle(pack(f));
+    load_tag = chain_tag;
+    if (distance > 0) begin
+      for (int k = 1; k < distance; k++) begin
+        fields_t g = no_fields();
+        if (mover == 3 && k == 1) begin
+          g.mul_op = MUL_VMUL;
+          g.mul_asrc = 1;
+          g.mul_a = operand_a;
+          g.mul_b = operand_r;
+        end
+        void'(queue_bundle(pack(g)));
+      end
+      f = unpack(load_bundle(quad, load_quarter));
+      f.perm_sel = perm;
+      load_tag = queue_bundle(pack(f), (mover == 1 || mover == 2) ? mover : 0);
+    end
+    wait_quiet();
+
+    chain_edge = tag_edge[chain_tag] + ((model.lanes3 && kind == 1) ? 10 : 9);
+    load_edge = tag_edge[load_tag] + 5;
+    met = (chain_edge == load_edge);
+    for (int i = 0; i < 4; i++) begin
+      if (model.rf[chain_quarter][i] !== ((same && load_edge > chain_edge) ? loaded[i] : chained[i]))
+        fail($sformatf("bench model: quarter %0d after a chain at edge %0d and a load at edge %0d", chain_quarter, chain_edge, load_edge));
+      if (!same && model.rf[load_quarter][i] !== loaded[i])
+        fail($sformatf("bench model: quarter %0d after a load at edge %0d", load_quarter, load_edge));
+    end
+
+    void'(queue_bundle(store_bundle(1024, chain_quarter)));
+    void'(queue_bundle(store_bundle(1028, load_quarter)));
+    wait_quiet();
+    void'(queue_bundle(single_sout(1024)));
+    void'(queue_bundle(single_sout(1028)));
+    wait_quiet();
+  endtask
+
+  task automatic test_port_meet();
+    int meetings[2] = '{0, 0};
+    exact_buffer_hold = 1;
+    init_memory(64);
+    for (int kind = 0; kind < 2; kind++)
+      for (int mover = 0; mover < 4; mover++)
+        for (int d = (mover == 3) ? 2 : 0; d <= 8; d++)
+          for (int same = 0; same < 2; same++) begin
+            bit met;
+            port_case(kind, mover, d, same, met);
+            meetings[same] += met;
+          end
+    if (meetings[0] == 0 || meetings[1] == 0)
+      fail($sformatf("port_meet: results met at one edge %0d times in different quarters and %0d times in one quarter",
+                     meetings[0], meetings[1]));
+    $display("port_meet: %0d meetings in different quarters, %0d in one quarter", meetings[0], meetings[1]);
+    check_status("port_meet");
+  endtask
+
+  // RESET AND TABLE WRITES
+  // Table words carry their row and a generation, so a word written to the wrong row shows.
+  // Neither part is -32768, which no table of the specification holds and whose negation
+  // in the twiddle octants the specification leaves open.
+  function automatic logic [31:0] table_value(int row, int generation);
+    logic [15:0] imaginary = 16'(rand32());
+    if (imaginary == 16'h8000)
+      imaginary = 16'h8001;
+    return {8'(row), 8'(generation + 1), imaginary};
+  endfunction
+
+  task automatic test_reset_tables();
+    logic [31:0]  allowed[256][8];    // values a table row may hold
+    int           allowed_count[256];
+    int           generation;
+    int           cut_rows;
+    int           lost_rows;
+    int           cut_words;
+    vdsp_bus_item item;
+    vdsp_bus_item reads[$];
+    beat_t        symbol[$];
+
+    for (int r = 0; r < 256; r++) begin
+      allowed[r][0] = table_value(r, 0);
+      allowed_count[r] = 1;
+      void'(bus_put(vdsp_bus_item::WRITE, REG_TWIDDLE + 4 * r, allowed[r][0]));
+    end
+    bus_sync();
+    item = bus_put(vdsp_bus_item::READ, REG_ID);
+    bus_wait(item);
+    init_memory(512);
+
+    // six table writes around a read and fourteen stores, cut by a reset whose fall sweeps
+    // a clk period in steps of 50 ps
+    generation = 0;
+    for (int pass = 0; pass < 2; pass++)
+      for (int step = 0; step * 0.05 < period - 1e-6; step++) begin
+        vdsp_bus_item writes[$];
+        vdsp_bus_item middle;
+        int           rows[$];
+        realtime      fall;
+
+        generation++;
+        while (rows.size() < 6) begin
+          int r = rand_below(256);
+          if (!(r inside {rows}))
+            rows.push_back(r);
+        end
+        for (int k = 0; k < 6; k++) begin
+          if (k == 2)
+            middle = bus_put(vdsp_bus_item::READ, REG_ID);
+          writes.push_back(bus_put(vdsp_bus_item::WRITE, REG_TWIDDLE + 4 * rows[k], table_value(rows[k], generation)));
+        end
+        for (int k = 0; k < 14; k++) begin
+          fields_t f = no_fields();
+          f.ls1_op = LS1_ST;
+          f.ls1_imm = 4 * rand_below(512);
+          f.ls1_src = rand_below(32);
+          f.ls1_rev = (rand_below(4) == 0);
+          void'(queue_bundle(pack(f)));
+        end
+        wait_cycles(rand_below(12));
+        core_reset_glitch(step * 0.05, (1.2 + pass + rand_below(100) / 100.0) * period);
+        if (!core_in_reset)
+          fail("rst_n low for more than a clk period and its window was not taken as a reset");
+        fall = core_fall_time;
+        flush_bundles();
+        wait_core_release();
+        bus_sync();
+        wait_release_window();
+        item = bus_put(vdsp_bus_item::READ, REG_ID);
+        bus_wait(item);
+        if (item.resp_error)
+          fail("ID read after the release window got ERROR");
+
+        // A refused write is not applied. An OKAY write is certain when a later read was
+        // answered before the fall, or when its address phase came after the release window.
+        for (int k = 0; k < 6; k++) begin
+          vdsp_bus_item w = writes[k];
+          int           r = rows[k];
+          bit           certain;
+          if (w.resp_error)
+            continue;
+          certain = (k < 2 && !middle.resp_error && middle.done_time < fall)
+                    || (w.address_time > fall && w.expect_resp == vdsp_bus_item::OKAY_ONLY);
+          if (certain) begin
+            allowed[r][0] = w.data;
+            allowed_count[r] = 1;
+          end else if (allowed_count[r] < 8) begin
+            allowed[r][allowed_count[r]] = w.data;
+            allowed_count[r]++;
+          end
+        end
+      end
+
+    // table read back from bank 0
+    for (int r = 0; r < 256; r++)
+      reads.push_back(bus_put(vdsp_bus_item::READ, REG_TWIDDLE + 4 * r));
+    bus_sync();
+    cut_rows = 0;
+    lost_rows = 0;
+    for (int r = 0; r < 256; r++) begin
+      bit    found = 0;
+      string listed = "";
+      for (int m = 0; m < allowed_count[r]; m++) begin
+        found |= (reads[r].data === allowed[r][m]);
+        listed = {listed, $sformatf(" %h", allowed[r][m])};
+      end
+      cut_rows += (allowed_count[r] > 1);
+      lost_rows += (reads[r].data !== allowed[r][allowed_count[r] - 1]);
+      if (reads[r].resp_error || !found)
+        fail($sformatf("TWIDDLE[%0d] reads %h, neither its last value nor a write cut by a reset (%s)",
+                       r, reads[r].data, listed.substr(1, listed.len() - 1)));
+      model.table_word[r] = reads[r].data;
+    end
+    model.table_known = 1;
+
+    // sample memory read back
+    cut_words = 0;
+    for (int n = 0; n < 2048; n++)
+      cut_words += (model.mem_choices[n] > 0);
+    for (int q = 0; q < 512; q++)
+      void'(queue_bundle(single_sout(4 * q)));
+    wait_quiet();
+    $display("reset_tables: %0d resets, %0d table rows with a cut write (%0d kept an older value), %0d sample words with a cut write",
+             generation, cut_rows, lost_rows, cut_words);
+
+    // A transform reads banks 1 and 2 of the table as well, so a row cut in one bank only
+    // shows in its spectrum.
+    for (int k = 0; k < FFT_BEATS; k++)
+      symbol.push_back(rand_beat() & {4{32'h0FFF_0FFF}});
+    load_symbol(symbol, 0);
+    run_transform(0);
+    unload_symbol(FFT_BEATS);
+    check_status("reset_tables");
+  endtask
+
+  // RUN LIST
+  string test_names[$];
+
+  function automatic int cycle_limit(string name);
+    case (name)
+      "workload":     return 12000;
+      "fft_cases":    return 40000;
+      "fft_gaps":     return 45000;
+      "idle_streams": return 20000;
+      "reset_tables": return 30000;
+      default:        return 20000;
+    endcase
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
+      "workload":     test_workload();
+      "fft_cases":    test_fft_cases();
+      "fft_gaps":     test_fft_gaps();
+      "programs":     test_programs();
+      "hazards":      test_hazards();
+      "streams":      test_streams();
+      "resets":       test_resets();
+      "registers":    test_registers();
+      "ready":        test_ready();
+      "idle_streams": test_idle_streams();
+      "bank_stress":  test_bank_stress();
+      "port_meet":    test_port_meet();
+      "reset_tables": test_reset_tables();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  task automatic restart_run();
+    wait_quiet();
+    bus_sync();
+    if (model.out_fifo.size() != 0)
+      fail($sformatf("%0d expected m_axis beats never came", model.out_fifo.size()));
+    out_mode = 0;
+    exact_buffer_hold = 0;
+    reference_beats.delete();
+    reference_name = "";
+    flush_beats();
+    bus_reset_pulse(0, 0);
+    core_reset_pulse(2);
+    wait_cycles(2);
+    wait_release_window();
+  endtask
+
   // MAIN
   initial begin : main
     errors = 0;
@@ -2067,6 +2811,7 @@ module vdsp_tb;
     bus_errors = 0;
     core_resets = 0;
     bus_resets = 0;
+    buffer_entries = 0;
     random_state = 64'h9E37_79B9_7F4A_7C15;
     period = 0.0;
     hperiod = 0.0;
@@ -2083,6 +2828,7 @@ module vdsp_tb;
     out_beats = 0;
     m_first_seen = 0;
     lanes_probe = 0;
+    exact_buffer_hold = 0;
     fft_running = 0;
     fft_end_edge = -100;
     issue_active = 0;
@@ -2090,9 +2836,16 @@ module vdsp_tb;
     fft_dense = 0;
     fft_cycles = 0;
     core_in_reset = 1;
-    rise_edges = 0;
+    core_out_edge = 0;
+    release_uncertain = 0;
+    reset_entry_edge = 0;
+    reset_entry_certain = 1;
+    reset_entries = 0;
+    rst_level_before = 0;
     core_fall_time = 0;
-    core_out_time = 0;
+    core_rise_time = -1.0;
+    clk_edge_time = 0;
+    posedge_time = 0;
     bus_low_samples = 0;
     bus_address = null;
     bus_data = null;
@@ -2136,26 +2889,27 @@ module vdsp_tb;
     $display("test %s, seed %0d, clk %.4f ns, hclk %.4f ns, hclk offset %.4f ns", test_name, seed, period, hperiod,
              hclk_start);
 
-    case (test_name)
-      "workload":  max_cycles = 12000;
-      "fft_cases": max_cycles = 40000;
-      "fft_gaps":  max_cycles = 45000;
-      default:     max_cycles = 20000;
-    endcase
+    // A comma-separated list runs its tests one after the other, each from a reset of both domains.
+    test_names.delete();
+    begin
+      int from;
+      from = 0;
+      for (int k = 0; k <= test_name.len(); k++)
+        if (k == test_name.len() || test_name[k] == ",") begin
+          test_names.push_back(test_name.substr(from, k - 1));
+          from = k + 1;
+        end
+    end
+    max_cycles = 0;
+    foreach (test_names[n])
+      max_cycles += cycle_limit(test_names[n]);
 
     start_run();
-    case (test_name)
-      "workload":  test_workload();
-      "fft_cases": test_fft_cases();
-      "fft_gaps":  test_fft_gaps();
-      "programs":  test_programs();
-      "hazards":   test_hazards();
-      "streams":   test_streams();
-      "resets":    test_resets();
-      "registers": test_registers();
-      "ready":     test_ready();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (test_names[n]) begin
+      if (n > 0)
+        restart_run();
+      run_test(test_names[n]);
+    end
     wait_cycles(20);
     if (model.out_fifo.size() != 0)
       fail($sformatf("%0d expected m_axis beats never came", model.out_fifo.size()));

@@ -45,6 +45,7 @@ package vdsp_tb_pkg;
   localparam int FFT_BEATS   = 512;
 
   // BUNDLE FIELDS
+  // The bundle functions stay out of line in Verilator (no_inline_task) to keep the bench's C++ small.
   typedef struct {
     int ls0_op;
     int ls0_mode;
@@ -74,12 +75,14 @@ package vdsp_tb_pkg;
   } fields_t;
 
   function automatic fields_t no_fields();
+    /*verilator no_inline_task*/
     fields_t f;
     f = '{default: 0};
     return f;
   endfunction
 
   function automatic bundle_t pack(fields_t f);
+    /*verilator no_inline_task*/
     bundle_t b;
     b = '0;
     b[1:0]     = 2'(f.ls0_op);
@@ -111,6 +114,7 @@ package vdsp_tb_pkg;
   endfunction
 
   function automatic fields_t unpack(bundle_t b);
+    /*verilator no_inline_task*/
     fields_t f;
     f.ls0_op    = int'(b[1:0]);
     f.ls0_mode  = int'(b[3:2]);
@@ -142,6 +146,7 @@ package vdsp_tb_pkg;
 
   // COMMON BUNDLES
   function automatic bundle_t nop_bundle(int sin_next = 0, int sout_next = 0);
+    /*verilator no_inline_task*/
     fields_t f = no_fields();
     f.sin_next  = sin_next;
     f.sout_next = sout_next;
@@ -149,6 +154,7 @@ package vdsp_tb_pkg;
   endfunction
 
   function automatic bundle_t fft_bundle(int start);
+    /*verilator no_inline_task*/
     fields_t f = no_fields();
     f.ls0_op    = LS0_FFT;
     f.ls1_op    = LS1_WB;
@@ -156,6 +162,53 @@ package vdsp_tb_pkg;
     f.bfy_op    = BFY_FFT;
     f.fft_start = start;
     return pack(f);
+  endfunction
+
+  function automatic bundle_t sin_bundle(int sin_next, int rev = 1, int mode = 1, int imm = 0, int step = 4);
+    /*verilator no_inline_task*/
+    fields_t f = no_fields();
+    f.ls1_op = LS1_SIN;
+    f.ls1_mode = mode;
+    f.ls1_imm = imm;
+    f.ls1_step = step;
+    f.ls1_rev = rev;
+    f.sin_next = sin_next;
+    return pack(f);
+  endfunction
+
+  function automatic bundle_t sout_bundle(int sout_next, int mode = 1, int imm = 0, int step = 4, int rev = 0);
+    /*verilator no_inline_task*/
+    fields_t f = no_fields();
+    f.ls0_op = LS0_SOUT;
+    f.ls0_mode = mode;
+    f.ls0_imm = imm;
+    f.ls0_step = step;
+    f.ls0_rev = rev;
+    f.sout_next = sout_next;
+    return pack(f);
+  endfunction
+
+  function automatic bundle_t store_bundle(int addr, int source);
+    /*verilator no_inline_task*/
+    fields_t f = no_fields();
+    f.ls1_op = LS1_ST;
+    f.ls1_imm = addr;
+    f.ls1_src = source;
+    return pack(f);
+  endfunction
+
+  function automatic bundle_t load_bundle(int addr, int destination);
+    /*verilator no_inline_task*/
+    fields_t f = no_fields();
+    f.ls0_op = LS0_LD;
+    f.ls0_imm = addr;
+    f.ls0_dst = destination;
+    return pack(f);
+  endfunction
+
+  function automatic bundle_t single_sout(int addr);
+    /*verilator no_inline_task*/
+    return sout_bundle(0, 0, addr, 0, 0);
   endfunction
 
   // ADDRESSES
@@ -335,6 +388,49 @@ package vdsp_tb_pkg;
     if (c >= "A" && c <= "F")
       return c - "A" + 10;
     return -1;
+  endfunction
+
+  // Hex values one per line, with // comments and _ separators
+  function automatic void read_hex(input string path, input int digits, output logic [191:0] values[$],
+                                   output string problems[$]);
+    int    fd;
+    int    line_number;
+    string line;
+    values.delete();
+    problems.delete();
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      problems.push_back($sformatf("cannot open %s", path));
+      return;
+    end
+    line_number = 0;
+    while ($fgets(line, fd) > 0) begin
+      logic [191:0] value;
+      int count;
+      line_number++;
+      value = '0;
+      count = 0;
+      for (int k = 0; k < line.len(); k++) begin
+        byte c = line[k];
+        int d;
+        if (c == "/" && k + 1 < line.len() && line[k + 1] == "/")
+          break;
+        if (c == " " || c == "\t" || c == "\n" || c == "\r" || c == "_")
+          continue;
+        d = parse_hex_digit(c);
+        if (d < 0) begin
+          problems.push_back($sformatf("%s line %0d: not a hex digit '%s'", path, line_number, line.substr(k, k)));
+          break;
+        end
+        value = (value << 4) | 192'(d);
+        count++;
+      end
+      if (count > digits)
+        problems.push_back($sformatf("%s line %0d: %0d digits, at most %0d expected", path, line_number, count, digits));
+      if (count > 0)
+        values.push_back(value);
+    end
+    $fclose(fd);
   endfunction
 
 endpackage
