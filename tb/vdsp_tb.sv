@@ -530,8 +530,11 @@ module vdsp_tb;
     if (core_in_reset && !reset_entry_certain && !samples_low(reset_entry_edge - 5, reset_entry_edge - 3, 0))
       fail($sformatf("handshake output high at edge %0d, although the bench took the reset from edge %0d on an uncertain rst_n sample with no output to tell",
                      t, reset_entry_edge));
+    // Before the synchronizer has sampled rst_n three times after power-up, its flops
+    // and the handshake flops hold no defined value yet (a netlist starts from random
+    // states), so the handshakes are judged from edge 4 on.
     reset_low = samples_low(t - 6, t - 3, 0);
-    if (handshake && samples_low(t - 6, t - 3, 1))
+    if (handshake && t > 3 && samples_low(t - 6, t - 3, 1))
       fail($sformatf("handshake output high at edge %0d in reset (ready %b, tready %b, tvalid %b, rst_n at edges %0d to %0d: %s)",
                      t, bundle_ready, s_axis_tready, m_axis_tvalid, t - 6, t - 1, samples_text(t - 6, t - 1)));
     if (samples_low(t - 5, t - 3, 0)) begin
