@@ -62,7 +62,7 @@ FORCE:
 # SYNTHESIS
 SYNTH_DIR     := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
-SYNTH_INPUTS  := $(DESIGN_JSON) $(RTL_FILES) $(FUNC_SDC) $(SYN_SCRIPT) tools/tools.mk
+SYNTH_INPUTS  := $(RTL_FILES) $(FUNC_SDC) $(SYN_SCRIPT) tools/tools.mk
 
 synth: $(SYNTH_NETLIST)
 
