@@ -12,8 +12,10 @@ finding, and *Grundyism-VDSP cluster design specification* and
 The last column names the test or run that covers each finding, and says
 where a part of it is not run yet. The bench runs are ``workload``,
 ``fft_cases``, ``fft_gaps``, ``programs``, ``hazards``, ``streams``,
-``resets``, ``registers`` and ``ready``; all twelve runs of the bench pass at
-commit ``2983090`` with ``CMUL_LANES`` = 3.
+``resets``, ``registers``, ``ready``, and for the second review
+``idle_streams``, ``bank_stress``, ``port_meet`` and ``reset_tables``. They
+pass at commit ``373fbfb`` with ``CMUL_LANES`` = 3, in the sign-off command's
+bench check of run 05.
 
 .. list-table::
    :header-rows: 1
@@ -31,9 +33,9 @@ commit ``2983090`` with ``CMUL_LANES`` = 3.
        Delaying its read breaks the fixed latency (a writeback at cycle 17
        against the limit of 14), and delaying nothing loses the write.
      - Reads keep their edge (E3). A write that meets a read waits in the
-       bank's write buffer, is forwarded to later reads, and lands by E13
-       (E14 for a three-lane vector multiply). ``bundle_ready`` falls one
-       cycle ahead of a write entering the buffer. A read of an address whose
+       bank's write buffer, is forwarded to later reads, and lands by E12
+       (E13 for a three-lane vector multiply). ``bundle_ready`` is low at the
+       edge before the meeting. A read of an address whose
        write is still in flight returns the old value, as the interface
        specification states.
      - ``hazards``: store then load at distances 0 to 10, and a random mix of
@@ -188,3 +190,110 @@ delay was estimated at 330 to 350 ps, close to its limit of 350 ps.
 
 Later work that changes the architecture gets the same kind of review, and
 its findings are added here.
+
+Second review
+-------------
+
+A second review of the same kind read the requirements and the architecture
+again and reported six cases, DR-13 to DR-18. Each held for the architecture
+as first written. For each we added the directed test, assertion or check
+named in the last column and ran it on the design as it stood. DR-13 to
+DR-16 were already handled by the design, and the tests pass without a
+change. DR-17 and DR-18 failed, and the design was changed at the cause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 30 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-13
+     - serious
+     - Credit holds decided from registered state alone must assume that the
+       next bundle streams. After the last ``SIN`` of a symbol the input FIFO
+       is empty, so a following transform waits for a beat that may never
+       come, and a full output FIFO blocks unrelated bundles the same way.
+     - Already in the interface specification: the stream hints
+       ``sin_next`` and ``sout_next`` of the previous bundle arm each credit
+       hold, and a bundle without them is never held for a stream.
+     - Bench run ``idle_streams``: a whole transform, and plain bundles,
+       with the input FIFO empty and the output FIFO full and no hints set.
+   * - DR-14
+     - serious
+     - With the buffer's occupancy seen only after the write enters it,
+       ``bundle_ready`` falls one edge late. With a load and a store in the
+       same four banks at every edge, four more reads follow the first
+       meeting and the last buffered write lands at E15, against the limit
+       of 14.
+     - Already in the design: the meeting of a write with a read is known at
+       E1 of the reading bundle, so ``bundle_ready`` is low at the edge
+       before the meeting, and no spare cycle is spent on the address side.
+       A buffered write waits two cycles at most and lands by E12, or E13
+       for the ``WB`` of a three-lane vector multiply. The bench found the
+       hold one cycle earlier than the interface specification had stated,
+       and the specification now states the hold as built.
+     - Bench run ``bank_stress``: a bundle at every edge with a load and a
+       store in the same banks, in both address orders and with three-lane
+       vector multiplies, with the bank scheduler's assertions (no buffered
+       write after E14, reads at E3, one operation per bank per edge).
+   * - DR-15
+     - serious
+     - Counted register by register, the architecture's pipeline table puts
+       the SRAM write at edge 11, so D = 8, and alternating halves meet a
+       writeback at every read.
+     - Already in the design: the pipeline table of the specification
+       counts every register from the bundle port to the macro pins. The
+       SRAM access and the read crossbar share the cycle before E4, so the
+       read is at E3 and the write at E10, and D = 7.
+     - Bench run ``workload`` (3,116 cycles, one butterfly per edge in each
+       stage) and the bench's schedule check, which fails a butterfly whose
+       read meets a writeback; the bank scheduler's assertions of DR-14.
+   * - DR-16
+     - serious
+     - The architecture gives register-file write port 1 to both the chain
+       (E9) and the permutation (E5). A hold or a gap between a multiply and
+       a permutation three bundles later puts both results on the port at
+       one edge, and one is lost.
+     - Already in the design: the permutation sits on the read lanes and its
+       result is the ``LD`` result on write port 0 at E5, so each write port
+       has one fixed latency. Write port 1 carries only the chain.
+     - Bench run ``port_meet``: a chain result and a permuted load at the
+       same edge after one- and two-cycle gaps and after a vector multiply's
+       hold, at every distance from 0 to 8.
+   * - DR-17
+     - serious
+     - ``rst_n`` asserted the core reset without a clock edge, and every core
+       flop used it as a synchronous reset. Falling just before an edge, it
+       can reach some flops before the edge and others after it, so an SRAM
+       address clears while its write enable does not and a wrong row is
+       written. The handshake outputs fell asynchronously while the
+       sequencer samples them. Timing covered only the release.
+     - ``rst_n`` is synchronized in both directions. The handshake outputs
+       are cleared one edge before the rest of the core, from flops, and the
+       core reset comes from a flop and lasts three edges at least, so the
+       bus port always sees it. Assertion and release are timed paths. The
+       bus port bench then found stale flush handshakes in the crossing
+       FIFOs, now tagged with a phase bit.
+     - Bench runs ``resets`` (the new edge table of the interface
+       specification) and ``reset_tables`` (``rst_n`` falling at 50 ps steps
+       across a period while table words and quads are written, then every
+       word read back); the bus port bench (``make bench-bus``, 400 seeds
+       of core and bus resets against metastable synchronizers); the
+       four-state reset check; setup and hold of the reset paths in both
+       modes at sign-off (run 05).
+   * - DR-18
+     - serious
+     - The reserved M6 and M7 tracks had no stated offset and the outline was
+       not a whole number of their 0.320 um pitch, so a copy placed at an
+       arbitrary offset puts the block's wires on the chip's reserved tracks,
+       while the block's own rule report still shows zero.
+     - The M6 and M7 tracks start 0.160 um from the die edge, the die is
+       rounded to 195.840 x 156.800 um (612 and 490 pitches), and the
+       integration notes of the specification give the copy origins and the
+       allowed orientations (R0, MX, MY, R180).
+     - The project's floorplan check (reserved tracks on the pattern, die on
+       the 0.320 um grid, each seen to fail on a bad input), and the rule
+       report of the final database.

@@ -17,6 +17,7 @@ Figures that rest on the typical-only SRAM model are estimates.
      - Overflow
      - DRC
      - Standard cells
+     - Area
      - Record
    * - 01
      - ``1b635e2``
@@ -27,6 +28,7 @@ Figures that rest on the typical-only SRAM model are estimates.
      - n/a
      - n/a
      - 55,182 / 53,199
+     - 12,214 / 11,942 um2 with SRAMs (synthesis)
      - r01_first_synthesis.rst
    * - 02
      - ``e62268b``
@@ -37,6 +39,7 @@ Figures that rest on the typical-only SRAM model are estimates.
      - 0 (703 edges over adjusted capacity, all with free tracks)
      - not run
      - 58,562
+     - 9,013 um2 of cells and 3,862 of SRAM, 44.0% at the floorplan
      - r02_first_placement.rst
    * - 03
      - ``104b573``
@@ -47,6 +50,7 @@ Figures that rest on the typical-only SRAM model are estimates.
      - 0 (456 edges over adjusted capacity, all with free tracks)
      - not run
      - 58,302
+     - 46.0% of the core placed (47.6% with padding)
      - r03_operand_registers.rst
    * - 04
      - ``003a816``
@@ -57,4 +61,16 @@ Figures that rest on the typical-only SRAM model are estimates.
      - 0
      - 0 (router)
      - 65,141
+     - 10,032 um2 of cells (sign-off), 48% routed
      - r04_first_full_pass.rst
+   * - 05
+     - ``373fbfb``
+     - GDS, hand-off views and a whole sign-off run (SIGNOFF PASS)
+     - +22.7 (sign-off)
+     - 0.0
+     - +12.6 func and shift FF
+     - 0
+     - 0 (router, after the trunk repair)
+     - 65,792
+     - 10,047 um2 of cells (sign-off), 48% routed
+     - r05_second_review.rst
