@@ -139,7 +139,7 @@ $(LEC_DIR)/passed: $(STAMPS)/lec
 	touch $@
 
 check-tools:
-	@for tool in $(firstword $(SYN)) $(firstword $(PNR)) $(firstword $(LEC)) $(SIGNOFF) $(PYTHON); do \
+	@for tool in $(firstword $(SYN)) $(firstword $(PNR)) $(firstword $(LEC)) $(SIGNOFF) $(PYTHON) verilator; do \
 	    command -v $$tool > /dev/null || { echo "check-tools: $$tool not found"; exit 1; }; \
 	done
 	@test -d $(PLATFORM_DIR) || { echo "check-tools: no kit at $(PLATFORM_DIR)"; exit 1; }
