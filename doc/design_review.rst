@@ -79,15 +79,18 @@ bench check of run 05.
        edges, so transfers completed in reset and were lost. The AHB-Lite
        slave was held one cycle past the release of ``hresetn``, so the
        master's first transfer was lost.
-     - ``rst_n`` asserts at once through asynchronous-clear synchronizer
-       flops, and the three handshake outputs fall with it. ``hresetn``,
+     - First fixed by asserting ``rst_n`` at once through asynchronous-clear
+       synchronizer flops. DR-17 replaced that: the core is in reset from the
+       fourth edge that samples ``rst_n`` low, the handshake outputs are low
+       one edge earlier, and a transfer completed before then is lost with
+       the core's state, as the interface specification states. ``hresetn``,
        released synchronously by the bus system, is used directly as a
        synchronous reset and timed as an input. ``hreadyout`` is high in
        reset.
      - ``resets``: each reset alone at random phase in mid-traffic, failing
-       any handshake completed while that domain's reset is low, with a
-       write and a read in the first cycle after each release (passes).
-       ``registers`` (passes).
+       any handshake high from the third edge after ``rst_n`` is sampled low,
+       with a write and a read in the first cycle after each release
+       (passes). ``registers`` (passes).
    * - DR-5
      - serious
      - A one-sided reset of the crossing FIFO. With writes pending, the core

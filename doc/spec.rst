@@ -702,6 +702,11 @@ the slot pipelines carry more registers than the unit table counted. An RTL
 change after the freeze needs a reason from a report, a review or a failing
 test, given in its commit message.
 
+The RTL has changed once since the freeze, for design review finding DR-17
+(commit ``87de0d8``): the core reset is synchronized at both edges and the
+bus crossing's flush carries a phase bit. Its synthesis has 53,118 standard
+cells (11,655 registers).
+
 The outline first frozen was 195.696 x 156.600 um. It was rounded to whole
 reserved-track pitches (0.320 um), so that copies keep the top level's tracks
 (design review finding DR-18). The core keeps its south-west margin of
