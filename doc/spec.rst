@@ -846,15 +846,19 @@ applied by script at build time.
    * - clock trunks on M6 and M7
      - the tree's trunk nets, from the root to the last buffer level, are
        restricted to M6 and M7 apart from pin-access vias, and route on
-       tracks that are not reserved
+       tracks that are not reserved. The router may still step a trunk down
+       to change tracks beside a supply stack, so an ECO stage after
+       detailed routing routes any such net again with the lower layers
+       blocked over the detour
    * - one site of padding
      - flops (DFF, SDF), FAx1, XOR2 and XNOR2, and the four-input AOI and
        OAI cells (AOI22, AOI211, AOI31, OAI22, OAI211, OAI31, A2O1A1I,
        O2A1O1I) get one site (0.054 um) on each side before every
        legalization, in placement, clock tree, repair and each ECO
    * - reserved tracks
-     - every fifth track of M6 and M7 (0.32 um apart) is blocked over the
-       whole block, macros included, for the chip's NoC links
+     - every fifth track of M6 and M7 (0.32 um apart, the first at 0.16 um
+       from the die edge) is blocked over the whole block, macros included,
+       for the chip's NoC links
 
 From the final routed database we deliver one rule report with three counts,
 each of which must be zero:
