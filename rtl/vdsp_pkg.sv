@@ -6,7 +6,7 @@ package vdsp_pkg;
 `ifdef VDSP_CMUL_LANES
   localparam int CMUL_LANES = `VDSP_CMUL_LANES;
 `else
-  localparam int CMUL_LANES = 3;  // the first synthesis ran above the planned size
+  localparam int CMUL_LANES = 4;  // planned four lanes; 3 is a build option (define VDSP_CMUL_LANES)
 `endif
 
   localparam logic [31:0] ID_VALUE = 32'h5644_5350;
