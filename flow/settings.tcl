@@ -28,7 +28,7 @@ set site_width     0.054
 # FLOORPLAN
 set target_utilization 0.44
 set aspect_ratio       1.25               ;# width over height
-set frozen_die         {195.840 156.800}  ;# width and height in um, fixed at RTL freeze
+set frozen_die         {198.080 158.400}  ;# width and height in um, derived from the four-lane netlist and frozen
 set outline_grid       0.320              ;# five M6 and M7 pitches, the reserved-track pitch
 set scan_flop_area     [expr {1.350 * 0.270}]   ;# SDFHx1, counted for every flop with a scan twin
 set core_margin        2.16               ;# 8 rows and 40 sites, keeps macros on the M4 pin grid
