@@ -109,7 +109,7 @@ cycle ahead, from the cluster's registered state and the fields of the bundle
 accepted at that edge. An accepted bundle always does
 its work at the edges in the table below, whatever bundles follow it.
 
-.. list-table:: Fixed edges of an accepted bundle (``CMUL_LANES`` = 4)
+.. list-table:: Fixed edges of an accepted bundle
    :header-rows: 1
 
    * - Event
@@ -175,9 +175,10 @@ The minimum distances in accepted bundles are therefore:
      - 8
 
 Distances are counted in edges between acceptances, so gaps in
-``bundle_valid`` count too. With ``CMUL_LANES`` = 3 a ``VMUL`` or ``VMULC``
-bundle's chain is one edge later (see Multiply slot), so its results need one
-more bundle of distance in each chain row (7, 5 and 3, and 9 to a bank read).
+``bundle_valid`` count too. In the three-lane build option a ``VMUL`` or
+``VMULC`` bundle's chain is one edge later (see Multiply slot), so its results
+need one more bundle of distance in each chain row (7, 5 and 3, and 9 to a
+bank read).
 
 When ``bundle_ready`` is low
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -195,8 +196,8 @@ the following holds:
   that accepted ``SIN`` bundles will still take, is empty;
 - the last accepted bundle set ``sout_next`` and the output FIFO, less the
   beats that accepted ``SOUT`` bundles will still push, is full;
-- with ``CMUL_LANES`` = 3, the bundle accepted at the previous edge carried
-  ``VMUL`` or ``VMULC``.
+- in the three-lane build option only, the bundle accepted at the previous
+  edge carried ``VMUL`` or ``VMULC``.
 
 A testbench may rely on the list being complete: with no transform running, no
 pending bank writes and no stream hint, ``bundle_ready`` is high.
@@ -407,10 +408,16 @@ ai*bi``, ``pi = ar*bi + ai*br``, computed exactly), the lane returns
    * - ``VMULC``
      - ``y = A * conj(B)``, that is ``pr = ar*br + ai*bi``, ``pi = ai*br - ar*bi``
 
-With ``CMUL_LANES`` = 3 the cluster has three multipliers. ``TWID`` never
-needs more than three products, because lane 0 of a radix-4 butterfly and
-lanes 0 and 2 of a radix-2 pair have the twiddle ``W^0``. ``VMUL`` and
-``VMULC`` take two passes: every edge of the bundle's chain from the multiply
+The cluster has four multipliers, one a lane. Every operation of the slot
+takes one pass, so a ``VMUL`` or ``VMULC`` bundle has the edges of the table
+above, its results reach the banks at E10 like every other bundle's, and
+vector multiplies are accepted on consecutive edges with ``bundle_ready``
+high.
+
+The RTL can also be built with three multipliers (``CMUL_LANES`` = 3, the
+define ``VDSP_CMUL_LANES``). ``TWID`` never needs more than three products,
+because lane 0 of a radix-4 butterfly and lanes 0 and 2 of a radix-2 pair
+have the twiddle ``W^0``. ``VMUL`` and ``VMULC`` then take two passes: every edge of the bundle's chain from the multiply
 slot on (the ``bfy_r`` read, which then sees writes at E6 and earlier, the
 register-file write of the chain result, and ``WB``) is one edge later than in
 the table above, and ``bundle_ready`` is low in the cycle after the

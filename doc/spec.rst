@@ -111,18 +111,26 @@ Units
 With four lanes the units add up to about 53,000 cells. Buffering, hold
 repair and timing repair bring the placed design near the 55,000 instances
 that the requirements estimate. The count is taken at the first synthesis,
-and the parameter ``CMUL_LANES`` (3 or 4, planned 4) is then set to come
-nearest that size. The first synthesis gave 55,182 standard cells with four
-lanes and 53,199 with three, and placement adds about 5,300, so
-``CMUL_LANES`` is 3 (run 01).
+and the parameter ``CMUL_LANES`` is set to come nearest that size. The first
+synthesis gave 55,182 standard cells with four lanes, 0.3% over the estimate,
+which is not high, so the block is built with four lanes as planned. The
+figures of repair buffers and the scan-enable tree that placement adds were
+never part of the estimate, and a count above it is recorded, not met by
+removing a multiplier.
 
-Three lanes keep the transform rate. In a radix-4 butterfly lane 0 has the
-twiddle W^0 and bypasses the multipliers, and in a radix-2 pair lanes 0 and 2
-do, so a butterfly needs at most three products. A vector-by-vector multiply
-(``VMUL``, ``VMULC``) of a quarter needs four, so with three lanes it takes
-two passes. It then keeps a fixed latency one cycle longer than with four
-lanes, and ``bundle_ready`` is low for the cycle after it is accepted, so the
-second pass has a free lane.
+With four lanes every slot has one fixed latency. A vector-by-vector multiply
+(``VMUL``, ``VMULC``) of a quarter takes its four products in one pass, and
+every bundle writes the banks at E10, so ``VMUL`` and ``VMULC`` bundles can
+issue on consecutive edges.
+
+``CMUL_LANES`` = 3 stays a build option (the define ``VDSP_CMUL_LANES``) for
+a smaller netlist, and the testbench runs it (``make bench-lanes3``). Three
+lanes keep the transform rate, because lane 0 of a radix-4 butterfly and
+lanes 0 and 2 of a radix-2 pair have the twiddle W^0 and bypass the
+multipliers, so a butterfly needs at most three products. A ``VMUL`` or
+``VMULC`` then takes two passes. It keeps a fixed latency one cycle longer,
+and ``bundle_ready`` is low for the cycle after it is accepted, so the second
+pass has a free lane. The block that is signed off has four lanes.
 
 Note that the planned size locked with the limits (``cells = 110000``) is
 twice the requirements' estimate of about 55,000 instances. The floorplan
@@ -162,7 +170,7 @@ E0 is the rising edge of ``clk`` at which ``bundle_valid`` and
 follow. The table gives what is registered at each edge and the work done in
 the cycle before it.
 
-.. list-table:: Pipeline of an accepted bundle (``CMUL_LANES`` = 4)
+.. list-table:: Pipeline of an accepted bundle
    :header-rows: 1
    :widths: 8 46 46
 
@@ -218,9 +226,9 @@ path (between E3 and E10) they can only go in pairs (D = 9, then 11), because
 D must stay odd, as derived in the next section. Any change of D changes the
 interface specification.
 
-With ``CMUL_LANES`` = 3 a ``VMUL`` or ``VMULC`` bundle has each edge from
-E7 on one cycle later. Its products are registered at E8, its chain result at
-E10, and its ``WB`` lands at E11.
+In the three-lane build option a ``VMUL`` or ``VMULC`` bundle has each edge
+from E7 on one cycle later. Its products are registered at E8, its chain
+result at E10, and its ``WB`` lands at E11.
 
 Sample banks and the conflict-free order
 ----------------------------------------
@@ -677,12 +685,26 @@ the reference processor's placement stalled.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit ``104b573`` with ``CMUL_LANES`` = 3. Its
-synthesis has 53,285 standard cells (11,640 registers) and 11 SRAMs, and the
-placed design 58,302 standard cells without taps (run 03). The floorplan stage
-sized the outline from that netlist on the basis above: 8,957 um2 of cells
-with every flop counted as SDFHx1, and 3,862 um2 of SRAM, at 44.0%. The
-outline is now fixed in the flow's settings:
+The RTL was first frozen at commit ``104b573`` with ``CMUL_LANES`` = 3, and
+the outline was sized from that netlist (195.696 x 156.600 um, later rounded
+to whole reserved-track pitches as 195.840 x 156.800 um for design review
+finding DR-18). An RTL change after the freeze needs a reason from a report,
+a review or a failing test, given in its commit message. The RTL has changed
+twice since:
+
+- for finding DR-17 (commit ``87de0d8``), the core reset is synchronized at
+  both edges and the bus crossing's flush carries a phase bit;
+- for finding DR-19 (commit ``34f4ea9``), ``CMUL_LANES`` is 4, as planned.
+  The decision for three lanes had been taken on the placed count, which
+  holds repair buffers and the scan-enable tree that the estimate never
+  counted, while the first synthesis with four lanes was only 0.3% over the
+  estimate.
+
+The four-lane RTL synthesizes to 55,321 standard cells (11,664 registers) and
+11 SRAMs. The floorplan stage sized the outline again from that netlist on
+the basis above: 9,266 um2 of cells with every flop counted as SDFHx1, and
+3,862 um2 of SRAM, at 44.0% and 1.25:1, each side rounded to the reserved
+pitch of 0.320 um. The outline is fixed in the flow's settings:
 
 .. list-table:: Frozen outline
    :header-rows: 1
@@ -691,29 +713,18 @@ outline is now fixed in the flow's settings:
      - Width (um)
      - Height (um)
    * - die
-     - 195.840
-     - 156.800
+     - 198.080 (619 pitches)
+     - 158.400 (495 pitches)
    * - core
-     - 191.484
-     - 152.280
+     - 193.752
+     - 153.900
 
-It is about 15% larger in each direction than the estimate above, because
-the slot pipelines carry more registers than the unit table counted. An RTL
-change after the freeze needs a reason from a report, a review or a failing
-test, given in its commit message.
-
-The RTL has changed once since the freeze, for design review finding DR-17
-(commit ``87de0d8``): the core reset is synchronized at both edges and the
-bus crossing's flush carries a phase bit. Its synthesis has 53,118 standard
-cells (11,655 registers).
-
-The outline first frozen was 195.696 x 156.600 um. It was rounded to whole
-reserved-track pitches (0.320 um), so that copies keep the top level's tracks
-(design review finding DR-18). The core keeps its south-west margin of
-2.16 um and whole rows and sites, and the east and north margins take the
-rest (2.196 and 2.360 um). Utilization stays at 44.0%.
-The project's floorplan check reports the plain and the padded utilization of
-the placed, scan-inserted design (46.0% and 47.6% in run 03).
+The die is 31,376 um2 at 1.251:1. It is about 16% larger in each direction
+than the estimate above, because the slot pipelines carry more registers than
+the unit table counted. The core keeps its south-west margin of 2.16 um and
+whole rows and sites, and the east and north margins take the rest (2.168
+and 2.340 um). The project's floorplan check reports the plain and the padded
+utilization of the placed, scan-inserted design (45.5% and 47.2% in run 06).
 
 Macros
 ~~~~~~
@@ -975,8 +986,8 @@ these views:
 Integration notes
 ~~~~~~~~~~~~~~~~~
 
-- The block's origin is the south-west corner of its die, 195.840 x
-  156.800 um. Its reserved M6 and M7 tracks lie at 0.160 + 0.320k um from
+- The block's origin is the south-west corner of its die, 198.080 x
+  158.400 um. Its reserved M6 and M7 tracks lie at 0.160 + 0.320k um from
   the die's south edge (M6) and west edge (M7).
 - A copy must be placed with its origin at a whole multiple of 0.320 um from
   the chip's reserved-track origin less 0.160 um in each direction, so that its
