@@ -107,7 +107,9 @@ following edges E1, E2 and so on. ``bundle_ready`` is a registered output with n
 combinational path from any input: the decision to take a bundle is made one
 cycle ahead, from the cluster's registered state and the fields of the bundle
 accepted at that edge. An accepted bundle always does
-its work at the edges in the table below, whatever bundles follow it.
+its work at the edges in the table below, whatever bundles follow it (the
+three-lane build option moves the chain of a vector multiply, see Multiply
+slot).
 
 .. list-table:: Fixed edges of an accepted bundle
    :header-rows: 1
@@ -196,11 +198,14 @@ the following holds:
   that accepted ``SIN`` bundles will still take, is empty;
 - the last accepted bundle set ``sout_next`` and the output FIFO, less the
   beats that accepted ``SOUT`` bundles will still push, is full;
-- in the three-lane build option only, the bundle accepted at the previous
-  edge carried ``VMUL`` or ``VMULC``.
+- in the three-lane build option only, the last accepted bundle, accepted
+  at the edge that starts the cycle, carried ``VMUL`` or ``VMULC``.
 
-A testbench may rely on the list being complete: with no transform running, no
-pending bank writes and no stream hint, ``bundle_ready`` is high.
+A testbench may rely on the list being complete. With the core out of reset,
+no transform running, no pending bank writes, no stream hint and, in the
+three-lane build option only, no ``VMUL`` or ``VMULC`` accepted at the edge
+that starts the cycle, ``bundle_ready`` is high. At four lanes a run of
+vector multiplies is accepted at every edge.
 
 Bundle field map
 ----------------

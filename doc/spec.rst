@@ -112,8 +112,8 @@ With four lanes the units add up to about 53,000 cells. Buffering, hold
 repair and timing repair bring the placed design near the 55,000 instances
 that the requirements estimate. The count is taken at the first synthesis,
 and the parameter ``CMUL_LANES`` is set to come nearest that size. The first
-synthesis gave 55,182 standard cells with four lanes, 0.3% over the estimate,
-which is not high, so the block is built with four lanes as planned. The
+synthesis gave 55,182 standard cells with four lanes (run 01, commit
+``1b635e2``), 0.3% over the estimate, which is not high, so the block is built with four lanes as planned. The
 figures of repair buffers and the scan-enable tree that placement adds were
 never part of the estimate, and a count above it is recorded, not met by
 removing a multiplier.
@@ -219,16 +219,22 @@ the cycle before it.
 
 A bundle's bank writes land at E10, 10 cycles after acceptance, against the
 limit of 14 that the compiler's writeback schedule allows. The read-to-write
-distance is D = 10 - 3 = 7, the same for all bundles. The four spare cycles
-can go on the address side (before E3) in any number, because a stage there
-moves the read and the write together and leaves D as it is. On the data
-path (between E3 and E10) they can only go in pairs (D = 9, then 11), because
-D must stay odd, as derived in the next section. Any change of D changes the
-interface specification.
+distance is D = 10 - 3 = 7, the same for all bundles. A write that meets a
+read waits in the write buffer and lands by E12 (see Write buffer and
+forwarding), so two cycles are spare, not four. They can go on the address
+side (before E3), because a stage there moves the read and the write
+together and leaves D as it is. On the data path (between E3 and E10) they
+can only go as one pair (D = 9), because D must stay odd, as derived in the
+next section. Any change of D changes the interface specification.
 
-In the three-lane build option a ``VMUL`` or ``VMULC`` bundle has each edge
-from E7 on one cycle later. Its products are registered at E8, its chain
-result at E10, and its ``WB`` lands at E11.
+In the three-lane build option a ``VMUL`` or ``VMULC`` bundle spends two
+cycles in the first multiply stage, and only its chain moves. Its last
+products are registered at E7, its partial sums at E8, its chain write data
+at E9, its register-file write at E10 and its ``WB`` at E11. The ``LD`` and
+``SOUT`` edges, the ``ST`` data read, the ``SIN`` beat and the ``ST`` and
+``SIN`` bank writes of the same bundle keep the edges of the table. A
+buffered ``WB`` of such a bundle lands by E13, so the three-lane build has
+one spare cycle, and only on the address side.
 
 Sample banks and the conflict-free order
 ----------------------------------------
@@ -601,8 +607,8 @@ The modes are ``func`` and ``shift``. ``scan_en`` is 0 by case analysis in
 ``func`` and is timed as an input in ``shift``.
 
 - Full scan uses eight chains, balanced within 5%, which enter on the west
-  edge (``scan_in``) and leave on the east (``scan_out``). At 7,500 flops a
-  chain has about 940.
+  edge (``scan_in``) and leave on the east (``scan_out``). The four-lane
+  netlist has 11,664 flops, 1,458 a chain.
 - The ``hclk`` flops sit at the head of one chain, with a lockup latch before
   its ``clk`` part, because the two trees do not share an insertion delay.
 - Each slot has a ``clock_gate`` (an ICG with its test enable on
@@ -700,8 +706,9 @@ twice since:
   counted, while the first synthesis with four lanes was only 0.3% over the
   estimate.
 
-The four-lane RTL synthesizes to 55,321 standard cells (11,664 registers) and
-11 SRAMs. The floorplan stage sized the outline again from that netlist on
+The four-lane RTL of commit ``34f4ea9``, which also holds the reset change of
+DR-17, synthesizes to 55,321 standard cells (11,664 registers, 0.6% over the
+estimate) and 11 SRAMs. The floorplan stage sized the outline again from that netlist on
 the basis above: 9,266 um2 of cells with every flop counted as SDFHx1, and
 3,862 um2 of SRAM, at 44.0% and 1.25:1, each side rounded to the reserved
 pitch of 0.320 um. The outline is fixed in the flow's settings:
@@ -719,9 +726,9 @@ pitch of 0.320 um. The outline is fixed in the flow's settings:
      - 193.752
      - 153.900
 
-The die is 31,376 um2 at 1.251:1. It is about 16% larger in each direction
-than the estimate above, because the slot pipelines carry more registers than
-the unit table counted. The core keeps its south-west margin of 2.16 um and
+The die is 31,376 um2 at 1.251:1. The core is 13% wider and 12% taller than
+the estimate above, as the cell area is larger, because the slot pipelines
+carry more registers than the unit table counted. The core keeps its south-west margin of 2.16 um and
 whole rows and sites, and the east and north margins take the rest (2.168
 and 2.340 um). The project's floorplan check reports the plain and the padded
 utilization of the placed, scan-inserted design (45.5% and 47.2% in run 06).
@@ -736,12 +743,17 @@ pins on M4 along its west edge in R0, and on its east edge when mirrored
 - The eight sample banks form a row along the south edge, east of the
   keep-out. They stand in four pairs, one MY and one R0, whose pin edges face
   a shared channel of 15 um, so a pair is 2 x 8.36 + 15 = 31.7 um wide. The
-  pairs stand back to back, and the row is 4 x 31.7 = 126.9 um wide. From the
-  keep-out's east side at x = 24 um it reaches about x = 151 um, and leaves
-  about 20 um at the east end for the output stream port.
-- Banks k and k + 4 share a channel. In a radix-4 stage one of them is read
-  and the other written in each cycle, so each channel carries the same
-  load. The bank port registers and the crossbar slices sit in the channels.
+  pairs stand back to back, and the row is about 138 um wide on the M9 strap
+  pitch. It runs from x = 27.0 um, east of the keep-out, to x = 165.0 um,
+  and leaves about 33 um at the east end for the output stream port.
+- Pair p holds banks 2p and 2p + 1, so the four banks of half 0 stand in
+  the west two pairs and those of half 1 in the east two. The bank port
+  registers and the crossbar slices sit in the channels. Pairing bank k
+  with bank k + 4 instead, so that every channel carries one read and one
+  write in a radix-4 stage, was tried on the four-lane netlist (run 06). It
+  gave 868 gcell edges over the adjusted capacity at placement against 567,
+  most of the increase around the crossbar, and 11.7 ps of placed setup
+  slack against 15.7 ps, so the row keeps the halves together.
 - The three twiddle banks stand side by side at the middle of the north side,
   set about 10 um in from the edge to leave room for the north pins' wires,
   just above the multiplier lanes that take their words.
@@ -750,7 +762,7 @@ Logic
 ~~~~~
 
 The crossbars and the permutation sit just north of the bank row. The
-multiplier lanes and the butterfly fill the middle band (about 43 um between
+multiplier lanes and the butterfly fill the middle band (about 57 um between
 the bank row and the twiddle banks), with the register file beside them. The
 input stream port sits at the west edge, the output stream port at the east
 edge, and the bus port and the bundle register under the north pins.
@@ -778,17 +790,17 @@ Pins
        middle, ``h*`` (115) and ``scan_en`` on the east part
      - 312
      - M5
-     - about 0.55 um over 171 um
+     - 190 um free, about 0.61 um as placed
    * - west
      - ``s_axis_*`` (131), ``scan_in`` (8), above the keep-out
      - 139
      - M4
-     - about 0.8 um over 113 um
+     - 126 um free above the keep-out, about 0.6 um as placed
    * - east
      - ``m_axis_*`` (131), ``scan_out`` (8)
      - 139
      - M4
-     - about 1.0 um over 137 um
+     - 106 um free above the bank row, about 0.65 um as placed
    * - south
      - none
      - 0
@@ -908,7 +920,8 @@ After the 5% derate on data paths, 1,035 ps leaves 0.95 to 0.99 ns of logic
 and wire a stage, the lower figure for a launching flop with a heavy load.
 The multiplier is split into its two stages against that, with an estimated
 20 to 80 ps of margin. Splitting the multiply and adder paths further would
-cost data-path stages, which come in pairs out of the four spare cycles.
+cost data-path stages, which come in pairs. Only one pair is spare (D = 9,
+see Pipeline), and the three-lane build has none.
 
 We budget 40 ps of skew within a stage, half the tree's limit of 80 ps,
 because the launch and capture registers of a stage sit close together and
