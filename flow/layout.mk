@@ -138,12 +138,12 @@ ROUTED_IMAGE := $(BUILD)/$(TOP)_routed.png
 layout-image: $(LAYOUT_IMAGE)
 routed-image: $(ROUTED_IMAGE)
 
-$(STAMPS)/routed-image: $(STAMPS)/gds scripts/routed_image.py FORCE
+$(STAMPS)/routed-image: $(STAMPS)/6_final scripts/routed_image.py scripts/check_floorplan.py flow/settings.tcl FORCE
 	$(call content_stamp,)
 
-$(ROUTED_IMAGE): $(STAMPS)/routed-image | $(GDS_FILE)
+$(ROUTED_IMAGE): $(STAMPS)/routed-image | $(LAYOUT_DIR)/6_final.def
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/routed_image.py --width 800 $(GDS_FILE) $@
+	$(PYTHON) scripts/routed_image.py --settings flow/settings.tcl --platform $(PLATFORM_DIR) --width 800 $(LAYOUT_DIR)/6_final.def $@
 
 $(STAMPS)/layout-image: $(STAMPS)/3_place scripts/layout_image.py FORCE
 	$(call content_stamp,)
