@@ -67,3 +67,8 @@ load_ff = 5
 [[goal]]
 figure = "bench_fft_cycles"
 max = 3300
+
+[[goal]]
+figure = "die_area_um2"
+min = 30600
+max = 31700
