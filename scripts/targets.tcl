@@ -71,6 +71,19 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 unset_timing_derate
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+proc latest_sink_arrival {clock_name} {
+    set latest 0.0
+    foreach pin [all_registers -clock $clock_name -clock_pins] {
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+    return $latest
+}
+
+# Extracted parasitics reach the timing only through a SPEF file, so they are
+# written and read back. A tree timed without its wires reads about a third
+# short, so the arrivals must move once the parasitics are in.
+set bare_arrival [latest_sink_arrival $clock_name]
 if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
     read_spef $::env(SPEF_FILE)
     puts $report "parasitics spef"
@@ -84,11 +97,19 @@ if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
     }
     if {$routed} {
         extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+        set spef_file [file rootname $::env(REPORT_FILE)].spef
+        write_spef $spef_file
+        read_spef $spef_file
         puts $report "parasitics extracted"
     } else {
         estimate_parasitics -placement
         puts $report "parasitics placement_estimate"
     }
+}
+set wired_arrival [latest_sink_arrival $clock_name]
+if {abs($wired_arrival - $bare_arrival) < 1e-3} {
+    puts "targets: the clock arrivals are the same with and without parasitics ($wired_arrival), so the wires did not reach the timing"
+    exit 1
 }
 puts $report "time_unit [sta::unit_scale time]"
 foreach pin [all_registers -clock $clock_name -clock_pins] {
