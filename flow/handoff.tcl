@@ -27,7 +27,7 @@ set ::clock_tree_built 1
 # The constraints are written back by the timer, with every port delay
 # resolved to a number.
 if {$part eq "views"} {
-    write_abstract_lef [file join $handoff_dir $design.lef]
+    write_abstract_lef [file join $handoff_dir ${design}_drawn.lef]
     write_verilog [file join $handoff_dir $design.v]
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef [file join $handoff_dir $design.spef]
@@ -43,7 +43,10 @@ if {$part eq "shift"} {
 
 # TIMING MODEL
 # The SDC is the functional one without its driving cell, which the model
-# would otherwise count into every arc from the clock port.
+# would otherwise count into every arc from the clock port. The derates are
+# taken off, because the model carries them into its setup arcs but not into
+# its clock-to-output and clock-tree arcs; the chip applies its own.
 read_sdc $::env(MODEL_SDC)
+unset_timing_derate
 read_spef [file join $handoff_dir $design.spef]
 write_timing_model -library_name ${design}_$corner [file join $handoff_dir ${design}_$corner.lib]

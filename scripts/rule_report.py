@@ -81,7 +81,7 @@ def read_lef(paths):
                     layers[name]["type"] = words[1]
                 elif key == "DIRECTION":
                     layers[name]["direction"] = words[1]
-                elif key == "WIDTH":
+                elif key == "WIDTH" and not layers[name]["width"]:
                     layers[name]["width"] = float(words[1])
             elif kind == "via":
                 if key == "END" and words[1:2] == [name]:
@@ -338,7 +338,7 @@ class Design:
             if word == "(":
                 x = last[0] if words[i + 1] == "*" else self.um(words[i + 1])
                 y = last[1] if words[i + 2] == "*" else self.um(words[i + 2])
-                extension = None
+                extension = 0.0 if special else None
                 close = words.index(")", i)
                 if close - i == 4:
                     extension = self.um(words[i + 3])
