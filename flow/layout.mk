@@ -169,12 +169,14 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/$(TOP)_shift.sdc $(HANDOFF_MODELS) \
          $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP)_rules.rpt
 	@ls -l $(HANDOFF_DIR)
 
-$(STAMPS)/handoff: $(STAMPS)/6_final flow/handoff.tcl $(SHIFT_SDC) FORCE
+$(STAMPS)/handoff: $(STAMPS)/6_final flow/handoff.tcl scripts/abstract_lef.py scripts/rule_report.py flow/settings.tcl $(SHIFT_SDC) FORCE
 	$(call content_stamp,$(PNR) $(HANDOFF_CORNERS))
 
 $(HANDOFF_VIEWS) &: $(STAMPS)/handoff | $(LAYOUT_DIR)/6_final.odb
 	@mkdir -p $(HANDOFF_DIR)
 	HANDOFF_PART=views $(PNR) flow/handoff.tcl > $(HANDOFF_DIR)/views.log 2>&1 || { tail -20 $(HANDOFF_DIR)/views.log; exit 1; }
+	$(PYTHON) scripts/abstract_lef.py --top $(TOP) --settings flow/settings.tcl --platform $(PLATFORM_DIR) \
+	    $(HANDOFF_DIR)/$(TOP)_drawn.lef $(LAYOUT_DIR)/6_final.def $(HANDOFF_DIR)/$(TOP).lef
 
 $(HANDOFF_DIR)/$(TOP)_shift.sdc: $(STAMPS)/handoff | $(LAYOUT_DIR)/6_final.odb
 	@mkdir -p $(HANDOFF_DIR)
