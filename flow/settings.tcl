@@ -113,7 +113,7 @@ set trunk_detour_margin 0.15              ;# um of M2 to M5 blocked around a tru
 
 # TIMING REPAIR
 set setup_margin       10                 ;# ps
-set hold_margin        20                 ;# ps, sign-off extraction read about 10 ps less hold than the estimate
+set hold_margin        24                 ;# ps, sign-off extraction reads about 9 ps less hold than the estimate
 set slvt_pattern       *_ASAP7_75t_SL
 set slvt_share_limit   0.28
 
