@@ -13,7 +13,7 @@ space := $(empty) $(empty)
 comma := ,
 
 .DELETE_ON_ERROR:
-.PHONY: all check-tools synth flow lec early bench bench-bus tests signoff ci ci-steps clean FORCE
+.PHONY: all check-tools synth flow lec early bench bench-bus bench-lanes3 tests signoff ci ci-steps clean FORCE
 
 all: synth
 
@@ -175,6 +175,41 @@ bench-bus:
 	        echo "$$log: $$(grep -m1 -E 'FAIL|RESULT|Error' $$log)"; done; \
 	    echo "bench-bus: $$failed of $(BUS_BENCH_SEEDS) seeds failed"; test $$failed -eq 0
 
+# THREE MULTIPLIER LANES
+# CMUL_LANES = 3 stays in the RTL as a build option (define VDSP_CMUL_LANES), so the cluster
+# bench runs each of its sign-off lines on that build too. A run without the line BENCH PASS,
+# or with BENCH FAIL or a simulator error, fails.
+LANES3_DIR     := $(BUILD)/bench_lanes3
+LANES3_RTL     ?= rtl
+LANES3_TIMEOUT ?= 120
+bench_field     = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["$(1)"]))' $(DESIGN_JSON))
+
+bench-lanes3:
+	@rm -rf $(LANES3_DIR)
+	@mkdir -p $(LANES3_DIR)
+	@verilator --binary --timing -j $(THREADS) --build-jobs $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	    +define+VDSP_CMUL_LANES=3 --top-module vdsp_tb -Mdir $(LANES3_DIR)/obj -o bench \
+	    $(call bench_field,files) $(patsubst rtl/%,$(LANES3_RTL)/%,$(RTL_FILES)) tb/cells/*.sv \
+	    > $(LANES3_DIR)/build.log 2>&1 || \
+	    { tail -20 $(LANES3_DIR)/build.log; echo "bench-lanes3: FAIL, the bench did not build"; exit 1; }
+	@$(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	    [print(n, line, "+period_ns=%s" % design["clocks"][0]["period_ns"]) \
+	     for n, line in enumerate(design["bench"]["plusargs"], 1)]' $(DESIGN_JSON) > $(LANES3_DIR)/runs.txt
+	@test -s $(LANES3_DIR)/runs.txt || { echo "bench-lanes3: FAIL, $(DESIGN_JSON) lists no bench runs"; exit 1; }
+	@xargs -P $(THREADS) -L 1 sh -c 'timeout $(LANES3_TIMEOUT) $(LANES3_DIR)/obj/bench "$$@" \
+	    > $(LANES3_DIR)/run_$$0.log 2>&1; true' < $(LANES3_DIR)/runs.txt
+	@failed=0; total=0; \
+	    while read -r number arguments; do \
+	        total=$$((total + 1)); log=$(LANES3_DIR)/run_$$number.log; \
+	        if grep -qx "BENCH PASS" $$log && ! grep -q -e "BENCH FAIL" -e "^%Error" $$log; then \
+	            echo "bench-lanes3: run $$number ($$arguments) passed"; \
+	        else \
+	            failed=$$((failed + 1)); \
+	            echo "bench-lanes3: run $$number ($$arguments) failed: $$(grep -m1 -E 'MISMATCH|BENCH FAIL|%Error' $$log || echo 'no result line')"; \
+	        fi; \
+	    done < $(LANES3_DIR)/runs.txt; \
+	    echo "bench-lanes3: $$failed of $$total runs failed"; test $$failed -eq 0
+
 early: $(PLACED_DEF)
 	$(SIGNOFF) run -j $(THREADS) $(CONFIG) --early $(PLACED_DEF) $(call signoff_out,early)
 
@@ -195,7 +230,7 @@ tests:
 
 # CI
 # Steps in order; the first failure ends the run, and steps after it count as failed.
-CI_STEPS := check-tools tests bench bench-bus flow lec early check-floorplan check-scan check-reset
+CI_STEPS := check-tools tests bench bench-bus bench-lanes3 flow lec early check-floorplan check-scan check-reset
 
 ci-steps:
 	@echo $(CI_STEPS)

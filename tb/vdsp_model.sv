@@ -325,16 +325,12 @@ class vdsp_model;
             fl.op_a_known[i] = rf_known[fl.f.mul_a][i];
           end
         end
-      if (t == fl.e0 + 5)
+      // a two-pass multiply reads bfy_r one edge later
+      if (t == fl.e0 + (fl.vmul_two_pass ? 6 : 5))
         for (int i = 0; i < 4; i++) begin
           fl.op_r[i] = rf[fl.f.bfy_r][i];
           fl.op_r_known[i] = rf_known[fl.f.bfy_r][i];
         end
-      // A two-pass multiply may read bfy_r an edge later, so a value that changes in between is unknown.
-      if (t == fl.e0 + 6 && fl.vmul_two_pass)
-        for (int i = 0; i < 4; i++)
-          if (rf[fl.f.bfy_r][i] != fl.op_r[i] || !rf_known[fl.f.bfy_r][i])
-            fl.op_r_known[i] = 0;
       if (t == fl.e0 + 7 && fl.f.ls1_op != vdsp_tb_pkg::LS1_SIN) begin
         for (int i = 0; i < 4; i++) begin
           fl.store[i] = rf[fl.f.ls1_src][i];

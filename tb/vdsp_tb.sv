@@ -68,6 +68,10 @@ module vdsp_tb;
     .scan_out      (scan_out)
   );
 
+  // The lane count comes from the package compiled with the design, so a define that selects
+  // three lanes reaches the bench too.
+  localparam int BUILT_LANES = vdsp_pkg::CMUL_LANES;
+
   // RUN STATE
   string     test_name;
   int        seed;
@@ -116,6 +120,8 @@ module vdsp_tb;
   function automatic void finish_run();
     $display("bundles %0d, input beats %0d, output beats %0d, bus transfers %0d with %0d ERROR, core resets %0d, bus resets %0d",
              model.accepted, beats_total, out_beats, bus_transfers, bus_errors, core_resets, bus_resets);
+    if (!model.lanes3)
+      $display("cycles after a VMUL or VMULC with bundle_ready due high: %0d", multiply_followers);
     if (errors == 0) begin
       $display("FIGURE cycles %0d", cycle);
       $display("BENCH PASS");
@@ -158,6 +164,7 @@ module vdsp_tb;
   int      bundle_current_tag;
   int      next_tag;
   int      tag_edge[int];
+  vdsp_flight tag_flight[int];
 
   function automatic int queue_bundle(bundle_t data, int gap = 0);
     bundle_queue.push_back(data);
@@ -229,12 +236,13 @@ module vdsp_tb;
   beat_t m_data_before;
   bit    m_last_before;
   int    m_first_seen;
-  bit    lanes_probe;
   bit    exact_buffer_hold;
   int    previous_sample_edge = -10;  // the last edge whose bundle_ready was sampled outside reset
   bit    previous_ready;
   bit    previous_allowed_low;        // other holds than the write buffer's at that edge
   int    vmul_edge;
+  bit    previous_after_multiply;     // that edge followed a vector multiply
+  int    multiply_followers;          // cycles after a vector multiply with bundle_ready judged
   int    last_in_edge;
   bundle_t last_bundle;
   int    last_accept_edge;
@@ -515,6 +523,7 @@ module vdsp_tb;
     bit  buffer_hold;
     bit  other_low;
     bit  allowed_low;
+    bit  after_multiply;
 
     t = cycle + 1;
     handshake = bundle_ready || s_axis_tready || m_axis_tvalid;
@@ -563,20 +572,35 @@ module vdsp_tb;
     // entering at edge t and on the buffer after edge t - 1, so in the exact runs that
     // value is judged here, one edge late, with the other holds as they stood then.
     buffer_hold = model.buffer_waiting(t - 1) || model.write_enters(t);
-    other_low = lanes_probe || (exact_buffer_hold ? 1'b0 : collision_near(t - 1)) || hold_sin[0] || hold_sin[1] || hold_sout[0] || hold_sout[1]
-                || (model.lanes3 && vmul_edge == t - 1);
+    after_multiply = (vmul_edge == t - 1);
+    other_low = (exact_buffer_hold ? 1'b0 : collision_near(t - 1)) || hold_sin[0] || hold_sin[1] || hold_sout[0] || hold_sout[1]
+                || (model.lanes3 && after_multiply);
     allowed_low = other_low || reset_low || fft_running || (t - 1 <= fft_end_edge + 2);
-    if (!exact_buffer_hold && !bundle_ready && !allowed_low)
-      fail($sformatf("bundle_ready low with no hold of the list (last bundle %h at edge %0d, input FIFO %0d, output FIFO %0d, bank reads %b, writes %b at edge %0d)",
-                     last_bundle, last_accept_edge, model.in_fifo.size(), model.out_fifo.size(),
-                     model.read_banks.exists(t - 1) ? model.read_banks[t - 1] : 8'h0,
-                     model.write_banks.exists(t - 1) ? model.write_banks[t - 1] : 8'h0, t - 1));
+    if (!exact_buffer_hold && after_multiply && !model.lanes3 && !allowed_low)
+      multiply_followers++;
+    if (!exact_buffer_hold && !bundle_ready && !allowed_low) begin
+      if (after_multiply)
+        fail($sformatf("bundle_ready low in the cycle after the VMUL or VMULC accepted at edge %0d with %0d lanes built and no hold of the list",
+                       vmul_edge, BUILT_LANES));
+      else
+        fail($sformatf("bundle_ready low with no hold of the list (last bundle %h at edge %0d, input FIFO %0d, output FIFO %0d, bank reads %b, writes %b at edge %0d)",
+                       last_bundle, last_accept_edge, model.in_fifo.size(), model.out_fifo.size(),
+                       model.read_banks.exists(t - 1) ? model.read_banks[t - 1] : 8'h0,
+                       model.write_banks.exists(t - 1) ? model.write_banks[t - 1] : 8'h0, t - 1));
+    end
     if (exact_buffer_hold && previous_sample_edge == t - 1) begin
-      if (!previous_ready && !previous_allowed_low && !buffer_hold)
-        fail($sformatf("bundle_ready low at edge %0d with no hold of the list (last bundle %h, bank reads %b, writes %b at edge %0d)",
-                       t - 1, last_bundle,
-                       model.read_banks.exists(t) ? model.read_banks[t] : 8'h0,
-                       model.write_banks.exists(t) ? model.write_banks[t] : 8'h0, t));
+      if (previous_after_multiply && !model.lanes3 && !previous_allowed_low && !buffer_hold)
+        multiply_followers++;
+      if (!previous_ready && !previous_allowed_low && !buffer_hold) begin
+        if (previous_after_multiply)
+          fail($sformatf("bundle_ready low at edge %0d, the cycle after a VMUL or VMULC, with %0d lanes built and no hold of the list",
+                         t - 1, BUILT_LANES));
+        else
+          fail($sformatf("bundle_ready low at edge %0d with no hold of the list (last bundle %h, bank reads %b, writes %b at edge %0d)",
+                         t - 1, last_bundle,
+                         model.read_banks.exists(t) ? model.read_banks[t] : 8'h0,
+                         model.write_banks.exists(t) ? model.write_banks[t] : 8'h0, t));
+      end
       if (previous_ready && buffer_hold)
         fail($sformatf("bundle_ready high at edge %0d while a bank write enters the write buffer at edge %0d or waits in it after edge %0d (bank reads %b, writes %b)",
                        t - 1, t, t - 1, model.read_banks.exists(t) ? model.read_banks[t] : 8'h0,
@@ -585,7 +609,8 @@ module vdsp_tb;
     previous_sample_edge = t;
     previous_ready = bundle_ready;
     previous_allowed_low = allowed_low;
-    if (bundle_ready && model.lanes3 && vmul_edge == t - 1)
+    previous_after_multiply = after_multiply;
+    if (bundle_ready && model.lanes3 && after_multiply)
       fail("bundle_ready high in the cycle after a two-pass multiply");
 
     // holds that are exact in the specification
@@ -678,6 +703,7 @@ module vdsp_tb;
     last_bundle = bundle_current;
     last_accept_edge = t;
     tag_edge[bundle_current_tag] = t;
+    tag_flight[bundle_current_tag] = fl;
     last_sin_next = fl.f.sin_next;
     last_sout_next = fl.f.sout_next;
     if (fl.f.ls1_op == LS1_SIN)
@@ -1174,19 +1200,29 @@ module vdsp_tb;
     wait_release_window();
   endtask
 
-  // A two-pass multiply holds bundle_ready for one cycle, which tells the lane count.
+  // LANE COUNT PROBE
+  // A VMUL or VMULC holds bundle_ready for one cycle with three lanes and not at all with four,
+  // so the spacing of the bundles after them must match the lane count that was built.
   task automatic probe_lanes();
     fields_t f = no_fields();
-    int first;
-    int second;
+    int      tags[3];
+    int      measured[2];
     f.mul_op = MUL_VMUL;
-    lanes_probe = 1;
-    first = queue_bundle(pack(f));
-    second = queue_bundle(nop_bundle());
+    tags[0] = queue_bundle(pack(f));
+    f.mul_op = MUL_VMULC;
+    tags[1] = queue_bundle(pack(f));
+    tags[2] = queue_bundle(nop_bundle());
     wait_quiet();
-    lanes_probe = 0;
-    model.lanes3 = (tag_edge[second] - tag_edge[first] > 1);
-    $display("multiplier lanes: %0d", model.lanes3 ? 3 : 4);
+    for (int k = 0; k < 2; k++)
+      case (tag_edge[tags[k + 1]] - tag_edge[tags[k]])
+        1: measured[k] = 4;
+        2: measured[k] = 3;
+        default: measured[k] = 0;
+      endcase
+    $display("multiplier lanes: %0d built, %0d measured after VMUL, %0d after VMULC", BUILT_LANES, measured[0], measured[1]);
+    if (measured[0] != BUILT_LANES || measured[1] != BUILT_LANES)
+      fail($sformatf("the bundles after a VMUL and a VMULC came %0d and %0d edges later, so the design does not behave as the %0d lanes built",
+                     tag_edge[tags[1]] - tag_edge[tags[0]], tag_edge[tags[2]] - tag_edge[tags[1]], BUILT_LANES));
   endtask
 
   task automatic load_twiddle();
@@ -1499,6 +1535,229 @@ module vdsp_tb;
     wait_quiet();
   endtask
 
+  // VECTOR MULTIPLY RUNS
+  // Bundles on consecutive edges, all of them VMUL or VMULC, or about half when mixed with
+  // loads, stores, SOUT and PASS chains. Reads use the lower half and writes the upper half,
+  // so no write meets a read and nothing but a two-pass multiply may hold bundle_ready.
+  function automatic fields_t multiply_fields(int k, int read_quads, int write_base);
+    fields_t f = no_fields();
+    int      pick;
+    f.mul_op = (k % 3 == 1) ? MUL_VMULC : MUL_VMUL;
+    f.mul_asrc = (rand_below(3) != 0);
+    f.mul_a = rand_below(32);
+    f.mul_b = rand_below(32);
+    if (!f.mul_asrc || rand_below(4) == 0) begin
+      f.ls0_op = (rand_below(4) == 0) ? LS0_SOUT : LS0_LD;
+      f.ls0_imm = 4 * rand_below(read_quads);
+      f.ls0_dst = rand_below(32);
+      f.perm_sel = rand_below(256);
+    end
+    pick = rand_below(5);
+    f.bfy_op = (pick == 0) ? BFY_PASS : (pick == 1) ? BFY_ADD : (pick == 2) ? BFY_SUB : (pick == 3) ? BFY_R4 : BFY_R2;
+    f.bfy_shift = rand_below(4);
+    f.bfy_r = rand_below(32);
+    f.bfy_wen = (rand_below(4) != 0);
+    f.bfy_dst = rand_below(32);
+    pick = rand_below(4);
+    f.ls1_op = (pick < 2) ? LS1_WB : (pick == 2) ? LS1_ST : LS1_NOP;
+    f.ls1_imm = write_base + 4 * (k % 64);
+    f.ls1_src = rand_below(32);
+    return f;
+  endfunction
+
+  function automatic fields_t other_fields(int k, int read_quads, int write_base);
+    fields_t f = no_fields();
+    case (rand_below(4))
+      0: begin
+        f.ls0_op = LS0_LD;
+        f.ls0_imm = 4 * rand_below(read_quads);
+        f.ls0_dst = rand_below(32);
+        f.perm_sel = rand_below(256);
+      end
+      1: begin
+        f.ls1_op = LS1_ST;
+        f.ls1_imm = write_base + 4 * (k % 64);
+        f.ls1_src = rand_below(32);
+      end
+      2: begin
+        f.mul_asrc = 1;
+        f.mul_a = rand_below(32);
+        f.bfy_op = rand_below(2) ? BFY_ADD : BFY_SUB;
+        f.bfy_r = rand_below(32);
+        f.bfy_wen = 1;
+        f.bfy_dst = rand_below(32);
+        f.ls1_op = LS1_WB;
+        f.ls1_imm = write_base + 4 * (k % 64);
+      end
+      default: begin
+        f.ls0_op = LS0_SOUT;
+        f.ls0_imm = 4 * rand_below(read_quads);
+        f.perm_sel = rand_below(256);
+      end
+    endcase
+    return f;
+  endfunction
+
+  // The written quads and every register-file quarter are read back through the output
+  // stream. write_base must leave 384 free addresses above it in the upper half.
+  task automatic multiply_run(string where, int count, bit mixed, int read_quads, int write_base);
+    int tags[$];
+    bit multiply[$];
+    int multiplies;
+    int cycles;
+
+    wait_quiet();
+    multiplies = 0;
+    for (int k = 0; k < count; k++) begin
+      fields_t f;
+      if (!mixed || k < 2 || rand_below(2) == 0)
+        f = multiply_fields(k, read_quads, write_base);
+      else
+        f = other_fields(k, read_quads, write_base);
+      tags.push_back(queue_bundle(pack(f)));
+      multiply.push_back(f.mul_op == MUL_VMUL || f.mul_op == MUL_VMULC);
+      multiplies += multiply[k];
+    end
+    wait_quiet();
+
+    for (int k = 1; k < count; k++) begin
+      int due = tag_edge[tags[k - 1]] + ((model.lanes3 && multiply[k - 1]) ? 2 : 1);
+      if (tag_edge[tags[k]] != due)
+        fail($sformatf("%s: bundle %0d of a vector multiply run accepted at edge %0d, due at %0d with %0d lanes",
+                       where, k, tag_edge[tags[k]], due, BUILT_LANES));
+    end
+    cycles = tag_edge[tags[count - 1]] - tag_edge[tags[0]] + 1;
+    $display("%s: vmul run: %0d bundles in %0d cycles, %0d of them VMUL or VMULC, %0d lanes", where, count, cycles,
+             multiplies, BUILT_LANES);
+
+    for (int q = 0; q < 32; q++)
+      void'(queue_bundle(store_bundle(write_base + 256 + 4 * q, q)));
+    wait_quiet();
+    for (int k = 0; k < 64 && k < count; k++)
+      void'(queue_bundle(single_sout(write_base + 4 * k)));
+    for (int q = 0; q < 32; q++)
+      void'(queue_bundle(single_sout(write_base + 256 + 4 * q)));
+    wait_quiet();
+  endtask
+
+  // MULTIPLY RESULT DISTANCES
+  // A vector multiply writes its chain result to a quarter and to a quad with WB. A consumer
+  // follows at 1 to 10 bundles, with NOP or vector multiply bundles between: a VMUL (mul_a),
+  // a VMULC (mul_b), a PASS and a VMUL with bfy_r, an ST and an LD of the quad. The model
+  // gives the value each consumer sees, and it must switch from the old to the new value at
+  // the distance in edges that the interface specification gives for the lane count.
+  task automatic multiply_distances(int read_quads, int write_base);
+    int produced = 20;
+    int consumed = 21;
+    int cases = 0;
+    int newer = 0;
+    for (int kind = 0; kind < 6; kind++)
+      for (int filler = 0; filler < 2; filler++)
+        for (int distance = 1; distance <= 10; distance++) begin
+          int          quad = write_base + 4 * (cases % 32);
+          int          result_quad = write_base + 128 + 4 * (cases % 32);
+          int          producer;
+          int          consumer;
+          int          edges;
+          int          chain_edge;
+          int          wb_edge;
+          bit          fresh;
+          logic [31:0] old_data[4];
+          logic [31:0] seen[4];
+          bit          seen_known[4];
+          vdsp_flight  made;
+          vdsp_flight  used;
+          fields_t     f;
+
+          // old values in the quarter and the quad
+          void'(queue_bundle(load_bundle(4 * rand_below(read_quads), produced)));
+          void'(queue_bundle(store_bundle(quad, rand_below(8))));
+          wait_quiet();
+          for (int i = 0; i < 4; i++)
+            old_data[i] = (kind == 5) ? model.mem[quad + i] : model.rf[produced][i];
+
+          f = no_fields();
+          f.mul_op = (cases % 2) ? MUL_VMULC : MUL_VMUL;
+          f.mul_asrc = 1;
+          f.mul_a = rand_below(8);
+          f.mul_b = 8 + rand_below(8);
+          f.bfy_wen = 1;
+          f.bfy_dst = produced;
+          f.ls1_op = LS1_WB;
+          f.ls1_imm = quad;
+          producer = queue_bundle(pack(f));
+          for (int k = 1; k < distance; k++) begin
+            fields_t g = no_fields();
+            if (filler) begin
+              g.mul_op = (k % 2) ? MUL_VMULC : MUL_VMUL;
+              g.mul_asrc = 1;
+              g.mul_a = rand_below(16);
+              g.mul_b = rand_below(16);
+              g.bfy_wen = 1;
+              g.bfy_dst = 30;
+            end
+            void'(queue_bundle(pack(g)));
+          end
+
+          f = no_fields();
+          f.mul_asrc = 1;
+          f.mul_a = rand_below(8);
+          f.mul_b = 8 + rand_below(8);
+          f.bfy_wen = 1;
+          f.bfy_dst = consumed;
+          f.ls1_op = LS1_WB;
+          f.ls1_imm = result_quad;
+          case (kind)
+            0: begin f.mul_op = MUL_VMUL;  f.mul_a = produced; end
+            1: begin f.mul_op = MUL_VMULC; f.mul_b = produced; end
+            2: begin f.mul_op = MUL_PASS;  f.bfy_op = BFY_ADD; f.bfy_r = produced; end
+            3: begin f.mul_op = MUL_VMUL;  f.bfy_op = BFY_SUB; f.bfy_r = produced; end
+            4: f = unpack(store_bundle(result_quad, produced));
+            default: f = unpack(load_bundle(quad, consumed));
+          endcase
+          consumer = queue_bundle(pack(f));
+          wait_quiet();
+
+          // the value that the consumer saw, against the distance rule
+          made = tag_flight[producer];
+          used = tag_flight[consumer];
+          edges = tag_edge[consumer] - tag_edge[producer];
+          chain_edge = model.lanes3 ? 10 : 9;
+          wb_edge = model.lanes3 ? 11 : 10;
+          case (kind)
+            0: fresh = (edges + 3 >= chain_edge);
+            1: fresh = (edges + 3 >= chain_edge);
+            2: fresh = (edges + 5 >= chain_edge);
+            3: fresh = (edges + (model.lanes3 ? 6 : 5) >= chain_edge);
+            4: fresh = (edges + 7 >= chain_edge);
+            default: fresh = (edges + 3 > wb_edge);
+          endcase
+          for (int i = 0; i < 4; i++) begin
+            case (kind)
+              0: begin seen[i] = used.op_a[i]; seen_known[i] = used.op_a_known[i]; end
+              1: begin seen[i] = used.op_b[i]; seen_known[i] = used.op_b_known[i]; end
+              2, 3: begin seen[i] = used.op_r[i]; seen_known[i] = used.op_r_known[i]; end
+              4: begin seen[i] = used.store[i]; seen_known[i] = used.store_known[i]; end
+              default: begin seen[i] = used.rd[i]; seen_known[i] = used.rd_known[i]; end
+            endcase
+            if (!seen_known[i] || seen[i] !== (fresh ? made.chain[i] : old_data[i]))
+              fail($sformatf("bench model: consumer kind %0d at %0d edges from a vector multiply saw %h, the %s value is %h",
+                             kind, edges, seen[i], fresh ? "new" : "old", fresh ? made.chain[i] : old_data[i]));
+          end
+          newer += fresh;
+          cases++;
+
+          if (kind == 5) begin
+            void'(queue_bundle(store_bundle(result_quad, consumed)));
+            wait_quiet();
+          end
+          void'(queue_bundle(single_sout(quad)));
+          void'(queue_bundle(single_sout(result_quad)));
+          wait_quiet();
+        end
+    $display("multiply distances: %0d cases, %0d of them see the new value", cases, newer);
+  endtask
+
   task automatic random_mix(int count, int window_base, int window_quads);
     for (int k = 0; k < count; k++)
       void'(queue_bundle(random_bundle(window_base, window_quads), (rand_below(4) == 0) ? 1 + rand_below(3) : 0));
@@ -1604,6 +1863,9 @@ module vdsp_tb;
     lane_cases();
     store_load_distances();
     vmul_back_to_back();
+    multiply_run("hazards", 64, 0, 256, 1280);
+    multiply_run("hazards", 96, 1, 256, 1280);
+    multiply_distances(256, 1280);
     random_mix(500, 1024 + 64 * rand_below(8), 6);
     random_mix(500, 0, 512);
     dump_state();
@@ -1903,8 +2165,10 @@ module vdsp_tb;
     end
     wait_quiet();
 
-    // two-pass multiplies back to back
+    // vector multiplies back to back
     vmul_back_to_back();
+    multiply_run("ready", 48, 0, 64, 1280);
+    multiply_run("ready", 64, 1, 64, 1280);
     random_mix(200, 0, 16);
     check_status("ready");
   endtask
@@ -2411,10 +2675,12 @@ module vdsp_tb;
   endfunction
 
   // Bundles on every edge, each reading one quad and writing another in the same four banks.
-  // Mode 2 adds two-pass multiplies whose WB writes at E11, and stores followed by a load of
-  // the same quad seven to nine bundles later.
+  // Mode 2 adds vector multiplies (whose WB writes at E11 with three lanes), and stores
+  // followed by a load of the same quad seven to nine bundles later. In mode 3 every bundle
+  // is a VMUL or VMULC.
   task automatic stress_run(int mode, int count);
     int repeat_quad[int];
+    int tags[$];
     for (int k = 0; k < count; k++) begin
       fields_t f = no_fields();
       bit      reversed = (mode == 1);
@@ -2427,7 +2693,7 @@ module vdsp_tb;
       f.ls1_imm = stress_quad(reversed);
       f.ls1_rev = reversed;
       f.ls1_src = rand_below(32);
-      if (mode == 2 && rand_below(3) == 0) begin
+      if (mode == 3 || (mode == 2 && rand_below(3) == 0)) begin
         f.mul_op = rand_below(2) ? MUL_VMUL : MUL_VMULC;
         f.mul_asrc = 1;
         f.mul_a = rand_below(32);
@@ -2437,13 +2703,18 @@ module vdsp_tb;
         f.bfy_shift = rand_below(4);
         f.bfy_wen = rand_below(2);
         f.bfy_dst = rand_below(32);
-        f.ls1_op = LS1_WB;
+        f.ls1_op = (mode == 3 && rand_below(4) == 0) ? LS1_ST : LS1_WB;
       end else if (mode == 2 && rand_below(4) == 0) begin
         repeat_quad[k + 7 + rand_below(3)] = f.ls1_imm;
       end
-      void'(queue_bundle(pack(f)));
+      tags.push_back(queue_bundle(pack(f)));
     end
     wait_quiet();
+
+    // Write-buffer holds, checked edge for edge, add to the cycles here.
+    if (mode == 3)
+      $display("bank_stress: vmul run: %0d bundles in %0d cycles with one half read and written on every edge, %0d lanes",
+               count, tag_edge[tags[count - 1]] - tag_edge[tags[0]] + 1, BUILT_LANES);
   endtask
 
   // A store and a load of its quad at distances 7, 8 and 9 edges, with loads of another
@@ -2494,7 +2765,10 @@ module vdsp_tb;
     stress_run(0, 96);
     stress_run(1, 96);
     stress_run(2, 128);
+    stress_run(3, 96);
     store_load_meetings();
+    multiply_run("bank_stress", 64, 0, 256, 1280);
+    multiply_run("bank_stress", 64, 1, 256, 1280);
     if (buffer_entries == entries)
       fail("no bank write met a read, so the write buffer was not used");
     $display("bank_stress: %0d edges at which a write entered the write buffer", buffer_entries - entries);
@@ -2770,24 +3044,127 @@ module vdsp_tb;
     endcase
   endfunction
 
+  // Every test runs in a process of its own. With all of them in one process the simulator
+  // makes a single coroutine of the whole bench, which takes the C++ compiler several minutes.
+  string test_order[13] = '{
+    "workload", "fft_cases", "fft_gaps", "programs", "hazards", "streams", "resets",
+    "registers", "ready", "idle_streams", "bank_stress", "port_meet", "reset_tables"
+  };
+  int    test_request;                // index in test_order plus one, 0 while no test runs
+
   task automatic run_test(string name);
-    case (name)
-      "workload":     test_workload();
-      "fft_cases":    test_fft_cases();
-      "fft_gaps":     test_fft_gaps();
-      "programs":     test_programs();
-      "hazards":      test_hazards();
-      "streams":      test_streams();
-      "resets":       test_resets();
-      "registers":    test_registers();
-      "ready":        test_ready();
-      "idle_streams": test_idle_streams();
-      "bank_stress":  test_bank_stress();
-      "port_meet":    test_port_meet();
-      "reset_tables": test_reset_tables();
-      default: fail($sformatf("unknown test %s", name));
-    endcase
+    foreach (test_order[k])
+      if (test_order[k] == name) begin
+        test_request = k + 1;
+        wait (test_request == 0);
+        return;
+      end
+    fail($sformatf("unknown test %s", name));
   endtask
+
+  initial begin : run_workload
+    forever begin
+      wait (test_request == 1);
+      test_workload();
+      test_request = 0;
+    end
+  end
+
+  initial begin : run_fft_cases
+    forever begin
+      wait (test_request == 2);
+      test_fft_cases();
+      test_request = 0;
+    end
+  end
+
+  initial begin : run_fft_gaps
+    forever begin
+      wait (test_request == 3);
+      test_fft_gaps();
+      test_request = 0;
+    end
+  end
+
+  initial begin : run_programs
+    forever begin
+      wait (test_request == 4);
+      test_programs();
+      test_request = 0;
+    end
+  end
+
+  initial begin : run_hazards
+    forever begin
+      wait (test_request == 5);
+      test_hazards();
+      test_request = 0;
+    end
+  end
+
+  initial begin : run_streams
+    forever begin
+      wait (test_request == 6);
+      test_streams();
+      test_request = 0;
+    end
+  end
+
+  initial begin : run_resets
+    forever begin
+      wait (test_request == 7);
+      test_resets();
+      test_request = 0;
+    end
+  end
+
+  initial begin : run_registers
+    forever begin
+      wait (test_request == 8);
+      test_registers();
+      test_request = 0;
+    end
+  end
+
+  initial begin : run_ready
+    forever begin
+      wait (test_request == 9);
+      test_ready();
+      test_request = 0;
+    end
+  end
+
+  initial begin : run_idle_streams
+    forever begin
+      wait (test_request == 10);
+      test_idle_streams();
+      test_request = 0;
+    end
+  end
+
+  initial begin : run_bank_stress
+    forever begin
+      wait (test_request == 11);
+      test_bank_stress();
+      test_request = 0;
+    end
+  end
+
+  initial begin : run_port_meet
+    forever begin
+      wait (test_request == 12);
+      test_port_meet();
+      test_request = 0;
+    end
+  end
+
+  initial begin : run_reset_tables
+    forever begin
+      wait (test_request == 13);
+      test_reset_tables();
+      test_request = 0;
+    end
+  end
 
   task automatic restart_run();
     wait_quiet();
@@ -2818,7 +3195,11 @@ module vdsp_tb;
     random_state = 64'h9E37_79B9_7F4A_7C15;
     period = 0.0;
     hperiod = 0.0;
+    test_request = 0;
     model = new();
+    model.lanes3 = (BUILT_LANES == 3);
+    multiply_followers = 0;
+    previous_after_multiply = 0;
     next_tag = 0;
     bundle_offered = 0;
     bundle_taken = 0;
@@ -2830,7 +3211,6 @@ module vdsp_tb;
     model_checks = 1;
     out_beats = 0;
     m_first_seen = 0;
-    lanes_probe = 0;
     exact_buffer_hold = 0;
     fft_running = 0;
     fft_end_edge = -100;
@@ -2891,6 +3271,8 @@ module vdsp_tb;
     hclk_start = (rand_below(1000) / 1000.0) * hperiod;
     $display("test %s, seed %0d, clk %.4f ns, hclk %.4f ns, hclk offset %.4f ns", test_name, seed, period, hperiod,
              hclk_start);
+    if (BUILT_LANES != 3 && BUILT_LANES != 4)
+      fail($sformatf("CMUL_LANES is %0d, the specification allows 3 or 4", BUILT_LANES));
 
     // A comma-separated list runs its tests one after the other, each from a reset of both domains.
     test_names.delete();
