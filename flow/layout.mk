@@ -195,3 +195,31 @@ $(HANDOFF_DIR)/$(TOP).gds: $(GDS_FILE)
 
 $(HANDOFF_DIR)/$(TOP)_rules.rpt: $(RULE_REPORT)
 	cp $< $@
+
+# PIN TABLE
+# The integration notes include the table that this writes from the built
+# abstract. RUN names the run that built it.
+PIN_TABLE := doc/integration_pins.rst
+
+.PHONY: pin-table model-compare
+
+pin-table:
+	@test -f $(HANDOFF_DIR)/$(TOP).lef || { echo "pin-table: no abstract at $(HANDOFF_DIR)/$(TOP).lef, make handoff first"; exit 1; }
+	@test -n "$(RUN)" || { echo "pin-table: name the run that built the views, e.g. RUN=06"; exit 1; }
+	$(PYTHON) scripts/pin_table.py $(HANDOFF_DIR)/$(TOP).lef --run '$(RUN)' --out $(PIN_TABLE)
+
+# MODEL AGAINST BLOCK
+# Each corner's timing model against the routed block at that corner, timed alike.
+# The model is timed in a session of its own, because its cell has the block's name.
+MODEL_CORNERS ?= slow
+
+model-compare:
+	@for corner in $(MODEL_CORNERS); do \
+	    test -f $(HANDOFF_DIR)/$(TOP)_$$corner.lib || { echo "model-compare: no model at $(HANDOFF_DIR)/$(TOP)_$$corner.lib"; exit 1; }; \
+	    for part in model block; do \
+	        MODEL_CORNER=$$corner MODEL_PART=$$part $(PNR) scripts/model_compare.tcl \
+	            > $(HANDOFF_DIR)/model_compare_$${corner}_$$part.log 2>&1 || \
+	            { tail -20 $(HANDOFF_DIR)/model_compare_$${corner}_$$part.log; exit 1; }; \
+	    done; \
+	    cat $(HANDOFF_DIR)/model_compare_$$corner.txt; \
+	done
