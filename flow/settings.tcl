@@ -114,6 +114,7 @@ set trunk_detour_margin 0.15              ;# um of M2 to M5 blocked around a tru
 # TIMING REPAIR
 set setup_margin       10                 ;# ps
 set hold_margin        24                 ;# ps, sign-off extraction reads about 9 ps less hold than the estimate
+set crossing_hold_margin 12               ;# ps more on shift-mode hclk-to-clk paths, which span two trees that routing moves apart
 set slvt_pattern       *_ASAP7_75t_SL
 set slvt_share_limit   0.28
 

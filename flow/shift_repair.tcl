@@ -16,6 +16,11 @@ report_stage "4_cts shift mode before repair"
 # of delay on the same path. Sign-off still times it in both modes.
 set_false_path -hold -from [get_ports hresetn]
 
+# The hclk-to-clk paths launch on the short hclk tree and capture on the long
+# clk tree, and routing moved that difference by more than the estimate, so
+# their hold uncertainty is raised for this repair only.
+set_clock_uncertainty -hold [expr {8 + $crossing_hold_margin}] -from [get_clocks hclk] -to [get_clocks clk]
+
 repair_design
 repair_timing -hold -hold_margin $hold_margin
 legalize
