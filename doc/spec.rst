@@ -786,8 +786,9 @@ Pins
      - Layer
      - Spacing
    * - north
-     - ``bundle_*`` (194) on the west part, ``clk`` and ``rst_n`` in the
-       middle, ``h*`` (115) and ``scan_en`` on the east part
+     - ``bundle_*`` (194), ``h*`` (115), ``clk``, ``rst_n`` and
+       ``scan_en``, in the order that the pin placer takes from the cells
+       that each pin reaches, so the two buses interleave
      - 312
      - M5
      - 190 um free, about 0.61 um as placed
@@ -807,7 +808,8 @@ Pins
      -
      -
 
-No pin uses M6 or M7, where every fifth track is reserved.
+No pin uses M6 or M7, where every fifth track is reserved. The position of
+every pin, as built, is in *Grundyism-VDSP cluster integration notes*.
 
 Layers
 ~~~~~~
@@ -835,9 +837,10 @@ they feed, so a bank and its registers see the same arrival. The clock gates
 of the slots sit below the trunk levels, and the tree is balanced across the
 gated branches.
 
-Our estimate of the insertion delay is 330 to 350 ps, close to the limit of
-350 ps, and this is the clock figure most at risk. ``hclk`` has a small separate
-tree under the north pins.
+The first estimate of the insertion delay was 330 to 350 ps, close to the
+limit of 350 ps. The four-lane tree measures 265.8 ps at SS with its wires and
+32.1 ps of skew (run 07, the project's target check). ``hclk`` has a small
+separate tree under the north pins.
 
 Power grid
 ----------
@@ -849,10 +852,12 @@ Power grid
 - Every via landing on M6 and M7 is placed between the reserved tracks.
 
 The static drop is at most 3% of the supply on each rail, with the workload's
-activity for the cells and 1.5 mW for each SRAM, 16.5 mW for the eleven. In the modem the chip's grid and bumps feed this block at its
-M9 straps, and the drops of the levels add. The 3% is the block's share,
-from its M9 straps to the cell and SRAM pins. The chip's share above the
-straps is budgeted at the chip level and comes on top.
+activity for the cells and 1.5 mW for each SRAM, 16.5 mW for the eleven. In
+the modem the chip's grid and bumps feed this block at its M9 straps, and the
+drops of the levels add, so the 3% is shared between them. The block's own
+drop, from its M9 straps to the cell and SRAM pins, is measured at sign-off,
+and the rest is left to the chip's grid (see *Grundyism-VDSP cluster
+integration notes*, section "Power").
 
 Manufacturability rules
 -----------------------
@@ -999,20 +1004,6 @@ these views:
 Integration notes
 ~~~~~~~~~~~~~~~~~
 
-- The block's origin is the south-west corner of its die, 198.080 x
-  158.400 um. Its reserved M6 and M7 tracks lie at 0.160 + 0.320k um from
-  the die's south edge (M6) and west edge (M7).
-- A copy must be placed with its origin at a whole multiple of 0.320 um from
-  the chip's reserved-track origin less 0.160 um in each direction, so that its
-  reserved tracks fall on the chip's. Since the die is a whole number of
-  0.320 um pitches, a copy in any of the orientations R0, MX, MY and R180
-  keeps the pattern. The chip's M6 and M7 tracks must have the 0.064 um pitch
-  of the kit and their reserved tracks at every fifth.
-- The block has no pin and no metal on M8 and M9 outside its supply straps,
-  which are VDD and VSS pins on M9 across the core. The chip's grid joins
-  them from above.
-- The 24 x 24 um keep-out at the south-west corner of each copy holds the
-  chip's process monitor. It is free of cells and of metal on M1 to M4.
-- The rule report of the final database gives zero block wires on reserved
-  tracks, measured in the block's own coordinates. It holds for every copy
-  placed by the rules above, and for no other placement.
+How a chip places the eight copies, and what it needs at the block's boundary
+(outline and reserved tracks, pins, supply straps, clocks, resets, scan and the
+timing models), is given in *Grundyism-VDSP cluster integration notes*.

@@ -1,0 +1,508 @@
+Grundyism-VDSP cluster integration notes
+========================================
+
+The modem carries eight ``vdsp_cluster`` blocks, one for each antenna-carrier
+stream. One instance is signed off, and the other seven are copies of its GDS.
+These notes give what the chip needs to place, power, clock, reset, test and
+time the eight copies. The behaviour at the ports is specified in
+*Grundyism-VDSP cluster interface*, and the design itself in
+*Grundyism-VDSP cluster design specification*.
+
+The figures below come from run 06, the four-lane sign-off run of commit
+``9a9f02a``, and each table names its source. Figures that rest on the
+typical-only SRAM views are marked as estimates.
+
+Views
+-----
+
+``make handoff`` writes the views into ``build/handoff`` from the final routed
+database. They are built, not committed, and a view belongs to the commit whose
+checkout built it. The views of run 06 were built from commit ``9a9f02a``.
+
+.. list-table:: Hand-off views in build/handoff
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Content
+   * - ``vdsp_cluster.gds``
+     - the merged layout, standard cells as instances of the kit's cells. The
+       SRAM has no layout in the kit, so ``fakeram7_256x32`` is an empty cell
+       that the chip must fill with its own SRAM layout
+   * - ``vdsp_cluster.lef``
+     - the abstract: outline, signal pins on M4 and M5, supply pins on M9, and
+       obstructions on M1 to M9 and on the threshold-voltage implant layers.
+       On M6 and M7 the obstructions leave a corridor around every reserved
+       track, and on M1 to M4 they leave the keep-out open
+   * - ``vdsp_cluster_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - one timing model for each corner, each written in a session with that
+       corner's libraries alone (see `Timing model`_)
+   * - ``vdsp_cluster.v``
+     - the final routed netlist with scan, fill and tap cells included
+   * - ``vdsp_cluster.spef``
+     - parasitics of the final database. The kit has one set of extraction
+       rules, so one file serves every corner
+   * - ``vdsp_cluster_func.sdc``, ``vdsp_cluster_shift.sdc``
+     - the block's constraints of each mode as the timer wrote them back, with
+       port delays resolved to numbers. They refer to inner pins and serve flat
+       timing of the block's netlist, not the chip's own constraints
+   * - ``vdsp_cluster_rules.rpt``
+     - the manufacturability rule report of the final database
+
+The abstract, netlist, parasitics and functional constraints are written in
+one session of the router on the final database, the shift constraints in a
+second, and each timing model in a session of its own with that corner's
+libraries and the parasitics already written. The abstract as the router
+writes it obstructs whole layers, so ``scripts/abstract_lef.py`` replaces its
+M6 and M7 obstructions with strips between the reserved tracks, each track
+keeping a corridor of half a wire and one spacing (0.048 um) on each side,
+and cuts the keep-out out of its M1 to M4 obstructions. Block metal that
+reached into a corridor would stay obstructed as drawn. The script counts
+it, and in the final database there is none. The GDS is the final DEF merged
+with the kit's cell layouts, and the rule report is that of the final DEF.
+
+Two further targets work on the built views. ``make pin-table RUN=06`` writes
+the pin tables below from the abstract, and ``make model-compare`` times the
+models against the block (``MODEL_CORNERS`` selects the corners).
+
+Outline and placement
+---------------------
+
+The block is a rectangle of 198.080 x 158.400 um, whose origin is its
+south-west corner. Both sides are whole multiples of the reserved-track pitch
+of 0.320 um (619 and 495 pitches). The core sits 2.16 um in from the south and
+west edges.
+
+Reserved tracks
+~~~~~~~~~~~~~~~
+
+The M6 (horizontal) and M7 (vertical) tracks of the block have the kit's pitch
+of 0.064 um and start 0.160 um from the south and west edges. Every fifth track
+is reserved for the chip's NoC links, so the reserved tracks lie at
+
+- y = 0.160 + 0.320k um on M6, for k = 0 to 494,
+- x = 0.160 + 0.320k um on M7, for k = 0 to 618.
+
+Because each side is a whole number of pitches, the first and last reserved
+tracks are also 0.160 um from the north and east edges, and the pattern is the
+same seen from any corner.
+
+Copy origins and orientations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Let the chip's reserved M7 tracks lie at x = X0 + 0.320k and its reserved M6
+tracks at y = Y0 + 0.320k. A copy keeps its reserved tracks on the chip's when
+the south-west corner of its placed outline lies at
+(X0 - 0.160 + 0.320m, Y0 - 0.160 + 0.320n) for whole numbers m and n, in one of
+the orientations R0, MX, MY and R180 (DEF ``N``, ``FS``, ``FN`` and ``S``).
+The chip's M6 and M7 tracks must have the kit's pitch. A rotation by 90 degrees
+would turn M6 and M7 across their direction and is not allowed.
+
+The signal pins sit on the block's own M4 and M5 tracks, which start 0.012 um
+from the die edge with a pitch of 0.048 um. If the chip keeps the kit's track
+offsets from its own origin and reserves its M6 and M7 tracks at
+0.160 + 0.320k, an R0 copy whose origin is a multiple of 0.960 um in x and y
+(the common multiple of 0.320 and 0.048) has every pin on a chip track. A
+mirrored copy keeps the reserved tracks but not the pin grid, and no shift
+that keeps the reserved tracks puts its pins back on the grid, so mirrored and
+unmirrored copies cannot have their pins on one track grid:
+
+.. list-table:: Pins of a copy against chip tracks on which R0 copies' pins lie
+   :header-rows: 1
+
+   * - Orientation
+     - M5 pins (north edge of R0)
+     - M4 pins (west and east edges of R0)
+     - Edges after placement
+   * - R0
+     - on track
+     - on track
+     - bundle and AHB-Lite north, sample input west, sample output east
+   * - MX
+     - on track
+     - 0.024 um off track
+     - bundle and AHB-Lite south, sample input west, sample output east
+   * - MY
+     - 0.008 um off track
+     - on track
+     - bundle and AHB-Lite north, sample input east, sample output west
+   * - R180
+     - 0.008 um off track
+     - 0.024 um off track
+     - bundle and AHB-Lite south, sample input east, sample output west
+
+We recommend R0 for all eight copies, which is also the only orientation that
+the abstract allows by default, since it declares no symmetry. A mirrored copy
+can still be placed, but its pins then need off-grid access at the chip, and
+its keep-out moves to another corner of its outline.
+
+Keep-out
+~~~~~~~~
+
+The block's south-west corner, 24 x 24 um from its origin, is kept for the
+chip's process monitor. The block has no cells there and no metal on M1 to M4,
+and no pin lies along it. A search of the final DEF of run 06 found no M1 to M4
+wire or via inside it. The chip may place its monitor there and route to it on
+M1 to M4 from the two outer sides of the corner. Above M4 the block has only its M8 and
+M9 supply straps over the keep-out (and a short M7 fill shape at its north
+edge), but only M1 to M4 are promised to the chip. The abstract leaves M1 to
+M4 open over the keep-out.
+
+Pins
+----
+
+Every signal pin is a rectangle on the die edge, on M5 along the north edge and
+on M4 along the west and east edges. The south edge has no pin, and no pin uses
+M6 or M7. Every input that the block reads enters one buffer or inverter, and
+every output leaves from a buffer, so the pin capacitance and the drive are
+those of the timing model. The 122 inputs that the block does not read (the
+reserved bundle bits and the AHB-Lite fields that it does not decode) connect
+to nothing inside, and the chip may drive them with any value. The tables are
+generated from the abstract and carry their own source.
+
+.. include:: integration_pins.rst
+
+Power
+-----
+
+The block's only supply pins are its M9 straps, listed in the supply pin table
+above: 23 VDD and 22 VSS straps, 0.160 um wide, 8.640 um apart for each net,
+across the core from south to north. The M8 straps and the M1 and M2 rails
+below them are inside the block. The chip's grid joins the block only at these
+M9 straps, from above or by its own M9 straps laid over them at the same x.
+Note that mirroring moves the straps. In an MY copy of run 06 the VDD straps lie at
+4.800 + 8.640k um and the VSS straps at 9.280 + 8.640k um from the copy's
+origin, so a chip grid that lands on M9 must follow each copy's orientation.
+
+The limit of 3% of static IR drop on each rail is shared between the chip and
+the block, because their drops add. The block's own drop, with its M9 straps
+taken as ideal sources, leaves the rest to the chip's grid and bumps:
+
+.. list-table:: Static IR drop (run 06, sign-off ir check, estimate)
+   :header-rows: 1
+
+   * - Rail
+     - Block drop
+     - Left to the chip
+   * - VDD
+     - 4.70 mV, 0.67% of 0.70 V
+     - 2.33% (16.3 mV)
+   * - VSS
+     - 4.72 mV, 0.67%
+     - 2.33% (16.3 mV)
+
+The drop was taken with the workload's activity (57.7 mW for the block) and
+1.5 mW for each SRAM. It is an estimate, because the SRAM views are
+typical-only.
+
+Clocks
+------
+
+``clk`` is the core clock (800 MHz) and ``hclk`` the AHB-Lite clock (400 MHz),
+asynchronous to ``clk``. Both enter on the north edge, at the positions in the
+pin table, and each has its own tree inside the block. The chip only delivers
+the two clocks to the pins.
+
+The timing model states the insertion delay of each clock as its minimum and
+maximum clock tree path, which are tables over the input transition at the
+clock pin. The spread between them is the widest difference in arrival
+between any two register or SRAM clock pins of that clock, an upper bound on
+the skew between the registers of one path.
+
+.. list-table:: Insertion delay at 20 ps input transition, ps (run 06, clock tree path arcs of the Liberty models)
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` min
+     - ``clk`` max
+     - ``clk`` spread
+     - ``hclk`` min
+     - ``hclk`` max
+     - ``hclk`` spread
+   * - SS, 0.63 V, 100 C
+     - 183.50
+     - 227.95
+     - 44.45
+     - 59.80
+     - 67.68
+     - 7.88
+   * - TT, 0.70 V, 25 C
+     - 136.71
+     - 172.08
+     - 35.37
+     - 45.98
+     - 52.00
+     - 6.02
+   * - FF, 0.77 V, 0 C
+     - 109.31
+     - 141.75
+     - 32.44
+     - 37.88
+     - 42.96
+     - 5.08
+
+These arcs are nominal, without the 5% derates. The model comparison (`Timing
+model`_) took the earliest and latest clock arrival at the register and SRAM
+clock pins of the routed block at each corner, and found the same figures
+within 0.1 ps. The specification's limits for the core clock, 350 ps of
+insertion delay and 80 ps of skew, hold at every corner. The sign-off command's
+own skew figure for ``clk`` in run 06 is 29.2 ps (``clock_skew_ns`` in its
+report). The arcs grow with the transition at the clock pin, which the chip
+sets.
+
+The model also holds a minimum pulse width and a minimum period for each clock.
+In the SS model of run 06 the minimum period is 1,207.9 ps for ``clk`` and
+841.3 ps for ``hclk``.
+
+Scan shift
+~~~~~~~~~~
+
+In scan shift the tester drives both clock ports in phase at 100 MHz, as one
+clock. The block's shift constraints assume that both edges reach the two pins
+together, so the chip must route the two ports from the same test clock. Any
+difference in arrival that the chip adds between the two pins is not covered
+by the block's sign-off, and the chip must time it with the block's netlist,
+parasitics and shift constraints.
+
+The ``hclk`` tree is much shorter than the ``clk`` tree (see the table above),
+so the ``hclk`` flops are clocked well before the ``clk`` flops. Chain 7 runs
+through both domains. Its ``hclk`` flops come first, and a lockup latch
+(``scan_lockup_7``, a DLLx1 on the ``hclk`` tree, transparent while ``hclk`` is
+low) stands between the last ``hclk`` flop and the first ``clk`` flop. The
+latch holds the last ``hclk`` bit through the next rising edge, so the first
+``clk`` flop takes the value of the previous shift cycle however late its clock
+comes within half a period.
+
+Resets
+------
+
+Each clock domain has its own active-low reset, and a reset of one domain
+leaves the other running. The figures are those of *Grundyism-VDSP cluster
+interface*, section "Resets", where edge 1 is the first rising edge of ``clk``
+that samples the new level of ``rst_n`` (the first edge after the change, or
+the second when the change falls within the flop's setup and hold window).
+
+.. list-table:: What the chip drives on the reset ports
+   :header-rows: 1
+   :widths: 12 30 28 30
+
+   * - Port
+     - Drive
+     - Minimum pulse
+     - Ready again
+   * - ``rst_n``
+     - asynchronous, from any source. It enters only the first flop of the
+       block's reset synchronizer, which asserts and releases the core reset at
+       ``clk`` edges
+     - low for one ``clk`` period plus the flop's setup and hold time. A pulse
+       that no edge samples has no effect. Once sampled, the core stays in
+       reset for at least three edges
+     - the core takes its reset for the last time at edge 5. The handshake
+       outputs can be high after edge 6, so the first bundle or stream beat is
+       accepted at edge 7. The bus port answers OKAY again within four ``hclk``
+       cycles of edge 5, and ERROR before that
+   * - ``hresetn``
+     - from an ``hclk`` flop of the bus system, synchronous to ``hclk`` in both
+       directions, within the AHB-Lite budget like the other bus inputs. Held
+       high while the tester shifts
+     - the interface gives none outside power-up. As a synchronous input it
+       acts at each rising ``hclk`` edge at which it is low
+     - a transfer may start in the first cycle after the release
+
+When ``rst_n`` falls, ``bundle_ready``, ``s_axis_tready`` and
+``m_axis_tvalid`` are low after edge 3, and the core is in reset from edge 4.
+While ``hresetn`` is low, ``hreadyout`` is high, ``hresp`` low and ``hrdata``
+zero. At power-up both resets must be low together for at least 20 ns (eight
+``hclk`` cycles) with both clocks running before either is released, so that
+the bus crossing reaches a known state.
+
+Scan
+----
+
+``scan_en`` must be low in functional mode, and the block's functional timing
+and its timing models assume it is. When it is high the chain flops shift, the
+clock gates of the slots pass the clock, and the SRAM chip enables are held
+off, so shifting writes no bank. Each chain enters on the west edge and leaves
+on the east edge, and the chains lie in bands from chain 0 at the south to
+chain 7 at the north.
+
+.. list-table:: Scan chains (run 06, placement log)
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Flops
+     - Domains from ``scan_in`` to ``scan_out``
+   * - 0 to 6
+     - ``scan_in[k]`` to ``scan_out[k]``
+     - 1,458 each
+     - ``clk``
+   * - 7
+     - ``scan_in[7]`` to ``scan_out[7]``
+     - 1,458 (307 ``hclk``, then 1,151 ``clk``)
+     - ``hclk``, lockup latch ``scan_lockup_7``, ``clk``
+
+The kit's scan flop has only an inverted output, so every flop inverts the bit
+that it passes on and the stored pattern alternates in polarity along a chain.
+With 1,458 flops in every chain, a bit leaves ``scan_out`` with the polarity it
+entered with, after 1,458 shift cycles. The lockup latch neither inverts nor
+adds a cycle. The shift constraints give the scan ports 2 ns of the 10 ns shift
+period on each side.
+
+Timing model
+------------
+
+``make handoff`` writes one Liberty model for each corner from the final
+database and its parasitics, with the functional constraints less their
+driving cell, which the model would otherwise count into every arc from the
+clock pin.
+
+.. list-table:: Timing models
+   :header-rows: 1
+
+   * - File
+     - Corner
+   * - ``vdsp_cluster_slow.lib``
+     - SS, 0.63 V, 100 C
+   * - ``vdsp_cluster_typical.lib``
+     - TT, 0.70 V, 25 C
+   * - ``vdsp_cluster_fast.lib``
+     - FF, 0.77 V, 0 C
+
+A model contains:
+
+- setup and hold arcs from every input that the block reads to ``clk`` or
+  ``hclk``, as tables over the clock and the data transition (``rst_n`` has a
+  setup arc only);
+- a late and an early clock-to-output arc for every output, as tables over the
+  clock transition and the load;
+- for each clock pin, the minimum and maximum clock tree path, the minimum
+  pulse width and the minimum period;
+- the capacitance of every pin, and the transition and load limits of the
+  outputs.
+
+The arcs include the clock insertion delay of the block and the buffer and wire
+between each pin and its register, so the chip treats the block like a large
+flop with an ideal clock pin. Every arc is nominal: the models are written
+without the 5% derates of the block's constraints, and the chip applies its
+own derates to them.
+
+A model leaves out:
+
+- clock uncertainty, port delays and output loads, which are the chip's own;
+- the delay bounds that the block's constraints set between ``clk`` and
+  ``hclk`` and on ``rst_n``. The models therefore show two asynchronous
+  entries as synchronous ones. ``hresetn`` has setup and hold arcs to ``clk``
+  as well as to ``hclk``, because it also reaches a reset synchronizer of the
+  bus crossing on the ``clk`` side, and ``rst_n`` has a setup arc to ``clk``
+  for the first flop of its synchronizer. The chip's constraints should bound
+  these two entries as the block's own do (one core period without clock
+  latency, no hold check) and keep the ``hclk`` arcs of ``hresetn``;
+- scan shift. ``scan_en`` has no arc, because it is 0 in the functional mode
+  that the models were written in, and the chip times shift mode flat with the
+  block's netlist, parasitics and shift constraints;
+- the paths inside the block, apart from the minimum period;
+- power.
+
+The SRAM has typical views only, so any arc whose worst path ends at or passes
+through an SRAM is an estimate.
+
+``make model-compare`` times one input and one output of each interface
+through the model and through the routed block with the same parasitics, in
+the same way: clocks propagated, port delays of zero, no uncertainty, 20 ps
+input transition and 5 fF load. Setup is counted from the clock pin to the
+latest allowed data arrival, and clock-to-output from the clock pin to the
+output.
+
+.. list-table:: Model against block at SS, ps (run 06, make model-compare)
+   :header-rows: 1
+
+   * - Interface
+     - Port
+     - Figure
+     - Model
+     - Block, nominal
+     - Block, 5% derates
+   * - bundle
+     - ``bundle_valid``
+     - setup
+     - 339.3
+     - 306.9
+     - 339.3
+   * - bundle
+     - ``bundle_ready``
+     - clock to output
+     - 412.1
+     - 411.9
+     - 432.5
+   * - AHB-Lite
+     - ``hwrite``
+     - setup
+     - 132.8
+     - 122.3
+     - 132.8
+   * - AHB-Lite
+     - ``hreadyout``
+     - clock to output
+     - 307.3
+     - 307.1
+     - 322.4
+   * - sample input
+     - ``s_axis_tvalid``
+     - setup
+     - 380.1
+     - 345.1
+     - 380.1
+   * - sample input
+     - ``s_axis_tready``
+     - clock to output
+     - 434.1
+     - 433.9
+     - 455.6
+   * - sample output
+     - ``m_axis_tready``
+     - setup
+     - 311.6
+     - 280.6
+     - 311.7
+   * - sample output
+     - ``m_axis_tvalid``
+     - clock to output
+     - 426.6
+     - 426.4
+     - 447.7
+
+The model's setup equals the block's derated figure and its clock-to-output the
+block's nominal one, within 0.2 ps. The TT and FF models compare the same way.
+Hold arcs were not compared.
+
+Manufacturability rules
+-----------------------
+
+The rule report of run 06 (``vdsp_cluster_rules.rpt``) contains these lines::
+
+    clock trunk nets 130, leaf nets 568, unrouted trunk nets 0
+    padded cells checked 16947
+    reserved tracks 495 on M6, 619 on M7
+
+    clock trunk segments below M6: 0
+    unrouted clock trunk nets: 0
+    listed cells without a free site on each side: 0
+    block wires and vias in reserved M6/M7 tracks: 0
+
+The trunk and padding counts are properties of the block's own cells and
+wires, which a copy does not change. The reserved-track count is measured in
+the block's own coordinates against the tracks at 0.160 + 0.320k um. For a copy placed by the rules of
+`Copy origins and orientations`_ these tracks fall on the chip's reserved
+tracks, because each side of the die is a whole number of pitches and the
+first track lies half a pitch from every edge, so the report holds for every
+such copy. It says nothing about a copy placed off that grid or rotated by 90
+degrees, nor about the chip's own wires.
+
+Known limits of the views
+-------------------------
+
+- In a mirrored copy the pins lie off the chip's M4 or M5 tracks (see
+  `Copy origins and orientations`_). The pins sit on the kit's M4 and M5
+  tracks, whose offsets do not mirror onto themselves, and moving them would
+  move the SRAM pin grid too.
