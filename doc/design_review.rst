@@ -14,8 +14,10 @@ where a part of it is not run yet. The bench runs are ``workload``,
 ``fft_cases``, ``fft_gaps``, ``programs``, ``hazards``, ``streams``,
 ``resets``, ``registers``, ``ready``, and for the second review
 ``idle_streams``, ``bank_stress``, ``port_meet`` and ``reset_tables``. They
-pass at commit ``373fbfb`` with ``CMUL_LANES`` = 3, in the sign-off command's
-bench check of run 05.
+passed with ``CMUL_LANES`` = 3 in the sign-off command's bench check of run 05
+(commit ``373fbfb``). Since DR-19 the block has four lanes, and the same runs
+pass in the bench checks of the four-lane runs (runs 06 and 07). The
+three-lane build option runs them under ``make bench-lanes3``.
 
 .. list-table::
    :header-rows: 1
@@ -127,9 +129,10 @@ bench check of run 05.
        counts. With three lanes the operation keeps a fixed latency, one
        cycle longer, and holds ``bundle_ready`` low for the next cycle.
      - ``programs`` and ``ready`` (back-to-back vector multiplies) and
-       ``workload`` (the sustained transform), with the assertions of DR-1,
-       at three lanes (passes). The bench cannot override the lane count,
-       so four lanes are not run by it.
+       ``workload`` (the sustained transform), with the assertions of DR-1.
+       They passed at three lanes up to run 05. The block is now built with
+       four lanes (DR-19), and ``make bench-lanes3`` runs the three-lane
+       build option.
    * - DR-8
      - minor
      - W^512 (-j), and every other exponent on an octant border, was built
@@ -239,8 +242,9 @@ change. DR-17 and DR-18 failed, and the design was changed at the cause.
        hold one cycle earlier than the interface specification had stated,
        and the specification now states the hold as built.
      - Bench run ``bank_stress``: a bundle at every edge with a load and a
-       store in the same banks, in both address orders and with three-lane
-       vector multiplies, with the bank scheduler's assertions (no buffered
+       store in the same banks, in both address orders and with vector
+       multiplies (back to back at four lanes, with their hold under
+       ``make bench-lanes3``), with the bank scheduler's assertions (no buffered
        write after E14, reads at E3, one operation per bank per edge).
    * - DR-15
      - serious
@@ -264,8 +268,8 @@ change. DR-17 and DR-18 failed, and the design was changed at the cause.
        result is the ``LD`` result on write port 0 at E5, so each write port
        has one fixed latency. Write port 1 carries only the chain.
      - Bench run ``port_meet``: a chain result and a permuted load at the
-       same edge after one- and two-cycle gaps and after a vector multiply's
-       hold, at every distance from 0 to 8.
+       same edge after one- and two-cycle gaps and after vector multiplies,
+       at every distance from 0 to 8.
    * - DR-17
      - serious
      - ``rst_n`` asserted the core reset without a clock edge, and every core
@@ -293,10 +297,122 @@ change. DR-17 and DR-18 failed, and the design was changed at the cause.
        not a whole number of their 0.320 um pitch, so a copy placed at an
        arbitrary offset puts the block's wires on the chip's reserved tracks,
        while the block's own rule report still shows zero.
-     - The M6 and M7 tracks start 0.160 um from the die edge, the die is
-       rounded to 195.840 x 156.800 um (612 and 490 pitches), and the
-       integration notes of the specification give the copy origins and the
-       allowed orientations (R0, MX, MY, R180).
+     - The M6 and M7 tracks start 0.160 um from the die edge, the die is a
+       whole number of pitches (195.840 x 156.800 um then, 198.080 x
+       158.400 um or 619 and 495 pitches since DR-19), and the integration
+       notes give the copy origins and the allowed orientations (R0, MX, MY,
+       R180).
      - The project's floorplan check (reserved tracks on the pattern, die on
        the 0.320 um grid, each seen to fail on a bad input), and the rule
        report of the final database.
+
+Four multiplier lanes
+---------------------
+
+The block was signed off with three multiplier lanes, chosen on the placed
+cell count, which holds repair buffers and the scan-enable tree that the
+requirements' estimate never counted. That is DR-19, and the RTL changed for
+it. The specification was then changed for four lanes, and a review of the
+same kind, by engineers who had no part in the change, read it against the
+requirements: the pipeline, the register-file write ports, the write
+buffer's bound, the stage barrier and ``bundle_ready`` with single-pass
+multiplies, and the sizes. It recomputed D = 7 for every operation, the
+distance table, the write buffer's E12 bound, the stage barrier (first read
+of a stage at L + 11 after the last writeback at L + 10), the transform time
+and the outline, and found them to hold. It reported four minor cases,
+DR-20 to DR-23, each on the text of the specifications. Nothing was run in
+the review. We changed the text for each and added the runs in the last
+column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 30 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-19
+     - serious
+     - The requirements plan four multipliers and accept three only if trial
+       synthesis runs high. Four lanes gave 55,182 cells at the first
+       synthesis, 0.3% over the estimate of about 55,000, yet three were
+       built. ``VMUL`` and ``VMULC`` then took two passes, held
+       ``bundle_ready`` for a cycle and moved the chain's write to E11,
+       which the sequencer's compiler must schedule around.
+     - ``CMUL_LANES`` = 4 (an RTL change after the freeze, named in its
+       commit). Every slot has one fixed latency and vector multiplies
+       issue on consecutive edges. The outline was derived again from the
+       four-lane netlist. Three lanes stay a build option that the bench
+       runs.
+     - The bench checks the lane count that is built against the hold it
+       measures after a ``VMUL``, and runs back-to-back ``VMUL`` and
+       ``VMULC`` in ``hazards``, ``ready`` and ``bank_stress`` with
+       ``bundle_ready`` checked high. ``make bench-lanes3`` runs the
+       three-lane build. Sign-off of the four-lane block (run 07).
+   * - DR-20
+     - minor
+     - The specification counted four spare cycles (E10 against the limit
+       of 14) for added stages, and left out the write buffer's wait. With
+       one data-path pair added (D = 9), a ``WB`` at E12 that meets a read
+       lands at E14, and with two pairs (D = 11) at E16. In the three-lane
+       build a vector multiply's buffered ``WB`` would pass E14 with one
+       pair.
+     - The specification counts the spare cycles from the buffered bound:
+       two at four lanes (two address-side stages or one data-path pair),
+       one in the three-lane build (address side only).
+     - The bank scheduler's assertion (no buffered write after E14) in
+       ``bank_stress`` at both lane counts, on every change of the pipeline
+       depth (passes, run ``+test=ready,bank_stress`` of the four-lane build
+       and of ``make bench-lanes3``).
+   * - DR-21
+     - minor
+     - For a three-lane ``VMUL`` or ``VMULC`` the design specification moved
+       every edge from E7 on, the ``ST`` and ``SIN`` writes and the ``SIN``
+       beat included, while the interface specification moves only the
+       chain. A ``VMUL`` bundle with a ``ST`` to quad A, and an ``LD`` of A
+       eight bundles later, returns the stored data by one and the old data
+       by the other.
+     - The design specification states the interface's edges, which the RTL
+       has: only the chain moves (last products at E7, chain register-file
+       write at E10, ``WB`` at E11). ``LD``, ``SOUT``, the ``ST`` data read,
+       the ``SIN`` beat and the ``ST`` and ``SIN`` bank writes keep their
+       edges.
+     - Bench run ``programs`` at both lane counts (the four-lane build and
+       ``make bench-lanes3``), cases ``multiply_store_load`` (the case above
+       at distances 7 and 8, by gap and by ``NOP`` bundles),
+       ``multiply_store_source`` (a ``VMUL`` or ``VMULC`` bundle storing a
+       quarter that a ``PASS`` chain writes one and two bundles before),
+       ``multiply_sin_write`` and ``multiply_sin_credits`` (a ``SIN`` in a
+       ``VMUL`` bundle: the written quad, the beat taken at E8, underrun and
+       hint holds as for a plain ``SIN``) (passes).
+   * - DR-22
+     - minor
+     - The interface specification let a testbench rely on ``bundle_ready``
+       being high with no transform, no pending bank write and no stream
+       hint. In the three-lane build a lone ``VMUL`` out of reset breaks
+       that, and so does the core reset, both items of the same list.
+     - The closing sentence names every item of the list, the three-lane
+       hold and the reset included, and states that at four lanes vector
+       multiplies are accepted at every edge.
+     - Bench run ``ready``, its first vector multiply run (48 ``VMUL`` and
+       ``VMULC`` bundles with no other hold): at four lanes every bundle is
+       accepted at the next edge, so ``bundle_ready`` is high in every
+       cycle. Under ``make bench-lanes3`` the same run checks that it is low
+       in exactly the cycle after each vector multiply (passes).
+   * - DR-23
+     - minor
+     - The three-lane item of the ``bundle_ready`` list named "the bundle
+       accepted at the previous edge", judged at the start of the cycle.
+       Read literally it is the edge before the one that accepted the
+       ``VMUL``, so a model written from it accepts the next bundle one edge
+       early, and two chains meet on write port 1.
+     - The item names the last accepted bundle, accepted at the edge that
+       starts the cycle, like the stream items.
+     - Bench run ``ready``, case ``chain_behind_multiply``: a ``VMUL`` or
+       ``VMULC`` followed at once by a ``PASS`` with a chain write to the
+       same quarter and a ``WB`` to the same quad, accepted two edges after
+       the multiply under ``make bench-lanes3`` and one edge after it at four
+       lanes, with both results checked between the writes and after them
+       (passes).

@@ -1815,6 +1815,403 @@ module vdsp_tb;
     endcase
   endtask
 
+  // MULTIPLY BUNDLES WITH A WRITE SLOT
+  // Quarters 0 to 15 hold quads 0 to 15, so any two of them differ.
+  task automatic load_distinct_quarters();
+    init_memory(16);
+    for (int q = 0; q < 16; q++)
+      void'(queue_bundle(load_bundle(4 * q, q)));
+    wait_quiet();
+  endtask
+
+  function automatic bit same_quad(logic [31:0] a[4], logic [31:0] b[4]);
+    for (int i = 0; i < 4; i++)
+      if (a[i] !== b[i])
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic fields_t multiply_with_chain(int op, int destination);
+    fields_t f = no_fields();
+    f.mul_op = op;
+    f.mul_asrc = 1;
+    f.mul_a = rand_below(4);
+    f.mul_b = rand_below(4);
+    f.bfy_wen = 1;
+    f.bfy_dst = destination;
+    return f;
+  endfunction
+
+  function automatic bundle_t sin_with(bit multiply, int sin_next, int quad);
+    fields_t f = multiply ? multiply_with_chain(MUL_VMUL, 28 + rand_below(4)) : no_fields();
+    f.ls1_op = LS1_SIN;
+    f.ls1_imm = quad;
+    f.sin_next = sin_next;
+    return pack(f);
+  endfunction
+
+  // Strings as arguments, so that a shorter text is not padded to the longer one
+  function automatic string choose_text(bit condition, string when_true, string when_false);
+    return condition ? when_true : when_false;
+  endfunction
+
+  function automatic string sin_kind(bit multiply);
+    return multiply ? "VMUL bundle with SIN" : "plain SIN";
+  endfunction
+
+  // A VMUL or VMULC stores a quad, and an LD of the quad follows 7 or 8 edges later after a
+  // bundle_valid gap or NOP bundles. The three-lane option moves only the chain, so the store
+  // lands at E10 and the LD returns the old data at 7 and the stored data at 8.
+  task automatic multiply_store_load();
+    for (int variant = 0; variant < 4; variant++) begin
+      int          distance = 7 + variant % 2;
+      bit          nops = variant / 2;
+      int          quad = 1024 + 16 * variant;
+      int          readback = 1536 + 16 * variant;
+      int          new_source = 8 + variant;
+      int          destination = 16 + variant;
+      int          chained = 20 + variant;
+      int          writer;
+      int          reader;
+      logic [31:0] old_data[4];
+      logic [31:0] new_data[4];
+      fields_t     f;
+
+      void'(queue_bundle(store_bundle(quad, 4 + variant)));
+      wait_quiet();
+      for (int i = 0; i < 4; i++) begin
+        old_data[i] = model.mem[quad + i];
+        new_data[i] = model.rf[new_source][i];
+      end
+      if (same_quad(old_data, new_data))
+        fail("multiply store and load: the old and the stored data are the same, so the case shows nothing");
+
+      f = multiply_with_chain(nops ? MUL_VMULC : MUL_VMUL, chained);
+      f.ls1_op = LS1_ST;
+      f.ls1_imm = quad;
+      f.ls1_src = new_source;
+      writer = queue_bundle(pack(f));
+      if (nops) begin
+        for (int k = model.lanes3 ? 2 : 1; k < distance; k++)
+          void'(queue_bundle(nop_bundle()));
+        reader = queue_bundle(load_bundle(quad, destination));
+      end else begin
+        reader = queue_bundle(load_bundle(quad, destination), distance - 1);
+      end
+      wait_quiet();
+
+      if (tag_edge[reader] - tag_edge[writer] != distance)
+        fail($sformatf("multiply store and load: LD accepted %0d edges after the multiply bundle, due at %0d with %0d lanes",
+                       tag_edge[reader] - tag_edge[writer], distance, BUILT_LANES));
+      for (int i = 0; i < 4; i++)
+        if (!model.rf_known[destination][i] || model.rf[destination][i] !== ((distance >= 8) ? new_data[i] : old_data[i]))
+          fail($sformatf("bench model: LD at %0d edges after a multiply bundle with ST got %h in lane %0d, the %s data is %h",
+                         distance, model.rf[destination][i], i, choose_text(distance >= 8, "stored", "old"),
+                         (distance >= 8) ? new_data[i] : old_data[i]));
+
+      void'(queue_bundle(store_bundle(readback, destination)));
+      void'(queue_bundle(store_bundle(readback + 4, chained)));
+      wait_quiet();
+      void'(queue_bundle(single_sout(quad)));
+      void'(queue_bundle(single_sout(readback)));
+      void'(queue_bundle(single_sout(readback + 4)));
+      wait_quiet();
+      $display("multiply store and load: LD %0d edges after a %s bundle with ST, %s, %0d lanes", tag_edge[reader] - tag_edge[writer],
+               choose_text(nops, "VMULC", "VMUL"), choose_text(nops, "NOP bundles between", "bundle_valid gap"), BUILT_LANES);
+    end
+  endtask
+
+  // A PASS writes a quarter with the chain at E9, and a VMUL or VMULC one or two edges later
+  // stores that quarter. Its ST data read sees writes at E7 like any bundle's, so the store
+  // takes the old value at 1 and the chain result at 2.
+  task automatic multiply_store_source();
+    for (int variant = 0; variant < 4; variant++) begin
+      int          distance = 1 + variant % 2;
+      int          source = 12 + variant;
+      int          quad = 1088 + 16 * variant;
+      int          readback = 1600 + 16 * variant;
+      int          chained = 24 + variant;
+      int          producer;
+      int          consumer;
+      logic [31:0] old_data[4];
+      logic [31:0] expected;
+      vdsp_flight  made;
+      vdsp_flight  used;
+      fields_t     f;
+
+      for (int i = 0; i < 4; i++)
+        old_data[i] = model.rf[source][i];
+      f = no_fields();
+      f.mul_asrc = 1;
+      f.mul_a = 4 + variant;
+      f.bfy_shift = 1;
+      f.bfy_wen = 1;
+      f.bfy_dst = source;
+      producer = queue_bundle(pack(f));
+      for (int k = 1; k < distance; k++)
+        void'(queue_bundle(nop_bundle()));
+      f = multiply_with_chain((variant / 2) ? MUL_VMULC : MUL_VMUL, chained);
+      f.ls1_op = LS1_ST;
+      f.ls1_imm = quad;
+      f.ls1_src = source;
+      consumer = queue_bundle(pack(f));
+      wait_quiet();
+
+      made = tag_flight[producer];
+      used = tag_flight[consumer];
+      if (tag_edge[consumer] - tag_edge[producer] != distance)
+        fail($sformatf("multiply store source: multiply bundle accepted %0d edges after the PASS, due at %0d",
+                       tag_edge[consumer] - tag_edge[producer], distance));
+      if (same_quad(old_data, made.chain))
+        fail("multiply store source: the old value and the chain result are the same, so the case shows nothing");
+      for (int i = 0; i < 4; i++) begin
+        expected = (distance >= 2) ? made.chain[i] : old_data[i];
+        if (!used.store_known[i] || used.store[i] !== expected)
+          fail($sformatf("bench model: ST of a multiply bundle %0d edges after a chain write got %h in lane %0d, the %s value is %h",
+                         distance, used.store[i], i, choose_text(distance >= 2, "new", "old"), expected));
+      end
+
+      void'(queue_bundle(store_bundle(readback, source)));
+      void'(queue_bundle(store_bundle(readback + 4, chained)));
+      wait_quiet();
+      void'(queue_bundle(single_sout(quad)));
+      void'(queue_bundle(single_sout(readback)));
+      void'(queue_bundle(single_sout(readback + 4)));
+      wait_quiet();
+      $display("multiply store source: %s bundle storing a quarter %0d edges after its chain write, %0d lanes",
+               choose_text(variant / 2, "VMULC", "VMUL"), tag_edge[consumer] - tag_edge[producer], BUILT_LANES);
+    end
+  endtask
+
+  // A VMUL bundle with SIN takes its beat at E8 and writes it at E10, so an SOUT of the quad
+  // 7 edges later returns the old data and one 8 edges later the beat.
+  task automatic multiply_sin_write();
+    for (int variant = 0; variant < 2; variant++) begin
+      int          distance = 7 + variant;
+      int          quad = 1152 + 16 * variant;
+      int          writer;
+      int          reader;
+      beat_t       beat;
+      logic [31:0] old_data[4];
+      logic [31:0] expected;
+      vdsp_flight  used;
+
+      void'(queue_bundle(store_bundle(quad, 8 + variant)));
+      wait_quiet();
+      for (int i = 0; i < 4; i++)
+        old_data[i] = model.mem[quad + i];
+      beat = rand_beat();
+      queue_frame_beat(beat);
+      wait_in_queue();
+      writer = queue_bundle(sin_with(1, 0, quad));
+      reader = queue_bundle(single_sout(quad), distance - 1);
+      wait_quiet();
+
+      used = tag_flight[reader];
+      if (tag_edge[reader] - tag_edge[writer] != distance)
+        fail($sformatf("multiply SIN write: SOUT accepted %0d edges after the multiply bundle, due at %0d",
+                       tag_edge[reader] - tag_edge[writer], distance));
+      for (int i = 0; i < 4; i++) begin
+        expected = (distance >= 8) ? beat[32*i +: 32] : old_data[i];
+        if (!used.rd_known[i] || used.rd[i] !== expected)
+          fail($sformatf("bench model: SOUT at %0d edges after a VMUL bundle with SIN got %h in lane %0d, the %s data is %h",
+                         distance, used.rd[i], i, choose_text(distance >= 8, "new", "old"), expected));
+      end
+      void'(queue_bundle(single_sout(quad)));
+      wait_quiet();
+    end
+  endtask
+
+  // An unhinted SIN finds the input FIFO empty, and its beat enters the FIFO at E0 + arrival.
+  // The beat is taken at E8, so an arrival at E8 or later underruns and leaves the beat for
+  // the next SIN, which stores it one quad higher.
+  task automatic sin_arrival(bit multiply, int arrival, int quad);
+    int    tag;
+    int    drain;
+    bit    late;
+    beat_t beat;
+
+    wait_quiet();
+    if (model.in_fifo.size() != 0 || model.underrun)
+      fail($sformatf("%s arrival case: input FIFO or underrun flag not clear at the start", sin_kind(multiply)));
+    late = (arrival >= 8);
+    beat = rand_beat();
+    tag = queue_bundle(sin_with(multiply, 0, quad));
+    while (!tag_edge.exists(tag))
+      @(posedge clk);
+    while (cycle < tag_edge[tag] + arrival - 1)
+      @(posedge clk);
+    queue_frame_beat(beat);
+    wait_in_queue();
+    wait_quiet();
+
+    if (last_in_edge != tag_edge[tag] + arrival)
+      fail($sformatf("%s arrival case: beat entered at E%0d, due at E%0d", sin_kind(multiply), last_in_edge - tag_edge[tag], arrival));
+    for (int i = 0; i < 4; i++)
+      if (tag_flight[tag].store[i] !== (late ? 32'h0 : beat[32*i +: 32]))
+        fail($sformatf("bench model: %s with its beat at E%0d wrote %h in lane %0d", sin_kind(multiply), arrival,
+                       tag_flight[tag].store[i], i));
+    if (model.underrun != late)
+      fail($sformatf("bench model: %s with its beat at E%0d, underrun %b", sin_kind(multiply), arrival, model.underrun));
+    check_status($sformatf("%s with its beat at E%0d", sin_kind(multiply), arrival));
+    if (late) begin
+      clear_status(STATUS_UNDERRUN);
+      drain = queue_bundle(sin_bundle(0, 0, 0, quad + 4, 0));
+      wait_quiet();
+      for (int i = 0; i < 4; i++)
+        if (tag_flight[drain].store[i] !== beat[32*i +: 32])
+          fail($sformatf("bench model: the beat left by a late %s did not reach the next SIN", sin_kind(multiply)));
+      void'(queue_bundle(single_sout(quad + 4)));
+    end
+    void'(queue_bundle(single_sout(quad)));
+    wait_quiet();
+  endtask
+
+  // A hinted SIN waits for a beat. The edges from the beat to the SIN must not depend on a
+  // multiply in the bundle.
+  task automatic sin_hint_wait(bit multiply, int quad, output int delay);
+    int tag;
+    wait_quiet();
+    void'(queue_bundle(nop_bundle(1, 0)));
+    tag = queue_bundle(sin_with(multiply, 0, quad));
+    wait_cycles(20);
+    if (tag_edge.exists(tag))
+      fail($sformatf("%s accepted with sin_next set and no beat in the input FIFO", sin_kind(multiply)));
+    queue_frame_beat(rand_beat());
+    wait_quiet();
+    delay = -1;
+    if (!tag_edge.exists(tag))
+      fail($sformatf("%s not accepted after its beat arrived", sin_kind(multiply)));
+    else
+      delay = tag_edge[tag] - last_in_edge;
+    void'(queue_bundle(single_sout(quad)));
+    wait_quiet();
+  endtask
+
+  // Six hinted SIN bundles with beats three to six cycles apart, so that the beats and not a
+  // multiply's hold set the pace. Acceptance edges are counted from the hinting NOP.
+  task automatic sin_paced_run(bit multiply, int quad_base, output int offsets[6]);
+    int first;
+    int tags[6];
+    wait_quiet();
+    first = queue_bundle(nop_bundle(1, 0));
+    for (int k = 0; k < 6; k++) begin
+      queue_frame_beat(rand_beat(), 3 + k % 4);
+      tags[k] = queue_bundle(sin_with(multiply, k < 5, quad_base + 4 * k));
+    end
+    wait_quiet();
+    for (int k = 0; k < 6; k++)
+      offsets[k] = tag_edge.exists(tags[k]) ? tag_edge[tags[k]] - tag_edge[first] : -1;
+    for (int k = 0; k < 6; k++)
+      void'(queue_bundle(single_sout(quad_base + 4 * k)));
+    wait_quiet();
+  endtask
+
+  task automatic multiply_sin_credits();
+    int delay[2];
+    int offsets[2][6];
+    for (int arrival = 7; arrival <= 9; arrival++)
+      for (int multiply = 0; multiply < 2; multiply++)
+        sin_arrival(multiply, arrival, 1216 + 32 * (arrival - 7) + 8 * multiply);
+    for (int multiply = 0; multiply < 2; multiply++)
+      sin_hint_wait(multiply, 1312 + 4 * multiply, delay[multiply]);
+    if (delay[1] != delay[0])
+      fail($sformatf("hinted VMUL bundle with SIN accepted %0d edges after its beat, a plain SIN %0d", delay[1], delay[0]));
+    for (int multiply = 0; multiply < 2; multiply++)
+      sin_paced_run(multiply, 1344 + 32 * multiply, offsets[multiply]);
+    for (int k = 0; k < 6; k++)
+      if (offsets[1][k] != offsets[0][k])
+        fail($sformatf("hinted SIN run: VMUL bundle %0d with SIN accepted at %0d edges, a plain SIN at %0d",
+                       k, offsets[1][k], offsets[0][k]));
+    $display("multiply SIN credits: hinted wait %0d edges, paced run at %0d %0d %0d %0d %0d %0d edges, %0d lanes",
+             delay[1], offsets[1][0], offsets[1][1], offsets[1][2], offsets[1][3], offsets[1][4], offsets[1][5], BUILT_LANES);
+  endtask
+
+  // CHAIN WRITES BEHIND A MULTIPLY
+  // A VMUL or VMULC and a PASS offered right behind it write one quarter with the chain and
+  // one quad with WB. With three lanes the PASS is due two edges after the multiply, or the
+  // two chains would meet on write port 1. An ST of the quarter at the edge after the PASS and
+  // an LD of the quad seven edges after it fall between the two writes at both lane counts.
+  task automatic chain_behind_multiply();
+    for (int variant = 0; variant < 2; variant++) begin
+      int         quarter = 28 + variant;
+      int         destination = 26 + variant;
+      int         quad = 1792 + 16 * variant;
+      int         between = 1856 + 16 * variant;
+      int         readback = 1888 + 16 * variant;
+      int         multiply;
+      int         passed;
+      int         stored;
+      int         loaded;
+      vdsp_flight first;
+      vdsp_flight second;
+      fields_t    f;
+
+      f = no_fields();
+      f.mul_op = variant ? MUL_VMULC : MUL_VMUL;
+      f.mul_asrc = 1;
+      f.mul_a = rand_below(8);
+      f.mul_b = 8 + rand_below(8);
+      f.bfy_op = variant ? BFY_ADD : BFY_PASS;
+      f.bfy_r = 16 + rand_below(8);
+      f.bfy_wen = 1;
+      f.bfy_dst = quarter;
+      f.ls1_op = LS1_WB;
+      f.ls1_imm = quad;
+      multiply = queue_bundle(pack(f));
+      f = no_fields();
+      f.mul_asrc = 1;
+      f.mul_a = 8 + rand_below(8);
+      f.bfy_shift = 1;
+      f.bfy_wen = 1;
+      f.bfy_dst = quarter;
+      f.ls1_op = LS1_WB;
+      f.ls1_imm = quad;
+      passed = queue_bundle(pack(f));
+      stored = queue_bundle(store_bundle(between, quarter));
+      for (int k = 0; k < 5; k++)
+        void'(queue_bundle(nop_bundle()));
+      loaded = queue_bundle(load_bundle(quad, destination));
+      wait_quiet();
+
+      if (tag_edge[passed] - tag_edge[multiply] != (model.lanes3 ? 2 : 1))
+        fail($sformatf("PASS behind a %s accepted %0d edges after it, due at %0d with %0d lanes",
+                       choose_text(variant, "VMULC", "VMUL"), tag_edge[passed] - tag_edge[multiply], model.lanes3 ? 2 : 1, BUILT_LANES));
+      if (tag_edge[stored] != tag_edge[passed] + 1 || tag_edge[loaded] != tag_edge[passed] + 7)
+        fail($sformatf("chain behind a multiply: ST and LD accepted %0d and %0d edges after the PASS, due at 1 and 7",
+                       tag_edge[stored] - tag_edge[passed], tag_edge[loaded] - tag_edge[passed]));
+
+      first = tag_flight[multiply];
+      second = tag_flight[passed];
+      if (same_quad(first.chain, second.chain))
+        fail("chain behind a multiply: both chain results are the same, so the order shows nothing");
+      for (int i = 0; i < 4; i++) begin
+        if (!tag_flight[stored].store_known[i] || tag_flight[stored].store[i] !== first.chain[i])
+          fail($sformatf("bench model: ST between the two chain writes got %h in lane %0d, the multiply's result is %h",
+                         tag_flight[stored].store[i], i, first.chain[i]));
+        if (!tag_flight[loaded].rd_known[i] || tag_flight[loaded].rd[i] !== first.chain[i])
+          fail($sformatf("bench model: LD between the two WB writes got %h in lane %0d, the multiply's result is %h",
+                         tag_flight[loaded].rd[i], i, first.chain[i]));
+        if (!model.rf_known[quarter][i] || model.rf[quarter][i] !== second.chain[i]
+            || !model.mem_known[quad + i] || model.mem[quad + i] !== second.chain[i])
+          fail($sformatf("bench model: lane %0d of the quarter and the quad after both writes are %h and %h, the PASS result is %h",
+                         i, model.rf[quarter][i], model.mem[quad + i], second.chain[i]));
+      end
+
+      void'(queue_bundle(store_bundle(readback, quarter)));
+      void'(queue_bundle(store_bundle(readback + 4, destination)));
+      wait_quiet();
+      void'(queue_bundle(single_sout(quad)));
+      void'(queue_bundle(single_sout(between)));
+      void'(queue_bundle(single_sout(readback)));
+      void'(queue_bundle(single_sout(readback + 4)));
+      wait_quiet();
+      $display("chain behind a multiply: PASS accepted %0d edges after the %s, ST at %0d and LD at %0d edges after the PASS, %0d lanes",
+               tag_edge[passed] - tag_edge[multiply], choose_text(variant, "VMULC", "VMUL"), tag_edge[stored] - tag_edge[passed],
+               tag_edge[loaded] - tag_edge[passed], BUILT_LANES);
+    end
+  endtask
+
   // TRANSFORM-FREE TESTS
   task automatic test_programs();
     string names[2] = '{"vecops", "pointers"};
@@ -1856,6 +2253,14 @@ module vdsp_tb;
         check_status($sformatf("prog_%s pass %0d", names[n], pass));
       end
     end
+
+    // multiply bundles with a write slot
+    load_distinct_quarters();
+    multiply_store_load();
+    multiply_store_source();
+    multiply_sin_write();
+    multiply_sin_credits();
+    check_status("multiply bundles with a write slot");
   endtask
 
   task automatic test_hazards();
@@ -2169,6 +2574,7 @@ module vdsp_tb;
     vmul_back_to_back();
     multiply_run("ready", 48, 0, 64, 1280);
     multiply_run("ready", 64, 1, 64, 1280);
+    chain_behind_multiply();
     random_mix(200, 0, 16);
     check_status("ready");
   endtask
