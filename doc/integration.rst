@@ -8,8 +8,8 @@ time the eight copies. The behaviour at the ports is specified in
 *Grundyism-VDSP cluster interface*, and the design itself in
 *Grundyism-VDSP cluster design specification*.
 
-The figures below come from run 06, the four-lane sign-off run of commit
-``9a9f02a``, and each table names its source. Figures that rest on the
+The figures below come from run 07, the four-lane sign-off run of commit
+``8cb0122``, and each table names its source. Figures that rest on the
 typical-only SRAM views are marked as estimates.
 
 Views
@@ -17,7 +17,7 @@ Views
 
 ``make handoff`` writes the views into ``build/handoff`` from the final routed
 database. They are built, not committed, and a view belongs to the commit whose
-checkout built it. The views of run 06 were built from commit ``9a9f02a``.
+checkout built it. The views of run 07 were built from commit ``8cb0122``.
 
 .. list-table:: Hand-off views in build/handoff
    :header-rows: 1
@@ -61,7 +61,7 @@ reached into a corridor would stay obstructed as drawn. The script counts
 it, and in the final database there is none. The GDS is the final DEF merged
 with the kit's cell layouts, and the rule report is that of the final DEF.
 
-Two further targets work on the built views. ``make pin-table RUN=06`` writes
+Two further targets work on the built views. ``make pin-table RUN=07`` writes
 the pin tables below from the abstract, and ``make model-compare`` times the
 models against the block (``MODEL_CORNERS`` selects the corners).
 
@@ -141,7 +141,7 @@ Keep-out
 
 The block's south-west corner, 24 x 24 um from its origin, is kept for the
 chip's process monitor. The block has no cells there and no metal on M1 to M4,
-and no pin lies along it. A search of the final DEF of run 06 found no M1 to M4
+and no pin lies along it. A search of the final DEF of run 07 found no M1 to M4
 wire or via inside it. The chip may place its monitor there and route to it on
 M1 to M4 from the two outer sides of the corner. Above M4 the block has only its M8 and
 M9 supply straps over the keep-out (and a short M7 fill shape at its north
@@ -170,7 +170,7 @@ above: 23 VDD and 22 VSS straps, 0.160 um wide, 8.640 um apart for each net,
 across the core from south to north. The M8 straps and the M1 and M2 rails
 below them are inside the block. The chip's grid joins the block only at these
 M9 straps, from above or by its own M9 straps laid over them at the same x.
-Note that mirroring moves the straps. In an MY copy of run 06 the VDD straps lie at
+Note that mirroring moves the straps. In an MY copy the VDD straps lie at
 4.800 + 8.640k um and the VSS straps at 9.280 + 8.640k um from the copy's
 origin, so a chip grid that lands on M9 must follow each copy's orientation.
 
@@ -178,7 +178,7 @@ The limit of 3% of static IR drop on each rail is shared between the chip and
 the block, because their drops add. The block's own drop, with its M9 straps
 taken as ideal sources, leaves the rest to the chip's grid and bumps:
 
-.. list-table:: Static IR drop (run 06, sign-off ir check, estimate)
+.. list-table:: Static IR drop (run 07, sign-off ir check, estimate)
    :header-rows: 1
 
    * - Rail
@@ -191,7 +191,7 @@ taken as ideal sources, leaves the rest to the chip's grid and bumps:
      - 4.72 mV, 0.67%
      - 2.33% (16.3 mV)
 
-The drop was taken with the workload's activity (57.7 mW for the block) and
+The drop was taken with the workload's activity (57.8 mW for the block) and
 1.5 mW for each SRAM. It is an estimate, because the SRAM views are
 typical-only.
 
@@ -209,7 +209,7 @@ clock pin. The spread between them is the widest difference in arrival
 between any two register or SRAM clock pins of that clock, an upper bound on
 the skew between the registers of one path.
 
-.. list-table:: Insertion delay at 20 ps input transition, ps (run 06, clock tree path arcs of the Liberty models)
+.. list-table:: Insertion delay at 20 ps input transition, ps (run 07, clock tree path arcs of the Liberty models)
    :header-rows: 1
 
    * - Corner
@@ -220,39 +220,39 @@ the skew between the registers of one path.
      - ``hclk`` max
      - ``hclk`` spread
    * - SS, 0.63 V, 100 C
-     - 183.50
-     - 227.95
-     - 44.45
-     - 59.80
-     - 67.68
-     - 7.88
+     - 186.98
+     - 232.06
+     - 45.08
+     - 59.93
+     - 67.96
+     - 8.03
    * - TT, 0.70 V, 25 C
-     - 136.71
-     - 172.08
-     - 35.37
-     - 45.98
-     - 52.00
-     - 6.02
+     - 138.15
+     - 177.08
+     - 38.93
+     - 46.34
+     - 52.24
+     - 5.90
    * - FF, 0.77 V, 0 C
-     - 109.31
-     - 141.75
-     - 32.44
-     - 37.88
-     - 42.96
-     - 5.08
+     - 111.11
+     - 147.05
+     - 35.94
+     - 38.33
+     - 43.17
+     - 4.84
 
 These arcs are nominal, without the 5% derates. The model comparison (`Timing
 model`_) took the earliest and latest clock arrival at the register and SRAM
 clock pins of the routed block at each corner, and found the same figures
 within 0.1 ps. The specification's limits for the core clock, 350 ps of
 insertion delay and 80 ps of skew, hold at every corner. The sign-off command's
-own skew figure for ``clk`` in run 06 is 29.2 ps (``clock_skew_ns`` in its
+own skew figure for ``clk`` in run 07 is 28.7 ps (``clock_skew_ns`` in its
 report). The arcs grow with the transition at the clock pin, which the chip
 sets.
 
 The model also holds a minimum pulse width and a minimum period for each clock.
-In the SS model of run 06 the minimum period is 1,207.9 ps for ``clk`` and
-841.3 ps for ``hclk``.
+In the SS model of run 07 the minimum period is 1,147.3 ps for ``clk`` and
+796.4 ps for ``hclk``.
 
 Scan shift
 ~~~~~~~~~~
@@ -326,7 +326,7 @@ off, so shifting writes no bank. Each chain enters on the west edge and leaves
 on the east edge, and the chains lie in bands from chain 0 at the south to
 chain 7 at the north.
 
-.. list-table:: Scan chains (run 06, placement log)
+.. list-table:: Scan chains (run 07, placement log)
    :header-rows: 1
 
    * - Chain
@@ -414,7 +414,7 @@ input transition and 5 fF load. Setup is counted from the clock pin to the
 latest allowed data arrival, and clock-to-output from the clock pin to the
 output.
 
-.. list-table:: Model against block at SS, ps (run 06, make model-compare)
+.. list-table:: Model against block at SS, ps (run 07, make model-compare)
    :header-rows: 1
 
    * - Interface
@@ -426,60 +426,61 @@ output.
    * - bundle
      - ``bundle_valid``
      - setup
-     - 339.3
-     - 306.9
-     - 339.3
+     - 349.0
+     - 349.1
+     - 384.4
    * - bundle
      - ``bundle_ready``
      - clock to output
-     - 412.1
-     - 411.9
-     - 432.5
+     - 425.9
+     - 425.7
+     - 447.0
    * - AHB-Lite
      - ``hwrite``
      - setup
-     - 132.8
-     - 122.3
-     - 132.8
+     - 123.0
+     - 123.1
+     - 133.7
    * - AHB-Lite
      - ``hreadyout``
      - clock to output
-     - 307.3
-     - 307.1
-     - 322.4
+     - 302.3
+     - 302.1
+     - 317.2
    * - sample input
      - ``s_axis_tvalid``
      - setup
-     - 380.1
-     - 345.1
-     - 380.1
+     - 335.0
+     - 335.0
+     - 370.3
    * - sample input
      - ``s_axis_tready``
      - clock to output
-     - 434.1
-     - 433.9
-     - 455.6
+     - 441.6
+     - 441.3
+     - 463.4
    * - sample output
      - ``m_axis_tready``
      - setup
-     - 311.6
-     - 280.6
-     - 311.7
+     - 267.5
+     - 267.5
+     - 298.7
    * - sample output
      - ``m_axis_tvalid``
      - clock to output
-     - 426.6
-     - 426.4
-     - 447.7
+     - 423.2
+     - 423.0
+     - 444.1
 
-The model's setup equals the block's derated figure and its clock-to-output the
-block's nominal one, within 0.2 ps. The TT and FF models compare the same way.
-Hold arcs were not compared.
+Every figure of the model equals the block's nominal one within 0.3 ps, at
+SS and likewise at TT and FF. The block with its 5% derates reads 10 to 35 ps
+more, which the chip's own derates on the model stand for. Hold arcs were not
+compared.
 
 Manufacturability rules
 -----------------------
 
-The rule report of run 06 (``vdsp_cluster_rules.rpt``) contains these lines::
+The rule report of run 07 (``vdsp_cluster_rules.rpt``) contains these lines::
 
     clock trunk nets 130, leaf nets 568, unrouted trunk nets 0
     padded cells checked 16947

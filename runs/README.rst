@@ -74,3 +74,25 @@ Figures that rest on the typical-only SRAM model are estimates.
      - 65,792
      - 10,047 um2 of cells (sign-off), 48% routed
      - r05_second_review.rst
+   * - 06
+     - ``9a9f02a``
+     - four lanes: GDS, hand-off views and a whole sign-off run
+     - +18.2 (sign-off)
+     - 0.0
+     - +11.4 func FF (below run 05's +12.6)
+     - 0 (614 edges over adjusted capacity, all with free tracks)
+     - 0 (router)
+     - 66,902
+     - 10,302 um2 of cells (sign-off), 48% routed
+     - r06_four_lanes.rst
+   * - 07
+     - ``8cb0122``
+     - four lanes: GDS, hand-off views and a whole sign-off run (SIGNOFF PASS)
+     - +17.2 (sign-off)
+     - 0.0
+     - +16.7 func and shift FF
+     - 0 (617 edges over adjusted capacity, all with free tracks)
+     - 0 (router)
+     - 69,929
+     - 10,535 um2 of cells (sign-off), 48.8% routed
+     - r07_four_lane_signoff.rst
