@@ -96,3 +96,14 @@ Figures that rest on the typical-only SRAM model are estimates.
      - 69,929
      - 10,535 um2 of cells (sign-off), 48.8% routed
      - r07_four_lane_signoff.rst
+   * - 08
+     - ``35dd04a``
+     - release 1.0: ``make signoff`` and a ``--release`` run, both SIGNOFF PASS
+     - +17.2 (sign-off)
+     - 0.0
+     - +16.7 func and shift FF
+     - 0 (as run 07)
+     - 0 (router)
+     - 69,929
+     - 10,535 um2 of cells (sign-off), 48.8% routed
+     - r08_release.rst
