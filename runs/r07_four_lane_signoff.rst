@@ -191,12 +191,15 @@ Before and after
    * - ``func`` setup WNS / TNS, SS
      - +22.7 ps / 0
      - +17.2 ps / 0
+   * - ``func`` setup, FF
+     - +73.3 ps
+     - +75.3 ps
    * - ``func`` hold, SS and FF
      - +41.7 ps, +12.6 ps
      - +51.2 ps, +16.7 ps
-   * - ``shift`` setup, SS
-     - +941.4 ps
-     - +925.5 ps
+   * - ``shift`` setup, SS and FF
+     - +941.4 ps, +1,069.9 ps
+     - +925.5 ps, +1,066.5 ps
    * - ``shift`` hold, SS and FF
      - +41.7 ps, +12.6 ps
      - +51.2 ps, +16.7 ps
