@@ -838,8 +838,8 @@ of the slots sit below the trunk levels, and the tree is balanced across the
 gated branches.
 
 The first estimate of the insertion delay was 330 to 350 ps, close to the
-limit of 350 ps. The four-lane tree measures 265.8 ps at SS with its wires and
-32.1 ps of skew (run 07, the project's target check). ``hclk`` has a small
+limit of 350 ps. The four-lane tree measures 264.1 ps at SS with its wires and
+31.5 ps of skew (run 07, the project's target check). ``hclk`` has a small
 separate tree under the north pins.
 
 Power grid
