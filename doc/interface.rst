@@ -579,10 +579,17 @@ the ``SIN`` bundles of a run, except the last), and ``sout_next`` likewise.
 AHB-Lite registers
 ------------------
 
-The bus port is an AHB-Lite slave on ``hclk``. Only 32-bit transfers are
-supported: ``hsize``, ``hburst`` and ``hprot`` are not decoded, and a narrower
-write writes the whole word. Address bits 31:11 are ignored. A transfer is
-taken when ``hsel``, ``hready`` and ``htrans[1]`` are high.
+The bus port is an AHB-Lite slave on ``hclk``. It serves aligned 32-bit
+transfers: ``hsize`` of 3'b010 (a word) with ``haddr[1:0]`` of 2'b00. Any other
+transfer that the bus port takes ends with an ERROR response and has no effect
+(see Transfers that are not aligned words). ``hburst``, ``hprot`` and ``htrans[0]`` are not decoded, so
+a burst is served as single transfers. Address bits 31:11 are ignored. A
+transfer is taken when ``hsel``, ``hready`` and ``htrans[1]`` are high.
+
+Release 1.0 did not decode ``hsize`` or ``haddr[1:0]``: it took every transfer
+as a word, and a byte or halfword write wrote the whole word. Release 1.1 (the
+first engineering change on the 1.0 layout) gives such transfers the ERROR
+response below. Aligned word transfers are served as in release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -638,6 +645,71 @@ phase comes less than six ``hclk`` cycles after ``rst_n`` falls, or less than
 four after the core leaves reset, may end either way. A write that ends with
 OKAY in that window may have been discarded by the reset.
 
+Transfers that are not aligned words
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A transfer is refused when the bus port takes it (``hsel``, ``hready`` and
+``htrans[1]`` high at an ``hclk`` edge, the end of its address phase) with
+``hsize`` other than 3'b010, or with ``haddr[1:0]`` other than 2'b00. ``hsize``
+and ``haddr`` are sampled with the address phase like every other address
+field. A refused transfer gets the ERROR response: in the first cycle of its
+data phase ``hreadyout`` is low and ``hresp`` high, in the second both are
+high, and the next transfer can be taken at the end of the second cycle. A
+refused write is not queued and changes nothing in the core. A refused read is
+not sent to the core, and ``hrdata`` is zero in both cycles of its response
+(it stays zero until a later read completes). A refused write leaves ``hrdata``
+as it was. IDLE and BUSY transfers, and any transfer with ``hsel`` low, are
+never refused; IDLE and BUSY get the usual zero-wait OKAY. An address phase
+that is extended while ``hready`` is low is judged at the edge at which
+``hready`` is high and the transfer is taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where a refused transfer meets
+     - Outcome
+   * - a posted write just before it (the refused transfer's address phase in
+       the write's data phase)
+     - the write ends with OKAY and is queued as usual; it takes effect in the
+       core, in bus order with the writes before it, unless a reset discards
+       it (see Resets). The refused transfer then gets ERROR.
+   * - a full write queue
+     - a write that waits for room holds ``hreadyout`` low, so the refused
+       transfer's address phase is extended until that write ends, with OKAY,
+       or with ERROR where the core reset discards it.
+       The refused transfer needs no room in the queue: it gets ERROR with no
+       wait state beyond the response's first cycle, and the queued writes take
+       effect as usual.
+   * - a read waiting for the core
+     - the read holds ``hreadyout`` low, so the refused transfer's address
+       phase is extended until the read ends, with OKAY and its data, or with
+       ERROR where the core reset discards it. The refused transfer is taken
+       at the end of the read's last cycle, after the master has sampled
+       ``hrdata``, then gets ERROR. A refused read then sets ``hrdata`` to
+       zero; a refused write leaves it.
+   * - a queued write or an outstanding read at the core
+     - none is changed, dropped or delayed: a refused transfer puts nothing in
+       the crossing and takes nothing out
+   * - the core in reset
+     - ERROR as for every transfer while the core is in reset; a refused read
+       also sets ``hrdata`` to zero
+   * - ``rst_n`` falling during the refused transfer's response
+     - the response ends as it started; the core reset discards queued writes
+       as in Resets, and a refused write was never among them
+   * - ``hresetn`` low during the response
+     - the response is cut: ``hreadyout`` is high, ``hresp`` low and
+       ``hrdata`` zero while ``hresetn`` is low, as in Resets
+   * - the first cycle after ``hresetn`` rises, or after the core's release
+       has crossed to ``hclk``
+     - a transfer taken at the end of that cycle is judged like any other: a
+       refused one gets ERROR, a word gets the usual response
+   * - a word transfer in the cycle after the ERROR response (taken at the
+       end of the response's second cycle)
+     - served as usual, with OKAY
+   * - the master cancelling the next transfer (``htrans`` IDLE in the
+       response's second cycle, as AHB-Lite allows after ERROR)
+     - nothing is taken, and ``hreadyout`` stays high with ``hresp`` low
+
 Resets
 ------
 
@@ -689,6 +761,9 @@ from there.
    * - core reset with bus writes queued
      - the queued writes are discarded; none is applied after the core leaves
        reset
+   * - core reset while a write or read waits in its data phase
+     - once the bus port sees the core in reset, the waiting transfer ends
+       with ERROR
    * - either reset
      - no queued write is applied twice
 
