@@ -96,6 +96,7 @@ export PLATFORM_DIR
 
 -include flow/layout.mk
 -include flow/checks.mk
+-include flow/eco.mk
 
 PLACED_STAGE ?= 3_place
 PLACED_DEF   ?= $(LAYOUT_DIR)/$(PLACED_STAGE).def
@@ -158,15 +159,16 @@ bench:
 # line fails.
 BUS_BENCH_DIR   := $(BUILD)/bench_bus
 BUS_BENCH_RTL   ?= rtl
+BUS_BENCH_TB    ?= tb
 BUS_BENCH_SEEDS ?= 400
 
 bench-bus:
 	@rm -rf $(BUS_BENCH_DIR)
 	@mkdir -p $(BUS_BENCH_DIR)
 	@verilator --binary --timing -j $(THREADS) --build-jobs $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
-	    --top-module bus_flush_tb -Mdir $(BUS_BENCH_DIR)/obj -o bench tb/bus_port/bus_flush_tb.sv \
-	    tb/bus_port/sync_cell_metastable.sv $(addprefix $(BUS_BENCH_RTL)/,reset_sync.sv cdc_fifo.sv ahb_port.sv) \
-	    tb/cells/DFFHQNx1_ASAP7_75t_R.sv > $(BUS_BENCH_DIR)/build.log 2>&1 || \
+	    --top-module bus_flush_tb -Mdir $(BUS_BENCH_DIR)/obj -o bench $(BUS_BENCH_TB)/bus_port/bus_flush_tb.sv \
+	    $(BUS_BENCH_TB)/bus_port/sync_cell_metastable.sv $(addprefix $(BUS_BENCH_RTL)/,reset_sync.sv cdc_fifo.sv ahb_port.sv) \
+	    $(BUS_BENCH_TB)/cells/DFFHQNx1_ASAP7_75t_R.sv > $(BUS_BENCH_DIR)/build.log 2>&1 || \
 	    { tail -20 $(BUS_BENCH_DIR)/build.log; echo "bench-bus: FAIL, the bench did not build"; exit 1; }
 	@seq 1 $(BUS_BENCH_SEEDS) | xargs -P $(THREADS) -I{} sh -c \
 	    '$(BUS_BENCH_DIR)/obj/bench +verilator+seed+{} +mode=$$(({} % 4)) > $(BUS_BENCH_DIR)/seed_{}.log 2>&1; true'
@@ -214,13 +216,21 @@ early: $(PLACED_DEF)
 	$(SIGNOFF) run -j $(THREADS) $(CONFIG) --early $(PLACED_DEF) $(call signoff_out,early)
 
 # FULL SIGN-OFF
-# The whole flow to GDS, the hand-off views, the sign-off command on it, the rule
-# report and the project's own checks. Every part runs; the call fails if any
-# failed. SIGNOFF_FLAGS = --record renews runs/signoff.csv.
+# Release 1.0: the whole flow to GDS, the hand-off views, the sign-off command on
+# it, the rule report and the project's own checks. Release 1.1: the ECO on 1.0's
+# final database, its views, its own sign-off configuration and the same checks.
+# Every part runs; the call fails if any failed. SIGNOFF_FLAGS = --record renews
+# runs/signoff.csv.
 signoff: synth layout handoff
 	@failed=""; \
 	$(SIGNOFF) run -j $(THREADS) $(CONFIG) $(SIGNOFF_FLAGS) $(call signoff_out,signoff) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
+	if $(MAKE) --no-print-directory eco-handoff eco-frozen-list; then \
+	    $(SIGNOFF) run -j $(THREADS) $(ECO_CONFIG) $(SIGNOFF_FLAGS) $(call signoff_out,signoff-$(ECO)) || failed="$$failed signoff-$(ECO)"; \
+	    $(MAKE) --no-print-directory eco-checks || failed="$$failed checks-$(ECO)"; \
+	else \
+	    failed="$$failed layout-$(ECO)"; \
+	fi; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 # PROJECT TESTS
@@ -250,4 +260,4 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/lec $(BUILD)/stamps
+	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/lec $(BUILD)/stamps $(BUILD)/eco1

@@ -17,7 +17,8 @@ set corner [expr {[string match lib_* $part] ? [string range $part 4 end] : "slo
 foreach lib [dict get $corner_libs $corner] {
     read_liberty $lib
 }
-read_db [file join $layout_dir 6_final.odb]
+set final_stage [expr {[info exists ::env(FINAL_STAGE)] ? $::env(FINAL_STAGE) : "6_final"}]
+read_db [file join $layout_dir $final_stage.odb]
 source $platform_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance $layer_rc_m8
 set_layer_rc -layer M9 -resistance $layer_rc_m9

@@ -19,6 +19,9 @@ set compared {
     m_axis   clk  m_axis_tready m_axis_tvalid
 }
 set periods {clk 1250 hclk 2500}
+
+# Inputs that an engineering change joined, timed like the bus port's others
+set added_inputs [expr {[info exists ::env(MODEL_ADDED_INPUTS)] ? $::env(MODEL_ADDED_INPUTS) : {}}]
 set input_transition 20   ;# ps, data and clock ports
 set output_load 5         ;# fF, the load of the functional constraints
 set derate 0.05           ;# early and late, cells and nets, as in the functional constraints
@@ -35,6 +38,9 @@ proc constrain_ports {} {
     foreach {interface clock input output} $::compared {
         set_input_delay 0 -clock $clock [get_ports $input]
         set_output_delay 0 -clock $clock [get_ports $output]
+    }
+    foreach input $::added_inputs {
+        set_input_delay 0 -clock hclk [get_ports $input]
     }
 }
 
@@ -53,6 +59,14 @@ proc port_figures {} {
             dict set figures $port [format %.1f [expr {$period - $slack}]]
         }
     }
+    foreach port $::added_inputs {
+        set paths [find_timing_paths -from [get_ports $port] -path_delay max]
+        if {[llength $paths] == 0} {
+            fail "no timed path -from $port"
+        }
+        set slack [get_property [lindex $paths 0] slack]
+        dict set figures $port [format %.1f [expr {[dict get $::periods hclk] - $slack}]]
+    }
     return $figures
 }
 
@@ -61,14 +75,33 @@ if {$part eq "model"} {
     read_liberty $model_lib
     set wrapper [file join $handoff_dir model_compare_$corner.v]
     set ports [concat [dict keys $periods] [lmap {interface clock input output} $compared {list $input $output}]]
-    set ports [concat {*}$ports]
-    set stream [open $wrapper w]
-    puts $stream "module model_top ([join $ports {, }]);"
+    set ports [concat {*}$ports $added_inputs]
+    # A bit of a bus brings in the whole bus, since the model's port is the bus.
+    set declarations {}
     foreach port $ports {
+        set base [regsub {\[[0-9]+\]$} $port ""]
+        if {[dict exists $declarations $base]} {
+            continue
+        }
         set lib_port [get_lib_pins $design/$port]
-        puts $stream "  [get_property $lib_port direction] $port;"
+        set range ""
+        if {$base ne $port} {
+            set width 0
+            foreach lib_pin [get_lib_pins $design/*] {
+                if {[regexp {^(.*)\[[0-9]+\]$} [get_property $lib_pin name] -> pin_base] && $pin_base eq $base} {
+                    incr width
+                }
+            }
+            set range "\[[expr {$width - 1}]:0\] "
+        }
+        dict set declarations $base "[get_property $lib_port direction] $range$base"
     }
-    puts $stream "  $design block ([join [lmap port $ports {format .%s(%s) $port $port}] {, }]);"
+    set stream [open $wrapper w]
+    puts $stream "module model_top ([join [dict keys $declarations] {, }]);"
+    dict for {base declaration} $declarations {
+        puts $stream "  $declaration;"
+    }
+    puts $stream "  $design block ([join [lmap base [dict keys $declarations] {format .%s(%s) $base $base}] {, }]);"
     puts $stream "endmodule"
     close $stream
     read_verilog $wrapper
@@ -98,7 +131,8 @@ set corner_libs [dict create slow $slow_libs typical $typical_libs fast $fast_li
 foreach lib [dict get $corner_libs $corner] {
     read_liberty $lib
 }
-read_db [file join $layout_dir 6_final.odb]
+set final_stage [expr {[info exists ::env(FINAL_STAGE)] ? $::env(FINAL_STAGE) : "6_final"}]
+read_db [file join $layout_dir $final_stage.odb]
 read_spef [file join $handoff_dir $design.spef]
 
 # Functional mode, as the model was written
@@ -150,6 +184,10 @@ foreach {interface clock input output} $compared {
         lappend lines [format "%-9s %-14s %-16s %8.1f %8.1f %8.1f" $interface $port $figure \
             [dict get $model $port] [dict get $nominal_figures $port] [dict get $derated_figures $port]]
     }
+}
+foreach port $added_inputs {
+    lappend lines [format "%-9s %-14s %-16s %8.1f %8.1f %8.1f" AHB-Lite $port setup \
+        [dict get $model $port] [dict get $nominal_figures $port] [dict get $derated_figures $port]]
 }
 lappend lines ""
 lappend lines [format "%-6s %-34s %9s %9s %9s" clock figure earliest latest spread]

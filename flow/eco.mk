@@ -1,0 +1,239 @@
+# ENGINEERING CHANGE 1
+# Release 1.1 is an ECO on release 1.0's final database. Release 1.0's RTL,
+# constraints and layout scripts stay as they are; the RTL and testbench changes
+# are patches in eco/, applied to copies in the build folder.
+ECO         := eco1
+ECO_DIR     := $(BUILD)/$(ECO)
+ECO_DESIGN  := $(ECO_DIR)/design.json
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_CONFIG  := signoff/$(TOP)_$(ECO).toml
+ECO_RTL     := $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(RTL_FILES))
+BENCH_FILES := $(shell find tb -type f | sort)
+
+.PHONY: eco-sources eco-synth eco-bench eco-bench-bus eco-bench-lanes3
+
+eco-sources: $(ECO_DESIGN)
+
+$(STAMPS)/eco-sources: $(DESIGN_JSON) $(RTL_FILES) $(BENCH_FILES) $(ECO_PATCHES) scripts/eco_design.py FORCE
+	$(call content_stamp,$(ECO))
+
+$(ECO_DESIGN): $(STAMPS)/eco-sources
+	@test -n "$(ECO_PATCHES)" || { echo "eco-sources: no patch in eco/"; exit 1; }
+	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb
+	mkdir -p $(ECO_DIR)
+	cp -r rtl tb $(ECO_DIR)/
+	for patch in $(ECO_PATCHES); do \
+	    patch -p1 -F0 -N -s -d $(ECO_DIR) < $$patch || { echo "eco-sources: $$patch does not apply"; exit 1; }; \
+	done
+	$(PYTHON) scripts/eco_design.py --root $(ECO_DIR) $(DESIGN_JSON) > $@.new
+	mv $@.new $@
+
+# SYNTHESIS OF THE PATCHED RTL
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_NETLIST   := $(ECO_SYNTH_DIR)/$(TOP).v
+
+eco-synth: $(ECO_NETLIST)
+
+$(STAMPS)/eco-synth: $(STAMPS)/eco-sources $(FUNC_SDC) $(SYN_SCRIPT) tools/tools.mk FORCE
+	$(call content_stamp,$(SYN) $(RTL_DEFINES) $(RTL_INCLUDES) $(SLOW_LIBS) $(KIT_LEFS))
+
+$(ECO_NETLIST): $(STAMPS)/eco-synth | $(ECO_DESIGN)
+	@rm -rf $(ECO_SYNTH_DIR)
+	@mkdir -p $(ECO_SYNTH_DIR)
+	$(SYN) $(SYN_SCRIPT) top $(TOP) out $(ECO_SYNTH_DIR) threads $(THREADS) \
+	    libraries "$(SLOW_LIBS)" lefs "$(KIT_LEFS)" \
+	    sdc $(FUNC_SDC) sdc_dir $(SDC_HELPERS) defines "$(RTL_DEFINES)" includes "$(RTL_INCLUDES)" \
+	    files "$(ECO_RTL)" \
+	    > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	@if grep -E '$(SYN_SDC_FAULTS)' $(ECO_SYNTH_DIR)/synth.log; then \
+	    echo "eco-synth: the constraints fail, name nothing or leave registers or ports untimed"; exit 1; fi
+	@grep -h '$(SYN_RESULT_NOTE)' $(ECO_SYNTH_DIR)/synth.log >> $(ECO_SYNTH_DIR)/summary.txt || \
+	    { echo "eco-synth: the log has no result line"; exit 1; }
+	@cat $(ECO_SYNTH_DIR)/summary.txt
+
+# BENCH OF THE PATCHED DESIGN
+eco-bench: $(ECO_DESIGN)
+	$(SIGNOFF) run -j $(THREADS) $(ECO_CONFIG) --only lock,design,bench $(call signoff_out,eco-bench)
+
+# The bus port bench and the three-lane build on the patched copies
+eco-bench-bus: $(ECO_DESIGN)
+	@$(MAKE) --no-print-directory bench-bus BUS_BENCH_RTL=$(ECO_DIR)/rtl BUS_BENCH_TB=$(ECO_DIR)/tb \
+	    BUS_BENCH_DIR=$(ECO_DIR)/bench_bus
+
+eco-bench-lanes3: $(ECO_DESIGN)
+	@$(MAKE) --no-print-directory bench-lanes3 DESIGN_JSON=$(ECO_DESIGN) LANES3_DIR=$(ECO_DIR)/bench_lanes3
+
+# PATCH
+# The changed register cones of the patched netlist, mapped onto the netlist of
+# release 1.0's final database.
+ECO_LAYOUT  := $(ECO_DIR)/layout
+ECO_START   := $(LAYOUT_DIR)/6_final
+ECO_PATCH   := $(ECO_LAYOUT)/patch.tcl
+ECO_COMMON  := $(CLOSING_COMMON)
+ECO_LIBS    := $(SLOW_LIBS)
+
+eco-patch: $(ECO_PATCH)
+
+$(STAMPS)/eco-patch: $(STAMPS)/eco-synth $(STAMPS)/6_final scripts/eco_patch.py scripts/netlist_reader.py FORCE
+	$(call content_stamp,$(ECO_LIBS))
+
+$(ECO_PATCH): $(STAMPS)/eco-patch | $(ECO_NETLIST) $(ECO_START).odb
+	@mkdir -p $(ECO_LAYOUT)
+	$(PYTHON) scripts/eco_patch.py --patched $(ECO_NETLIST) --database $(ECO_START).v --top $(TOP) \
+	    --liberty $(ECO_LIBS) --hold scan_en=0 --inserted 'scan_out*' \
+	    --tcl $@.new --report $(ECO_LAYOUT)/patch.txt --removed $(ECO_LAYOUT)/removed.txt
+	mv $@.new $@
+
+# LAYOUT
+# Patch, placement of the new cells and repair on global routes; detailed
+# routing of the nets that changed; fill.
+define run_eco_stage
+	@mkdir -p $(ECO_LAYOUT)
+	@rm -f $(ECO_LAYOUT)/$(1).odb $(ECO_LAYOUT)/$(1).def
+	LAYOUT_DIR=$(ECO_LAYOUT) ECO_START=$(ECO_START).odb ECO_PATCH=$(ECO_PATCH) \
+	    $(PNR) $(2) > $(ECO_LAYOUT)/$(1).log 2>&1 || { tail -30 $(ECO_LAYOUT)/$(1).log; exit 1; }
+endef
+
+.PHONY: eco-patch eco-place eco-route eco-final eco-layout
+
+eco-place: $(ECO_LAYOUT)/7_1_eco.odb
+eco-route: $(ECO_LAYOUT)/7_2_eco_route.odb
+eco-final: $(ECO_LAYOUT)/7_final.odb
+
+$(STAMPS)/7_1_eco: $(STAMPS)/eco-patch flow/eco_place.tcl $(ECO_COMMON) $(TRUNK_LAYER_HOOK) FORCE
+	$(call content_stamp,$(PNR))
+
+$(ECO_LAYOUT)/7_1_eco.odb: $(STAMPS)/7_1_eco | $(ECO_PATCH)
+	$(call run_eco_stage,7_1_eco,flow/eco_place.tcl)
+
+$(STAMPS)/7_2_eco_route: $(STAMPS)/7_1_eco flow/eco_route.tcl $(ECO_COMMON) $(TRUNK_LAYER_HOOK) FORCE
+	$(call content_stamp,$(PNR))
+
+$(ECO_LAYOUT)/7_2_eco_route.odb: $(STAMPS)/7_2_eco_route | $(ECO_LAYOUT)/7_1_eco.odb
+	$(call run_eco_stage,7_2_eco_route,flow/eco_route.tcl)
+
+$(STAMPS)/7_final: $(STAMPS)/7_2_eco_route flow/eco_finish.tcl $(ECO_COMMON) FORCE
+	$(call content_stamp,$(PNR))
+
+$(ECO_LAYOUT)/7_final.odb: $(STAMPS)/7_final | $(ECO_LAYOUT)/7_2_eco_route.odb
+	$(call run_eco_stage,7_final,flow/eco_finish.tcl)
+
+$(ECO_LAYOUT)/%.def: $(ECO_LAYOUT)/%.odb
+	@test -f $@ || { echo "$@ was not written by its stage"; exit 1; }
+
+# GDS, RULE REPORT AND PICTURE
+ECO_FINAL       := $(ECO_LAYOUT)/7_final
+ECO_GDS         := $(ECO_FINAL).gds
+ECO_RULE_REPORT := $(ECO_FINAL)_rules.rpt
+ECO_IMAGE       := $(ECO_DIR)/$(TOP)_routed.png
+
+.PHONY: eco-gds eco-rule-report eco-image eco-handoff eco-model-compare eco-checks eco-lec
+
+eco-gds: $(ECO_GDS)
+eco-rule-report: $(ECO_RULE_REPORT)
+eco-image: $(ECO_IMAGE)
+
+$(STAMPS)/eco-gds: $(STAMPS)/7_final scripts/merge_gds.py FORCE
+	$(call content_stamp,$(GDS_TECH) $(GDS_CELLS) $(GDS_EMPTY))
+
+$(ECO_GDS): $(STAMPS)/eco-gds | $(ECO_FINAL).def
+	$(PYTHON) scripts/merge_gds.py $(ECO_FINAL).def $@ --tech $(GDS_TECH) $(addprefix --lef ,$(KIT_LEFS)) \
+	    $(addprefix --cells ,$(GDS_CELLS)) --allow-empty '$(GDS_EMPTY)' > $(ECO_FINAL)_gds.log 2>&1 \
+	    || { cat $(ECO_FINAL)_gds.log; exit 1; }
+	@cat $(ECO_FINAL)_gds.log
+
+$(STAMPS)/eco-rule-report: $(STAMPS)/7_final scripts/rule_report.py flow/settings.tcl FORCE
+	$(call content_stamp,)
+
+$(ECO_RULE_REPORT): $(STAMPS)/eco-rule-report | $(ECO_FINAL).def
+	$(PYTHON) scripts/rule_report.py $(ECO_FINAL).def --settings flow/settings.tcl --platform $(PLATFORM_DIR) --report $@.new
+	mv $@.new $@
+
+$(STAMPS)/eco-image: $(STAMPS)/7_final scripts/routed_image.py scripts/check_floorplan.py flow/settings.tcl FORCE
+	$(call content_stamp,)
+
+$(ECO_IMAGE): $(STAMPS)/eco-image | $(ECO_FINAL).def
+	$(PYTHON) scripts/routed_image.py --settings flow/settings.tcl --platform $(PLATFORM_DIR) --width 800 $(ECO_FINAL).def $@
+
+eco-layout: $(ECO_GDS) $(ECO_RULE_REPORT) $(ECO_IMAGE)
+
+# HAND-OFF VIEWS
+# The same views as release 1.0's, from the ECO's final database.
+ECO_HANDOFF := $(ECO_DIR)/handoff
+
+eco-handoff: eco-layout $(HANDOFF_VIEWS)
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-handoff-views
+
+.PHONY: eco-handoff-views
+eco-handoff-views: LAYOUT_DIR := $(ECO_LAYOUT)
+eco-handoff-views: HANDOFF_DIR := $(ECO_HANDOFF)
+eco-handoff-views: export FINAL_STAGE := 7_final
+eco-handoff-views:
+	@mkdir -p $(ECO_HANDOFF)
+	HANDOFF_PART=views $(PNR) flow/handoff.tcl > $(ECO_HANDOFF)/views.log 2>&1 || { tail -20 $(ECO_HANDOFF)/views.log; exit 1; }
+	$(PYTHON) scripts/abstract_lef.py --top $(TOP) --settings flow/settings.tcl --platform $(PLATFORM_DIR) \
+	    $(ECO_HANDOFF)/$(TOP)_drawn.lef $(ECO_FINAL).def $(ECO_HANDOFF)/$(TOP).lef
+	HANDOFF_PART=shift $(PNR) flow/handoff.tcl > $(ECO_HANDOFF)/shift.log 2>&1 || { tail -20 $(ECO_HANDOFF)/shift.log; exit 1; }
+	sed '/^set_driving_cell/d' $(FUNC_SDC) > $(ECO_HANDOFF)/model.sdc
+	for corner in $(HANDOFF_CORNERS); do \
+	    HANDOFF_PART=lib_$$corner MODEL_SDC=$(ECO_HANDOFF)/model.sdc $(PNR) flow/handoff.tcl > $(ECO_HANDOFF)/$$corner.log 2>&1 \
+	        || { tail -20 $(ECO_HANDOFF)/$$corner.log; exit 1; }; \
+	done
+	cp $(ECO_GDS) $(ECO_HANDOFF)/$(TOP).gds
+	cp $(ECO_RULE_REPORT) $(ECO_HANDOFF)/$(TOP)_rules.rpt
+	@ls -l $(ECO_HANDOFF)
+
+eco-model-compare:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) model-compare \
+	    LAYOUT_DIR=$(ECO_LAYOUT) HANDOFF_DIR=$(ECO_HANDOFF) FINAL_STAGE=7_final \
+	    MODEL_ADDED_INPUTS='hsize[0] hsize[1] hsize[2] haddr[0] haddr[1]'
+
+# PROJECT CHECKS ON THE ECO
+# Scan shift through the eight chains and the target check on the ECO's final
+# database, and the four-state reset simulation on the patched RTL.
+eco-checks:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks \
+	    LAYOUT_DIR=$(ECO_LAYOUT) FINAL_STAGE=7_final CHECK_DIR=$(ECO_DIR)/checks \
+	    DESIGN_JSON=$(ECO_DESIGN) SYNTH_NETLIST=$(ECO_NETLIST)
+
+# The sign-off configuration's list of removed cells must be the patch's.
+.PHONY: eco-frozen-list
+eco-frozen-list: $(ECO_PATCH)
+	@$(PYTHON) -c 'import sys, tomllib; listed = sorted(tomllib.load(open(sys.argv[1], "rb"))["frozen"]["except"]); \
+	    removed = open(sys.argv[2]).read().split(); \
+	    sys.exit(0 if listed == removed else "eco-patch: the frozen except list of %s is not the patch'"'"'s %d removed cells" % (sys.argv[1], len(removed)))' \
+	    $(ECO_CONFIG) $(ECO_LAYOUT)/removed.txt
+	@echo "eco-frozen-list: the frozen except list is the patch's $$(wc -l < $(ECO_LAYOUT)/removed.txt) removed cells"
+
+# make handoff writes release 1.1's views beside release 1.0's.
+handoff: eco-handoff
+
+# EQUIVALENCE
+# The ECO's final netlist against the patched RTL, as the release's placed
+# netlist is proved against its RTL: scan held off, chain outputs left out.
+ECO_LEC_DIR := $(ECO_DIR)/lec
+
+eco-lec: $(ECO_LEC_DIR)/passed
+
+$(STAMPS)/eco-lec: $(STAMPS)/7_final $(STAMPS)/eco-synth $(LEC_JOB_SCRIPT) tools/tools.mk \
+                   scripts/write_netlist.tcl scripts/strip_ports.py FORCE
+	$(call content_stamp,$(LEC) $(LEC_BUDGET) $(LEC_CLOCKS) $(LEC_RESETS) $(LEC_HELD) $(RTL_DEFINES) $(RTL_INCLUDES))
+
+$(ECO_LEC_DIR)/passed: $(STAMPS)/eco-lec | $(ECO_FINAL).def $(ECO_NETLIST)
+	rm -rf $(ECO_LEC_DIR)
+	mkdir -p $(ECO_LEC_DIR)/in
+	LEF_FILES="$(KIT_LEFS)" DEF_FILE=$(ECO_FINAL).def NETLIST_FILE=$(ECO_LEC_DIR)/final.v \
+	    $(PNR) scripts/write_netlist.tcl > $(ECO_LEC_DIR)/netlist.log 2>&1 || { tail -20 $(ECO_LEC_DIR)/netlist.log; exit 1; }
+	$(PYTHON) scripts/strip_ports.py --top $(TOP) --port scan_out $(ECO_LEC_DIR)/final.v $(ECO_LEC_DIR)/in/netlist.v
+	$(SYN_REF) --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) $(addprefix -D ,$(RTL_DEFINES)) $(addprefix -I ,$(RTL_INCLUDES)) \
+	    --remove-port scan_out --findings $(ECO_LEC_DIR)/in/findings.txt -o $(ECO_LEC_DIR)/in/reference.v \
+	    $(ECO_RTL) > $(ECO_LEC_DIR)/reference.log 2>&1 || { tail -20 $(ECO_LEC_DIR)/reference.log; exit 1; }
+	cp -r $(ECO_SYNTH_DIR)/stages $(ECO_LEC_DIR)/in/stages
+	$(LEC_JOB) --folder $(ECO_LEC_DIR) --top $(TOP) --reference in/reference.v --netlist in/netlist.v \
+	    --findings in/findings.txt --hints in/stages $(addprefix --lib ,$(SLOW_LIBS)) \
+	    $(addprefix --clock ,$(LEC_CLOCKS)) $(addprefix --reset ,$(LEC_RESETS)) \
+	    $(addprefix --constant ,$(LEC_HELD)) --threads $(THREADS) --budget $(LEC_BUDGET) > $(ECO_LEC_DIR)/job.yaml
+	cd $$(realpath $(ECO_LEC_DIR)) && $(LEC) --config job.yaml > run.log 2>&1; status=$$?; \
+	    tail -3 run.log; \
+	    if [ $$status -ne 0 ]; then echo "eco-lec: not proved (exit $$status)"; exit 1; fi
+	touch $@
