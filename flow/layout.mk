@@ -223,3 +223,13 @@ model-compare:
 	    done; \
 	    cat $(HANDOFF_DIR)/model_compare_$$corner.txt; \
 	done
+
+# CELL GROWTH
+# Standard cells from synthesis to the final database, by the kind of cell that
+# the flow added or removed.
+.PHONY: cell-growth
+
+cell-growth:
+	@test -f $(LAYOUT_DIR)/6_final.def || { echo "cell-growth: no final database at $(LAYOUT_DIR)/6_final.def"; exit 1; }
+	$(PYTHON) scripts/cell_growth.py --synth $(SYNTH_NETLIST) --final $(LAYOUT_DIR)/6_final.def --out $(BUILD)/cell_growth.rst
+	@cat $(BUILD)/cell_growth.rst
