@@ -240,7 +240,7 @@ tests:
 
 # CI
 # Steps in order; the first failure ends the run, and steps after it count as failed.
-CI_STEPS := check-tools tests bench bench-bus bench-lanes3 flow lec early check-floorplan check-scan check-reset
+CI_STEPS := check-tools tests bench bench-bus bench-lanes3 eco-bench eco-bench-bus flow lec early check-floorplan check-scan check-reset
 
 ci-steps:
 	@echo $(CI_STEPS)

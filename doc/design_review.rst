@@ -416,3 +416,86 @@ column.
        the multiply under ``make bench-lanes3`` and one edge after it at four
        lanes, with both results checked between the writes and after them
        (passes).
+
+Refused bus transfers (release 1.1)
+-----------------------------------
+
+Release 1.1 changes the bus port: a transfer that is not an aligned word gets
+the ERROR response and has no effect. A review of the same kind, by an
+engineer who had no part in the change, read the changed interface
+specification against AHB-Lite's rules for the ERROR response and against
+release 1.0's behaviour around both resets, and worked the cases cycle by
+cycle through the text and through the patched RTL, in a directed simulation
+of the bus port alone and in the cluster bench's lines. It found the patched
+RTL to do what the text says in every case it ran, apart from DR-25, and
+reported the five findings below. We changed the text for DR-25 to DR-28 and
+the RTL patch's comment for DR-28, and the bench patch covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 30 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-24
+     - major
+     - The change had no testbench patch, so the release 1.0 bench judged
+       the patched RTL. Its ``registers`` line sends a byte write of 6 to
+       ``CONFIG`` and expects OKAY and ``CONFIG`` = 6, and fails on the
+       patched RTL (ERROR, ``CONFIG`` keeps 3). No case covered a row of the
+       new table, and the bus port bench tied ``hsize`` to a word.
+     - A testbench patch (``eco/tb.patch``): the bench's bus items carry
+       their size and full address, a refused write leaves the expected
+       register values alone, the narrow write expects ERROR, and directed
+       cases cover every row of the table. The bus port bench drives random
+       sizes and offsets.
+     - Bench lines ``registers`` and ``resets`` of the patched bench, and
+       ``make eco-bench-bus`` (the bus port bench, 400 seeds in four modes)
+       (pass).
+   * - DR-25
+     - minor
+     - The table's row for a waiting read said that ``hrdata`` is zero from
+       the refused transfer on. The RTL clears ``hrdata`` for a refused read
+       only: after a word read and a refused halfword write, ``hrdata``
+       keeps the read data through both ERROR cycles.
+     - The text says that a refused read sets ``hrdata`` to zero and a
+       refused write leaves it, which AHB-Lite allows because ``hrdata`` has
+       no meaning in a write's data phase.
+     - Bench line ``registers``, refused transfer cases: ``hrdata`` is zero
+       in both cycles of every refused read's response and until a later
+       read ends, and unchanged by refused writes (pass).
+   * - DR-26
+     - minor
+     - The text said that any transfer other than an aligned word ends with
+       ERROR, which reads as covering IDLE and BUSY with a narrow size, and
+       that a transfer with ``hready`` low is not judged, while a low
+       ``hready`` only extends a pending address phase that is judged when
+       it is taken.
+     - IDLE and BUSY, and any transfer with ``hsel`` low, are never refused.
+       An address phase extended while ``hready`` is low is judged at the
+       edge at which it is taken.
+     - Bench line ``registers``: IDLE and BUSY cycles of every shape get a
+       zero-wait OKAY, a transfer held by another slave's wait states, and a
+       master that cancels the next transfer in the ERROR's second cycle
+       (pass).
+   * - DR-27
+     - minor
+     - The rows for a posted write, a full write queue and a waiting read
+       said that the earlier transfer ends with OKAY and takes effect. A core
+       reset while a read waits ends that read with ERROR, and a posted write
+       that ended with OKAY can still be discarded by a core reset.
+     - The rows give both outcomes, and the Resets table has a row for a
+       transfer that waits in its data phase when the bus port sees the core
+       reset.
+     - Bench line ``resets``: refused transfers around each reset alone, in
+       mid-traffic, and in the first cycle after each reset ends (pass).
+   * - DR-28
+     - minor
+     - The RTL patch's comment said that only aligned words are taken, while
+       the specification calls a refused transfer taken.
+     - The comment says that transfers other than aligned words end with
+       ERROR. The netlist is the same.
+     - (text only)

@@ -34,7 +34,11 @@ ECO_NETLIST   := $(ECO_SYNTH_DIR)/$(TOP).v
 
 eco-synth: $(ECO_NETLIST)
 
-$(STAMPS)/eco-synth: $(STAMPS)/eco-sources $(FUNC_SDC) $(SYN_SCRIPT) tools/tools.mk FORCE
+# The stamp hashes the patched RTL itself, so that a bench patch alone leaves the
+# layout as it is.
+$(ECO_RTL): $(ECO_DESIGN) ;
+
+$(STAMPS)/eco-synth: $(ECO_RTL) $(FUNC_SDC) $(SYN_SCRIPT) tools/tools.mk FORCE
 	$(call content_stamp,$(SYN) $(RTL_DEFINES) $(RTL_INCLUDES) $(SLOW_LIBS) $(KIT_LEFS))
 
 $(ECO_NETLIST): $(STAMPS)/eco-synth | $(ECO_DESIGN)
