@@ -220,13 +220,15 @@ early: $(PLACED_DEF)
 # it, the rule report and the project's own checks. Release 1.1: the ECO on 1.0's
 # final database, its views, its own sign-off configuration and the same checks.
 # Every part runs; the call fails if any failed. SIGNOFF_FLAGS = --record renews
-# runs/signoff.csv.
+# runs/signoff.csv, and ECO_SIGNOFF_FLAGS does so for the ECO alone.
+ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+
 signoff: synth layout handoff
 	@failed=""; \
 	$(SIGNOFF) run -j $(THREADS) $(CONFIG) $(SIGNOFF_FLAGS) $(call signoff_out,signoff) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
 	if $(MAKE) --no-print-directory eco-handoff eco-frozen-list; then \
-	    $(SIGNOFF) run -j $(THREADS) $(ECO_CONFIG) $(SIGNOFF_FLAGS) $(call signoff_out,signoff-$(ECO)) || failed="$$failed signoff-$(ECO)"; \
+	    $(SIGNOFF) run -j $(THREADS) $(ECO_CONFIG) $(ECO_SIGNOFF_FLAGS) $(call signoff_out,signoff-$(ECO)) || failed="$$failed signoff-$(ECO)"; \
 	    $(MAKE) --no-print-directory eco-checks || failed="$$failed checks-$(ECO)"; \
 	else \
 	    failed="$$failed layout-$(ECO)"; \
