@@ -45,11 +45,14 @@ check-scan:
 	    > $(CHECK_DIR)/scan/result.txt; status=$$?; cat $(CHECK_DIR)/scan/result.txt; exit $$status
 
 # RESET, FOUR STATES
+# RESET_SUBSTITUTES may name copies that stand in for RTL files (--substitute FILE COPY).
+RESET_SUBSTITUTES ?=
+
 check-reset:
 	@rm -rf $(CHECK_DIR)/reset
 	@mkdir -p $(CHECK_DIR)/reset
 	@$(PYTHON) scripts/reset_x.py --design $(DESIGN_JSON) --cells $(BENCH_CELLS) --simulator '$(SIM_FOUR_STATE)' \
-	    --out $(CHECK_DIR)/reset/simulation > $(CHECK_DIR)/reset/result.txt; status=$$?; \
+	    $(RESET_SUBSTITUTES) --out $(CHECK_DIR)/reset/simulation > $(CHECK_DIR)/reset/result.txt; status=$$?; \
 	    cat $(CHECK_DIR)/reset/result.txt; exit $$status
 
 # TARGETS

@@ -194,11 +194,12 @@ eco-model-compare:
 
 # PROJECT CHECKS ON THE ECO
 # Scan shift through the eight chains and the target check on the ECO's final
-# database, and the four-state reset simulation on the patched RTL.
-eco-checks:
+# database, and the four-state reset simulation with the patched copies in
+# place of the RTL files.
+eco-checks: $(ECO_DESIGN)
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks \
-	    LAYOUT_DIR=$(ECO_LAYOUT) FINAL_STAGE=7_final CHECK_DIR=$(ECO_DIR)/checks \
-	    DESIGN_JSON=$(ECO_DESIGN) SYNTH_NETLIST=$(ECO_NETLIST)
+	    LAYOUT_DIR=$(ECO_LAYOUT) FINAL_STAGE=7_final CHECK_DIR=$(ECO_DIR)/checks SYNTH_NETLIST=$(ECO_NETLIST) \
+	    RESET_SUBSTITUTES="$(foreach file,$(RTL_FILES),--substitute $(file) $(ECO_DIR)/$(file))"
 
 # The sign-off configuration's list of removed cells must be the patch's.
 .PHONY: eco-frozen-list
