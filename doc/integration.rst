@@ -507,3 +507,91 @@ Known limits of the views
   `Copy origins and orientations`_). The pins sit on the kit's M4 and M5
   tracks, whose offsets do not mirror onto themselves, and moving them would
   move the SRAM pin grid too.
+
+Release 1.1
+-----------
+
+Release 1.1 is an engineering change on release 1.0's final database: the bus
+port gives the ERROR response to a transfer that is not an aligned word (see
+*Grundyism-VDSP cluster interface*, Transfers that are not aligned words). For
+the chip it changes:
+
+- nothing in the outline, the pins, their layers and order, the supply pins,
+  the clock tree or the reserved tracks. The sign-off configuration of the ECO
+  holds all of these to release 1.0's database, so the copy origins,
+  orientations and the rule report above hold unchanged;
+- the timing arcs of the bus port. ``hsize[2:0]`` and ``haddr[1:0]`` were not
+  read by release 1.0 and now have setup and hold arcs to ``hclk``, and the
+  decoding lengthens the arc of ``hwrite`` and the clock-to-output arc of
+  ``hreadyout``;
+- the views, which ``make handoff`` writes into ``build/eco1/handoff`` beside
+  release 1.0's in ``build/handoff``, with the same files.
+
+``make eco-model-compare`` times the new inputs through the ECO's model and
+through its routed block as in `Timing model`_. The table gives the arcs that
+changed. The other figures of the table above are equal to release 1.0's
+within 3 ps (``bundle_ready`` reads 423.2 ps, 2.7 ps less, because the router
+moved one clock leaf net of ``clk`` to make way).
+
+.. list-table:: Changed bus port arcs, ps (runs 08 and 10, make model-compare and make eco-model-compare)
+   :header-rows: 1
+
+   * - Port
+     - Figure
+     - Corner
+     - Release 1.0, model
+     - Release 1.1, model
+     - Release 1.1, block, nominal
+   * - ``hwrite``
+     - setup
+     - SS
+     - 123.0
+     - 341.5
+     - 341.5
+   * - ``hreadyout``
+     - clock to output
+     - SS
+     - 302.3
+     - 317.1
+     - 316.9
+   * - ``hsize[0]``, ``[1]``, ``[2]``
+     - setup
+     - SS
+     - (no arc)
+     - 411.9, 419.2, 410.1
+     - 412.0, 419.4, 410.3
+   * - ``haddr[0]``, ``[1]``
+     - setup
+     - SS
+     - (no arc)
+     - 404.2, 410.9
+     - 404.3, 411.0
+   * - ``hwrite``
+     - setup
+     - FF
+     - 54.5
+     - 157.6
+     - 157.7
+   * - ``hreadyout``
+     - clock to output
+     - FF
+     - 151.3
+     - 158.2
+     - 158.0
+   * - ``hsize[0]``, ``[1]``, ``[2]``
+     - setup
+     - FF
+     - (no arc)
+     - 188.9, 191.7, 188.2
+     - 189.1, 191.9, 188.3
+   * - ``haddr[0]``, ``[1]``
+     - setup
+     - FF
+     - (no arc)
+     - 185.0, 188.5
+     - 185.1, 188.6
+
+Each model figure equals the block's nominal one within 0.2 ps. The new
+inputs are timed by the block's constraints with the AHB-Lite budget of 1.1
+ns, like the other bus inputs, and the longest of them leaves the bus port's
+setup budget of 1.4 ns with about 1 ns to spare at SS.

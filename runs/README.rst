@@ -107,3 +107,25 @@ Figures that rest on the typical-only SRAM model are estimates.
      - 69,929
      - 10,535 um2 of cells (sign-off), 48.8% routed
      - r08_release.rst
+   * - 09
+     - ``5822f5d``
+     - ECO on run 08's database: ``make signoff`` of both releases, both SIGNOFF PASS, the ECO's reset check failed (path fault)
+     - +16.6 (sign-off)
+     - 0.0
+     - +17.3 func and shift FF
+     - 0 (the touched nets only)
+     - 0 (router)
+     - 69,945 (130 added, 114 removed)
+     - 10,536 um2 of cells (sign-off), 48.8% routed
+     - r09_eco1.rst
+   * - 10
+     - ``2a25be4``
+     - release 1.1: ``make signoff`` of both releases, SIGNOFF PASS and every check
+     - +16.6 (sign-off)
+     - 0.0
+     - +17.3 func and shift FF
+     - 0 (as run 09)
+     - 0 (router)
+     - 69,945
+     - 10,536 um2 of cells (sign-off), 48.8% routed
+     - r09_eco1.rst
