@@ -216,23 +216,13 @@ early: $(PLACED_DEF)
 	$(SIGNOFF) run -j $(THREADS) $(CONFIG) --early $(PLACED_DEF) $(call signoff_out,early)
 
 # FULL SIGN-OFF
-# Release 1.0: the whole flow to GDS, the hand-off views, the sign-off command on
-# it, the rule report and the project's own checks. Release 1.1: the ECO on 1.0's
-# final database, its views, its own sign-off configuration and the same checks.
-# Every part runs; the call fails if any failed. SIGNOFF_FLAGS = --record renews
-# runs/signoff.csv, and ECO_SIGNOFF_FLAGS does so for the ECO alone.
-ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
-
+# The whole flow to GDS, the hand-off views, the sign-off command on them, the rule
+# report and the project's own checks. Every part runs; the call fails if any
+# failed. SIGNOFF_FLAGS = --record renews runs/signoff.csv.
 signoff: synth layout handoff
 	@failed=""; \
 	$(SIGNOFF) run -j $(THREADS) $(CONFIG) $(SIGNOFF_FLAGS) $(call signoff_out,signoff) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
-	if $(MAKE) --no-print-directory eco-handoff eco-frozen-list; then \
-	    $(SIGNOFF) run -j $(THREADS) $(ECO_CONFIG) $(ECO_SIGNOFF_FLAGS) $(call signoff_out,signoff-$(ECO)) || failed="$$failed signoff-$(ECO)"; \
-	    $(MAKE) --no-print-directory eco-checks || failed="$$failed checks-$(ECO)"; \
-	else \
-	    failed="$$failed layout-$(ECO)"; \
-	fi; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 # PROJECT TESTS
@@ -242,7 +232,7 @@ tests:
 
 # CI
 # Steps in order; the first failure ends the run, and steps after it count as failed.
-CI_STEPS := check-tools tests bench bench-bus bench-lanes3 eco-bench eco-bench-bus flow lec early check-floorplan check-scan check-reset
+CI_STEPS := check-tools tests bench bench-bus bench-lanes3 flow lec early check-floorplan check-scan check-reset
 
 ci-steps:
 	@echo $(CI_STEPS)
@@ -262,4 +252,4 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/lec $(BUILD)/stamps $(BUILD)/eco1
+	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/lec $(BUILD)/stamps $(BUILD)/$(ECO)

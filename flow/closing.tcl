@@ -1,5 +1,9 @@
 source [file join [file dirname [info script]] common.tcl]
 
+# Cells that an ECO adds are named after it (ECO_NAME), so that its stages and
+# checks can tell them apart.
+set eco_prefix "[expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "eco"}]_"
+
 # LIBRARIES BY CORNER
 proc read_corner_libraries {} {
     define_corners slow fast

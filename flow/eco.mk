@@ -1,8 +1,14 @@
-# ENGINEERING CHANGE 1
-# Release 1.1 is an ECO on release 1.0's final database. Release 1.0's RTL,
-# constraints and layout scripts stay as they are; the RTL and testbench changes
-# are patches in eco/, applied to copies in the build folder.
-ECO         := eco1
+# ENGINEERING CHANGES
+# An ECO on a release's final database. The release's RTL, constraints and layout
+# scripts stay as they are; the RTL and testbench changes are patches in eco/,
+# applied to copies in the build folder, and the ECO has a sign-off configuration
+# of its own, signoff/$(TOP)_$(ECO).toml, whose [frozen] table starts from the
+# release's final DEF. ECO names the change (eco2 for the next one), and its new
+# cells and nets are named after it. Release 1.1 was made so (ECO 1, commit
+# 2a25be4); main holds no ECO at present.
+ECO         ?= eco2
+ECO_ADDED_INPUTS ?=
+export ECO_NAME := $(ECO)
 ECO_DIR     := $(BUILD)/$(ECO)
 ECO_DESIGN  := $(ECO_DIR)/design.json
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -69,7 +75,7 @@ eco-bench-lanes3: $(ECO_DESIGN)
 
 # PATCH
 # The changed register cones of the patched netlist, mapped onto the netlist of
-# release 1.0's final database.
+# the release's final database.
 ECO_LAYOUT  := $(ECO_DIR)/layout
 ECO_START   := $(LAYOUT_DIR)/6_final
 ECO_PATCH   := $(ECO_LAYOUT)/patch.tcl
@@ -84,7 +90,7 @@ $(STAMPS)/eco-patch: $(STAMPS)/eco-synth $(STAMPS)/6_final scripts/eco_patch.py 
 $(ECO_PATCH): $(STAMPS)/eco-patch | $(ECO_NETLIST) $(ECO_START).odb
 	@mkdir -p $(ECO_LAYOUT)
 	$(PYTHON) scripts/eco_patch.py --patched $(ECO_NETLIST) --database $(ECO_START).v --top $(TOP) \
-	    --liberty $(ECO_LIBS) --hold scan_en=0 --inserted 'scan_out*' \
+	    --liberty $(ECO_LIBS) --prefix $(ECO) --hold scan_en=0 --inserted 'scan_out*' \
 	    --tcl $@.new --report $(ECO_LAYOUT)/patch.txt --removed $(ECO_LAYOUT)/removed.txt
 	mv $@.new $@
 
@@ -162,7 +168,7 @@ $(ECO_IMAGE): $(STAMPS)/eco-image | $(ECO_FINAL).def
 eco-layout: $(ECO_GDS) $(ECO_RULE_REPORT) $(ECO_IMAGE)
 
 # HAND-OFF VIEWS
-# The same views as release 1.0's, from the ECO's final database.
+# The same views as the release's, from the ECO's final database.
 ECO_HANDOFF := $(ECO_DIR)/handoff
 
 eco-handoff: eco-layout $(HANDOFF_VIEWS)
@@ -190,7 +196,7 @@ eco-handoff-views:
 eco-model-compare:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) model-compare \
 	    LAYOUT_DIR=$(ECO_LAYOUT) HANDOFF_DIR=$(ECO_HANDOFF) FINAL_STAGE=7_final \
-	    MODEL_ADDED_INPUTS='hsize[0] hsize[1] hsize[2] haddr[0] haddr[1]'
+	    MODEL_ADDED_INPUTS='$(ECO_ADDED_INPUTS)'
 
 # PROJECT CHECKS ON THE ECO
 # Scan shift through the eight chains and the target check on the ECO's final
@@ -209,9 +215,6 @@ eco-frozen-list: $(ECO_PATCH)
 	    sys.exit(0 if listed == removed else "eco-patch: the frozen except list of %s is not the patch'"'"'s %d removed cells" % (sys.argv[1], len(removed)))' \
 	    $(ECO_CONFIG) $(ECO_LAYOUT)/removed.txt
 	@echo "eco-frozen-list: the frozen except list is the patch's $$(wc -l < $(ECO_LAYOUT)/removed.txt) removed cells"
-
-# make handoff writes release 1.1's views beside release 1.0's.
-handoff: eco-handoff
 
 # EQUIVALENCE
 # The ECO's final netlist against the patched RTL, as the release's placed

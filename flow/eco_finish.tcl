@@ -11,7 +11,7 @@ setup_layout_session
 # removed, get new fillers.
 set taken [dict create]
 foreach inst [[block] getInsts] {
-    if {[string match eco1_* [$inst getName]]} {
+    if {[string match ${eco_prefix}* [$inst getName]]} {
         set box [$inst getBBox]
         dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
     }
@@ -45,7 +45,7 @@ while {[gets $filler_list line] >= 0} {
 }
 close $filler_list
 puts "fill: $restored fillers of the start restored, $dropped under new cells"
-filler_placement -prefix eco1_FILLER_ $filler_masters
+filler_placement -prefix ${eco_prefix}FILLER_ $filler_masters
 connect_supplies
 check_supplies
 

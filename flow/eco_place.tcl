@@ -229,14 +229,14 @@ unlock_start_cells
 
 estimate_parasitics -global_routing
 report_stage "7_1_eco"
-report_checks -path_delay max -digits 1 -through [get_pins eco1_*/*] -group_path_count 3
-report_checks -path_delay min -digits 1 -scenes fast -through [get_pins eco1_*/*] -group_path_count 3
+report_checks -path_delay max -digits 1 -through [get_pins ${eco_prefix}*/*] -group_path_count 3
+report_checks -path_delay min -digits 1 -scenes fast -through [get_pins ${eco_prefix}*/*] -group_path_count 3
 
 # Cells that the repair added take the patch's prefix too.
 foreach inst [[block] getInsts] {
     set name [$inst getName]
-    if {![dict exists $start_cells $name] && ![string match eco1_* $name]} {
-        $inst rename eco1_$name
+    if {![dict exists $start_cells $name] && ![string match ${eco_prefix}* $name]} {
+        $inst rename ${eco_prefix}$name
     }
 }
 

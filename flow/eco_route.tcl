@@ -36,5 +36,5 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 report_stage "7_2_eco_route"
 report_checks -path_delay max -digits 1
 report_checks -path_delay min -digits 1 -scenes fast
-report_checks -path_delay max -digits 1 -through [get_pins eco1_*/*]
-report_checks -path_delay min -digits 1 -scenes fast -through [get_pins eco1_*/*]
+report_checks -path_delay max -digits 1 -through [get_pins ${eco_prefix}*/*]
+report_checks -path_delay min -digits 1 -scenes fast -through [get_pins ${eco_prefix}*/*]

@@ -15,7 +15,7 @@ from netlist_reader import Netlist, NetlistError
 PATTERN_WORDS = 256                    # 16,384 patterns in four blocks of different bias
 BLOCK_BIAS = (0.5, 0.85, 0.15, None)   # None: a bias of its own for every leaf
 SEED = 20261220
-NEW_PREFIX = "eco1_"
+NEW_PREFIX = "eco_"  # replaced by --prefix
 PORT_BUFFER = "BUFx2_ASAP7_75t_R"
 BUFFER_MASTER = re.compile(r"^(BUF|HB)")
 CONSTANT_NETS = {"1'b0": 0, "1'b1": 1}
@@ -263,7 +263,10 @@ def main():
     parser.add_argument("--tcl", required=True, help="database edits, written as a Tcl script")
     parser.add_argument("--report", required=True)
     parser.add_argument("--removed", required=True, help="names of the removed cells, one a line")
+    parser.add_argument("--prefix", default="eco", help="name of the ECO, which begins the names of new cells and nets")
     arguments = parser.parse_args()
+    global NEW_PREFIX
+    NEW_PREFIX = arguments.prefix + "_"
 
     try:
         patched = Netlist(arguments.patched, arguments.top)

@@ -14,6 +14,8 @@ class vdsp_bus_item;
   logic [31:0] mask;
   bit          no_wait;               // data phase must take one cycle
   int          other_wait;            // wait states of the other slave
+  bit          cancel_on_error;       // turn the address phase to IDLE in an ERROR's second cycle
+  bit          cancelled;
 
   expect_t     expect_resp;
   bit          resp_error;
@@ -36,6 +38,8 @@ class vdsp_bus_item;
     mask = '1;
     no_wait = 0;
     other_wait = 0;
+    cancel_on_error = 0;
+    cancelled = 0;
     expect_resp = EITHER;
     resp_error = 0;
     error_first = 0;
@@ -45,5 +49,10 @@ class vdsp_bus_item;
     address_time = 0;
     done_time = 0;
     tag = "";
+  endfunction
+
+  // Only an aligned word is served.
+  function bit refused();
+    return (kind == WRITE || kind == READ) && (size != 2 || addr[1:0] != 2'b00);
   endfunction
 endclass

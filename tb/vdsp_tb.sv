@@ -86,6 +86,7 @@ module vdsp_tb;
   int        beats_total;
   int        bus_transfers;
   int        bus_errors;
+  int        bus_refused;              // transfers that were not aligned words
   int        core_resets;
   int        bus_resets;
   int        buffer_entries;           // edges at which a bank write entered the write buffer
@@ -118,8 +119,8 @@ module vdsp_tb;
   endfunction
 
   function automatic void finish_run();
-    $display("bundles %0d, input beats %0d, output beats %0d, bus transfers %0d with %0d ERROR, core resets %0d, bus resets %0d",
-             model.accepted, beats_total, out_beats, bus_transfers, bus_errors, core_resets, bus_resets);
+    $display("bundles %0d, input beats %0d, output beats %0d, bus transfers %0d with %0d ERROR (%0d refused), core resets %0d, bus resets %0d",
+             model.accepted, beats_total, out_beats, bus_transfers, bus_errors, bus_refused, core_resets, bus_resets);
     if (!model.lanes3)
       $display("cycles after a VMUL or VMULC with bundle_ready due high: %0d", multiply_followers);
     if (errors == 0) begin
@@ -295,6 +296,8 @@ module vdsp_tb;
   bit           other_ready;
   int           other_wait_left;
   bit           bus_probe_in_reset;   // offer a write to CONFIG while hresetn is low
+  bit           hrdata_cleared;       // a refused read set hrdata to zero and no read has ended since
+  bit           stream_stop;
   logic [31:0]  config_expect;
   logic [31:0]  frame_expect;
 
@@ -816,14 +819,19 @@ module vdsp_tb;
 
   assign hready = bus_owner_dut ? hreadyout : other_ready;
 
-  function automatic vdsp_bus_item bus_put(vdsp_bus_item::kind_t kind, logic [31:0] addr, logic [31:0] data = 0);
+  function automatic vdsp_bus_item bus_put(vdsp_bus_item::kind_t kind, logic [31:0] addr, logic [31:0] data = 0,
+                                           int size = 2);
     vdsp_bus_item item = new(kind, addr, data);
+    item.size = size;
     bus_queue.push_back(item);
     return item;
   endfunction
 
-  function automatic vdsp_bus_item bus_write(logic [31:0] addr, logic [31:0] data);
-    vdsp_bus_item item = bus_put(vdsp_bus_item::WRITE, addr, data);
+  // A refused write changes nothing, so it leaves the expected register values alone.
+  function automatic vdsp_bus_item bus_write(logic [31:0] addr, logic [31:0] data, int size = 2);
+    vdsp_bus_item item = bus_put(vdsp_bus_item::WRITE, addr, data, size);
+    if (item.refused())
+      return item;
     case (addr[10:0])
       11'h004: begin
         config_expect = data & 32'h7;
@@ -845,6 +853,30 @@ module vdsp_tb;
     item.expect_data = expect_data;
     item.mask = mask;
     return item;
+  endfunction
+
+  // hsize values other than a word
+  function automatic int other_size(int k);
+    return (k < 2) ? k : k + 1;
+  endfunction
+
+  // Random refused shape: a size other than a word at any offset, or a word at offset 1 to 3
+  function automatic vdsp_bus_item bus_refuse(vdsp_bus_item::kind_t kind, logic [31:0] word_addr,
+                                              logic [31:0] data = 0);
+    int         size;
+    logic [1:0] offset;
+    if (rand_below(2) == 0) begin
+      size = other_size(rand_below(7));
+      offset = 2'(rand_below(4));
+    end else begin
+      size = 2;
+      offset = 2'(1 + rand_below(3));
+    end
+    return bus_put(kind, word_addr | 32'(offset), data, size);
+  endfunction
+
+  function automatic vdsp_bus_item::kind_t read_or_write();
+    return (rand_below(2) == 0) ? vdsp_bus_item::READ : vdsp_bus_item::WRITE;
   endfunction
 
   task automatic bus_wait(vdsp_bus_item item);
@@ -899,6 +931,20 @@ module vdsp_tb;
       bus_transfers++;
       bus_errors += item.resp_error;
     end
+
+    // refused transfer, in or out of core reset
+    if (item.refused()) begin
+      bus_refused++;
+      item.expect_resp = vdsp_bus_item::ERROR_ONLY;
+      if (!item.resp_error)
+        fail($sformatf("refused %s at %h (hsize %0d) got OKAY", item.kind.name(), item.addr, item.size));
+      else if (item.wait_cycles != 1)
+        fail($sformatf("refused %s at %h (hsize %0d) had %0d cycles with hreadyout low, expected 1",
+                       item.kind.name(), item.addr, item.size, item.wait_cycles));
+      if (item.kind == vdsp_bus_item::READ && item.data !== 32'h0)
+        fail($sformatf("refused READ at %h (hsize %0d) ended with hrdata %h", item.addr, item.size, item.data));
+      return;
+    end
     // rst_n may have fallen between the sample point and the address phase, so the response is
     // judged once the transfer has ended.
     if (item.kind == vdsp_bus_item::WRITE || item.kind == vdsp_bus_item::READ)
@@ -928,6 +974,7 @@ module vdsp_tb;
       if (bus_low_samples > 0 && (hreadyout !== 1'b1 || hresp !== 1'b0 || hrdata !== 32'h0))
         fail($sformatf("bus outputs in reset: hreadyout %b, hresp %b, hrdata %h", hreadyout, hresp, hrdata));
       bus_low_samples++;
+      hrdata_cleared = 0;
       if (bus_address != null) begin
         bus_address.aborted = 1;
         bus_address.done = 1;
@@ -959,6 +1006,9 @@ module vdsp_tb;
         if (bus_data.error_first)
           fail("ERROR response ended with hreadyout low");
       end
+      if (bus_data.refused() && bus_data.kind == vdsp_bus_item::READ && hrdata !== 32'h0)
+        fail($sformatf("refused READ at %h (hsize %0d): hrdata %h in its response", bus_data.addr, bus_data.size,
+                       hrdata));
       if (!hreadyout) begin
         bus_data.wait_cycles++;
         if (bus_data.wait_cycles > 4000) begin
@@ -968,13 +1018,24 @@ module vdsp_tb;
       end
     end
 
+    // hrdata after a refused read
+    if (hrdata_cleared && hrdata !== 32'h0
+        && !(bus_data != null && bus_data.kind == vdsp_bus_item::READ && !bus_data.refused() && hreadyout))
+      fail($sformatf("hrdata %h after a refused read, with no read ended since", hrdata));
+
     if (hready) begin
-      if (bus_data != null)
+      if (bus_data != null) begin
         bus_complete(bus_data);
+        if (bus_data.kind == vdsp_bus_item::READ && !bus_data.refused())
+          hrdata_cleared = 0;
+      end
       bus_data = bus_address;
       bus_address = null;
-      if (bus_data != null)
+      if (bus_data != null) begin
         bus_data.address_time = $realtime + 0.1 * hperiod;
+        if (bus_data.kind == vdsp_bus_item::READ && bus_data.refused())
+          hrdata_cleared = 1;
+      end
     end
   endtask
 
@@ -997,7 +1058,7 @@ module vdsp_tb;
       htrans = bus_probe_in_reset ? 2'b10 : 2'b00;
       haddr = REG_CONFIG;
       hwrite = 1;
-      hsize = 3'd2;
+      hsize = 3'(rand32());
       hwdata = 32'h0000_0006;
       return;
     end
@@ -1012,6 +1073,13 @@ module vdsp_tb;
       end
     end
 
+    // AHB-Lite lets the master cancel the next transfer in the second cycle of an ERROR.
+    if (bus_address != null && bus_address.cancel_on_error && bus_data != null && bus_data.error_first
+        && !bus_data.resp_error) begin
+      bus_address.kind = vdsp_bus_item::IDLE;
+      bus_address.cancelled = 1;
+    end
+
     hburst = rand32() & 3'h7;
     hprot = rand32() & 4'hF;
     if (bus_address == null) begin
@@ -1019,7 +1087,7 @@ module vdsp_tb;
       htrans = 2'b00;
       haddr = rand_word();
       hwrite = rand32() & 1;
-      hsize = 3'd2;
+      hsize = 3'(rand32());
     end else begin
       case (bus_address.kind)
         vdsp_bus_item::WRITE, vdsp_bus_item::READ: begin
@@ -1029,7 +1097,7 @@ module vdsp_tb;
         end
         vdsp_bus_item::IDLE: begin
           hsel = 1;
-          htrans = 2'b00;
+          htrans = bus_address.cancelled ? 2'b00 : 2'(rand32() & 1);
           hwrite = 1;
         end
         default: begin
@@ -1101,8 +1169,9 @@ module vdsp_tb;
       @(posedge clk);
   endtask
 
-  task automatic bus_reset_pulse(int low_cycles, bit at_random_phase);
-    @(posedge hclk);
+  task automatic bus_reset_pulse(int low_cycles, bit at_random_phase, bit this_cycle = 0);
+    if (!this_cycle)
+      @(posedge hclk);
     if (at_random_phase)
       #((0.3 + 0.5 * rand_below(1000) / 1000.0) * hperiod);
     else
@@ -2352,6 +2421,172 @@ module vdsp_tb;
     check_status("missing tlast");
   endtask
 
+  // REFUSED TRANSFERS
+  // The ID read leaves hrdata non-zero, so that the refused read has to clear it.
+  task automatic refused_shape_case(logic [31:0] place, logic [31:0] mask, int size, int offset, bit read_first);
+    logic [31:0]  value = rand_word();
+    logic [31:0]  later = rand_word();
+    vdsp_bus_item item;
+
+    void'(bus_check(REG_ID, ID_VALUE));
+    void'(bus_write(place, value));
+    if (read_first)
+      void'(bus_put(vdsp_bus_item::READ, place + offset, 0, size));
+    void'(bus_put(vdsp_bus_item::WRITE, place + offset, ~value, size));
+    if (!read_first)
+      void'(bus_put(vdsp_bus_item::READ, place + offset, 0, size));
+    void'(bus_check(place, value, mask));
+    void'(bus_put(read_or_write(), place + offset, ~later, size));
+    item = bus_write(place, later);
+    item.no_wait = 1;
+    void'(bus_check(place, later, mask));
+  endtask
+
+  task automatic refused_shapes();
+    logic [31:0] places[3];
+    logic [31:0] masks[3];
+    int          row = rand_below(256);
+
+    places = '{REG_CONFIG, REG_FRAME, REG_TWIDDLE + 4 * row};
+    masks = '{32'h7, 32'h1FF, 32'hFFFF_FFFF};
+    for (int shape = 0; shape < 10; shape++)
+      foreach (places[p])
+        if (shape < 7)
+          refused_shape_case(places[p], masks[p], other_size(shape), 0, (shape + p) % 2);
+        else
+          refused_shape_case(places[p], masks[p], 2, shape - 6, (shape + p) % 2);
+    for (int k = 0; k < 16; k++)
+      refused_shape_case(places[k % 3], masks[k % 3], other_size(rand_below(7)), 1 + rand_below(3), k % 2);
+    bus_sync();
+  endtask
+
+  task automatic refused_idle_and_cancel();
+    logic [31:0]  value;
+    vdsp_bus_item item;
+
+    // cancelled after ERROR
+    for (int k = 0; k < 4; k++) begin
+      value = rand_word();
+      void'(bus_write(REG_FRAME, value));
+      void'(bus_refuse(read_or_write(), REG_FRAME, ~value));
+      item = bus_put((k % 2) ? vdsp_bus_item::READ : vdsp_bus_item::WRITE, REG_FRAME, ~value);
+      item.cancel_on_error = 1;
+      void'(bus_check(REG_FRAME, value, 32'h1FF));
+      bus_sync();
+      if (!item.cancelled)
+        fail("the transfer behind a refused one was not cancelled: no ERROR first cycle seen");
+    end
+
+    // IDLE and BUSY of every shape
+    for (int size = 0; size < 8; size++)
+      for (int offset = 0; offset < 4; offset++) begin
+        item = bus_put(vdsp_bus_item::IDLE, REG_CONFIG + offset, 0, size);
+        item.idle_before = rand_below(2);
+      end
+    void'(bus_check(REG_CONFIG, config_expect, 32'h7));
+
+    // address phase held by another slave
+    for (int k = 0; k < 6; k++) begin
+      value = rand_word();
+      void'(bus_write(REG_CONFIG, value));
+      item = bus_put(vdsp_bus_item::OTHER, 32'h1000_0000 + k, 0, other_size(rand_below(7)));
+      item.other_wait = 1 + rand_below(4);
+      void'(bus_refuse(read_or_write(), REG_CONFIG, ~value));
+      void'(bus_check(REG_CONFIG, value, 32'h7));
+    end
+    bus_sync();
+  endtask
+
+  task automatic refused_mix(int count);
+    logic [31:0]  places[4];
+    logic [31:0]  masks[4];
+    logic [31:0]  expected[4];
+    vdsp_bus_item item;
+
+    places = '{REG_CONFIG, REG_FRAME, REG_TWIDDLE + 4 * rand_below(256), 32'h010};
+    masks = '{32'h7, 32'h1FF, 32'hFFFF_FFFF, 32'hFFFF_FFFF};
+    expected = '{0, 0, 0, 0};
+    for (int p = 0; p < 3; p++) begin
+      expected[p] = rand_word();
+      void'(bus_write(places[p], expected[p]));
+    end
+    for (int k = 0; k < count; k++) begin
+      int          p = rand_below(4);
+      logic [31:0] alias_addr = places[p] | ((rand_below(4) == 0) ? rand_word() & 32'hFFFF_F800 : 32'h0);
+      case (rand_below(5))
+        0: begin
+          item = bus_write(alias_addr, rand_word());
+          if (p < 3)
+            expected[p] = item.data;
+        end
+        1: item = bus_check(alias_addr, expected[p], masks[p]);
+        2: item = bus_put(vdsp_bus_item::IDLE, alias_addr | 32'(rand_below(4)), 0, rand_below(8));
+        default: item = bus_refuse(read_or_write(), alias_addr, rand_word());
+      endcase
+      item.idle_before = (rand_below(3) == 0) ? 1 + rand_below(2) : 0;
+    end
+    for (int p = 0; p < 4; p++)
+      void'(bus_check(places[p], expected[p], masks[p]));
+    bus_sync();
+  endtask
+
+  // During a transform a table write waits for a cycle with no twiddle read, so table writes
+  // fill the write queue and a table read waits. Each table write rewrites the word that the
+  // table holds, so the transform sees the same table either way. In the first stages the
+  // twiddle banks have idle cycles, so the later rounds give the long waits.
+  task automatic refused_behind_waits();
+    int           rows[10];
+    logic [31:0]  frames[2];
+    vdsp_bus_item last_write;
+    vdsp_bus_item table_read;
+    int           full_seen = 0;
+    int           longest_read = 0;
+
+    load_twiddle();
+    queue_transform(0);
+    for (int round = 0; round < 4; round++) begin
+      while (fft_count < 60 + 512 * round)
+        @(posedge clk);
+      foreach (rows[k])
+        rows[k] = rand_below(256);
+      frames[0] = rand_word();
+      frames[1] = rand_word();
+      for (int k = 0; k < 8; k++)
+        void'(bus_write(REG_TWIDDLE + 4 * rows[k], model.table_word[rows[k]]));
+      void'(bus_write(REG_FRAME, frames[0]));
+      void'(bus_write(REG_TWIDDLE + 4 * rows[8], model.table_word[rows[8]]));
+      last_write = bus_write(REG_FRAME, frames[1]);
+      void'(bus_refuse(read_or_write(), REG_FRAME, ~frames[1]));
+      table_read = bus_check(REG_TWIDDLE + 4 * rows[9], model.table_word[rows[9]]);
+      void'(bus_refuse(read_or_write(), REG_TWIDDLE + 4 * rows[9], ~model.table_word[rows[9]]));
+      void'(bus_check(REG_FRAME, frames[1], 32'h1FF));
+      void'(bus_check(REG_TWIDDLE + 4 * rows[9], model.table_word[rows[9]]));
+      bus_sync();
+      full_seen += (last_write.wait_cycles > 0);
+      longest_read = (table_read.wait_cycles > longest_read) ? table_read.wait_cycles : longest_read;
+    end
+    if (full_seen == 0)
+      fail("no write before a refused transfer found the write queue full");
+    if (longest_read < 16)
+      fail($sformatf("the longest table read in a transform waited %0d cycles, no longer than outside one", longest_read));
+    $display("refused transfers: %0d of 4 behind a write that waited for a full queue, longest table read before one %0d cycles",
+             full_seen, longest_read);
+    wait_transform();
+    void'(bus_write(REG_FRAME, 511));
+    bus_sync();
+  endtask
+
+  task automatic refused_transfers();
+    int refused_before = bus_refused;
+    refused_shapes();
+    refused_idle_and_cancel();
+    refused_mix(300);
+    refused_behind_waits();
+    void'(bus_write(REG_CONFIG, 0));
+    bus_sync();
+    $display("registers: %0d refused transfers", bus_refused - refused_before);
+  endtask
+
   task automatic test_registers();
     logic [31:0]  words[256];
     vdsp_bus_item item;
@@ -2390,10 +2625,9 @@ module vdsp_tb;
     bus_sync();
 
     // narrow write and IDLE with hsel
-    item = bus_write(REG_CONFIG, 32'h6);
-    item.size = 0;
+    item = bus_write(REG_CONFIG, 32'h6, other_size(rand_below(7)));
     item = bus_put(vdsp_bus_item::IDLE, REG_CONFIG);
-    void'(bus_check(REG_CONFIG, 6, 32'h7));
+    void'(bus_check(REG_CONFIG, config_expect, 32'h7));
     bus_sync();
 
     // table
@@ -2448,6 +2682,8 @@ module vdsp_tb;
     init_memory(16);
     provoke_underrun(8);
     check_status("underrun");
+    void'(bus_refuse(vdsp_bus_item::WRITE, REG_STATUS, 32'hFFFF_FFFF));
+    check_status("underrun after a refused write of ones");
     clear_status(STATUS_UNDERRUN);
     provoke_overrun(0);
     check_status("overrun");
@@ -2459,6 +2695,9 @@ module vdsp_tb;
     bus_sync();
     tlast_error_expected = 0;
     check_status("registers");
+
+    refused_transfers();
+    check_status("registers after refused transfers");
   endtask
 
   task automatic test_ready();
@@ -2631,6 +2870,7 @@ module vdsp_tb;
     while (!rst_n) begin
       item = bus_put(vdsp_bus_item::WRITE, 32'h010, 5);
       item = bus_put(vdsp_bus_item::READ, REG_ID);
+      item = bus_refuse(read_or_write(), REG_CONFIG, 32'h0000_0007);
       bus_wait(item);
     end
   endtask
@@ -2691,6 +2931,103 @@ module vdsp_tb;
     for (int q = 0; q < 64; q++)
       void'(queue_bundle(single_sout(4 * q)));
     wait_quiet();
+  endtask
+
+  // Bus traffic until stream_stop
+  task automatic refused_stream(bit mixed);
+    vdsp_bus_item item;
+    while (!stream_stop) begin
+      if (bus_queue.size() < 2) begin
+        case (mixed ? rand_below(4) : 0)
+          0, 1: item = bus_refuse(read_or_write(), (rand_below(2) == 0) ? REG_CONFIG : REG_FRAME, 32'h0000_0006);
+          2: item = bus_put(vdsp_bus_item::WRITE, 32'h010, rand_word());
+          default: item = bus_check(REG_ID, ID_VALUE);
+        endcase
+        item.idle_before = (rand_below(4) == 0) ? 1 : 0;
+      end
+      @(posedge hclk);
+    end
+  endtask
+
+  task automatic wait_data_phase(vdsp_bus_item item);
+    while (bus_data != item && !item.done)
+      @(posedge hclk);
+  endtask
+
+  task automatic refused_resets();
+    logic [31:0]  value;
+    logic [31:0]  row_value;
+    vdsp_bus_item item;
+    vdsp_bus_item first;
+    realtime      released;
+    int           row = 10 + rand_below(80);
+    int           refused_before = bus_refused;
+
+    init_memory(64);
+    row_value = rand_word();
+    void'(bus_write(REG_TWIDDLE + 4 * row, row_value));
+    bus_sync();
+
+    // hresetn in a refused transfer's response
+    for (int rep = 0; rep < 8; rep++) begin
+      value = rand_word() & 32'h7;
+      void'(bus_write(REG_CONFIG, value));
+      bus_sync();
+      random_traffic(40);
+      for (int k = 0; k < 4; k++) begin
+        void'(bus_refuse(read_or_write(), REG_CONFIG, ~value));
+        void'(bus_put(vdsp_bus_item::WRITE, 32'h010, rand_word()));
+        void'(bus_check(REG_ID, ID_VALUE));
+      end
+      item = bus_refuse(read_or_write(), REG_TWIDDLE + 4 * row, ~row_value);
+      wait_data_phase(item);
+      repeat (rep % 2)
+        @(posedge hclk);
+      bus_probe_in_reset = 1;
+      bus_reset_pulse(1 + rand_below(3), 1, 1);
+      released = $realtime;
+      bus_queue.delete();
+      first = bus_refuse((rep % 4 < 2) ? vdsp_bus_item::READ : vdsp_bus_item::WRITE, REG_CONFIG, ~value);
+      void'(bus_check(REG_CONFIG, value, 32'h7));
+      void'(bus_check(REG_TWIDDLE + 4 * row, row_value));
+      bus_probe_in_reset = 0;
+      bus_sync();
+      if (!first.done || first.aborted || first.address_time - released > hperiod)
+        fail("refused transfer not taken in the first cycle after hresetn rose");
+      wait_quiet();
+    end
+
+    // rst_n in a refused transfer's response, traffic across the release
+    for (int rep = 0; rep < 8; rep++) begin
+      random_traffic(60);
+      wait_cycles(10 + rand_below(20));
+      item = bus_refuse(read_or_write(), REG_TWIDDLE + 4 * row, ~row_value);
+      wait_data_phase(item);
+      repeat (rep % 2)
+        @(posedge hclk);
+      stream_stop = 0;
+      fork
+        refused_stream(rep >= 4);
+      join_none
+      core_reset_assert();
+      flush_bundles();
+      flush_beats();
+      if (!item.done || !item.resp_error)
+        fail("refused transfer with rst_n falling in its response did not end with ERROR");
+      core_reset_release(2 + rand_below(10));
+      wait_release_window();
+      repeat (8)
+        @(posedge hclk);
+      stream_stop = 1;
+      bus_sync();
+      void'(bus_check(REG_CONFIG, 0, 32'h7));
+      void'(bus_check(REG_FRAME, 511, 32'h1FF));
+      void'(bus_check(REG_TWIDDLE + 4 * row, row_value));
+      bus_sync();
+      wait_quiet();
+      in_queue_position = in_position;
+    end
+    $display("resets: %0d refused transfers around resets", bus_refused - refused_before);
   endtask
 
   task automatic test_resets();
@@ -2916,6 +3253,7 @@ module vdsp_tb;
       void'(bus_check(REG_TWIDDLE + 4 * 121, read_words[1]));
       bus_sync();
     end
+    refused_resets();
     void'(bus_write(REG_CONFIG, 0));
     bus_sync();
     check_status("resets");
@@ -3595,6 +3933,7 @@ module vdsp_tb;
     beats_total = 0;
     bus_transfers = 0;
     bus_errors = 0;
+    bus_refused = 0;
     core_resets = 0;
     bus_resets = 0;
     buffer_entries = 0;
@@ -3642,6 +3981,8 @@ module vdsp_tb;
     other_ready = 1;
     other_wait_left = 0;
     bus_probe_in_reset = 0;
+    hrdata_cleared = 0;
+    stream_stop = 0;
     reference_name = "";
     rst_n = 0;
     hresetn = 0;

@@ -7,6 +7,7 @@ module bus_flush_tb;
     localparam int OKAY = 1;
     localparam int ERROR = 2;
     localparam int ABORTED = 3;
+    localparam int CANCELLED = 4;
 
     // SETTINGS
     int mode;               // 0 mixed, 1 short core reset after each bus reset, 2 core resets only,
@@ -16,6 +17,7 @@ module bus_flush_tb;
     int resets_wanted;
     int ready_percent;
     int busy_percent;
+    int refuse_percent;
     bit settled = 1'b0;
 
     // SIGNALS
@@ -27,6 +29,7 @@ module bus_flush_tb;
 
     logic        htrans1 = 1'b0;
     logic [31:0] haddr = '0;
+    logic [2:0]  hsize = 3'd2;
     logic        hwrite = 1'b0;
     logic [31:0] hwdata = '0;
     logic        hreadyout;
@@ -56,7 +59,7 @@ module bus_flush_tb;
         .haddr      (haddr),
         .htrans     ({htrans1, 1'b0}),
         .hwrite     (hwrite),
-        .hsize      (3'd2),
+        .hsize      (hsize),
         .hburst     (3'd0),
         .hprot      (4'd3),
         .hwdata     (hwdata),
@@ -79,6 +82,9 @@ module bus_flush_tb;
     // RECORDS
     typedef struct {
         bit     write;
+        bit     refused;     // not an aligned word, at word 8 to 15
+        int     size;
+        int     offset;
         int     addr;
         int     tag;         // write data, unique and rising in bus order
         longint taken;       // edge that sampled the address phase
@@ -131,8 +137,9 @@ module bus_flush_tb;
         end
         ready_percent = $urandom_range(20, 90);
         busy_percent = $urandom_range(40, 95);
-        $display("SETUP mode %0d clk %0d ps hclk %0d ps ready %0d%% busy %0d%%",
-                 mode, clk_period, hclk_period, ready_percent, busy_percent);
+        refuse_percent = $urandom_range(5, 30);
+        $display("SETUP mode %0d clk %0d ps hclk %0d ps ready %0d%% busy %0d%% refused %0d%%",
+                 mode, clk_period, hclk_period, ready_percent, busy_percent, refuse_percent);
         settled = 1'b1;
         fork
             begin
@@ -173,6 +180,9 @@ module bus_flush_tb;
             end
         end else begin
             in_episode = 1'b0;
+            if (req_valid && req_ready && req_addr >= 8) begin
+                fail($sformatf("a refused transfer reached the core (word %0d, write %b)", req_addr, req_write));
+            end
             if (req_valid && req_ready) begin
                 if (req_write) begin
                     applied_tag.push_back(req_wdata);
@@ -215,12 +225,33 @@ module bus_flush_tb;
     bit   stopping = 1'b0;
     bit   quiet = 1'b0;
     int   waited = 0;
+    int   data_cycles = 0;
+    bit   rdata_cleared = 1'b0;  // a refused read set hrdata to zero and no read has ended since
+    bit   cancel = 1'b0;
+    bit   core_up_before = 1'b0;
+    bit   core_up_rose = 1'b0;
     longint edge_time;
+    int   refused_behind_full = 0;
+    int   refused_behind_read = 0;
+    int   refused_after_bus_reset = 0;
+    int   refused_after_core_release = 0;
+    int   cancelled = 0;
 
-    task automatic new_transfer(bit write);
+    // Refused transfers use words 8 to 15, so that one reaching the core is seen there.
+    task automatic new_transfer(bit write, bit refused);
         transfer_t item;
         item.write = write;
-        item.addr = $urandom_range(0, 7);
+        item.refused = refused;
+        item.size = 2;
+        item.offset = 0;
+        if (refused && $urandom_range(1) == 0) begin
+            item.size = $urandom_range(0, 6);
+            item.size += (item.size >= 2);
+            item.offset = $urandom_range(0, 3);
+        end else if (refused) begin
+            item.offset = $urandom_range(1, 3);
+        end
+        item.addr = refused ? $urandom_range(8, 15) : $urandom_range(0, 7);
         item.tag = write ? next_tag : 0;
         item.taken = -1;
         item.ended = -1;
@@ -244,6 +275,7 @@ module bus_flush_tb;
 
             // What the edge did
             if (reset_sampled) begin
+                rdata_cleared = 1'b0;
                 if (data_item >= 0) begin
                     transfers[data_item].outcome = ABORTED;
                 end
@@ -256,26 +288,46 @@ module bus_flush_tb;
                     bus_resets.push_back(edge_time);
                     last_bus_reset = edge_time;
                 end
-            end else if (ready_seen) begin
-                if (data_item >= 0) begin
-                    transfers[data_item].ended = edge_time;
-                    transfers[data_item].outcome = resp_seen ? ERROR : OKAY;
-                    transfers[data_item].rdata = rdata_seen;
-                end
-                data_item = address_item;
-                address_item = -1;
-                if (data_item >= 0) begin
-                    transfers[data_item].taken = edge_time;
-                end
-                waited = 0;
             end else begin
-                waited++;
-                if (waited > 3000) begin
-                    fail("a transfer hangs for 3000 hclk cycles");
-                    $finish;
+                check_cycle();
+                if (ready_seen) begin
+                    if (address_item >= 0 && transfers[address_item].refused) begin
+                        count_refused_take();
+                    end
+                    if (data_item >= 0) begin
+                        transfers[data_item].ended = edge_time;
+                        transfers[data_item].outcome = resp_seen ? ERROR : OKAY;
+                        transfers[data_item].rdata = rdata_seen;
+                    end
+                    data_item = address_item;
+                    address_item = -1;
+                    if (data_item >= 0) begin
+                        transfers[data_item].taken = edge_time;
+                        if (transfers[data_item].refused && !transfers[data_item].write) begin
+                            rdata_cleared = 1'b1;
+                        end
+                    end
+                    data_cycles = 0;
+                    waited = 0;
+                end else begin
+                    waited++;
+                    if (waited > 3000) begin
+                        fail("a transfer hangs for 3000 hclk cycles");
+                        $finish;
+                    end
                 end
             end
             reset_sampled_before = reset_sampled;
+            core_up_rose = dut.core_up && !core_up_before;
+            core_up_before = dut.core_up;
+
+            // AHB-Lite lets the master drop the next transfer in the second cycle of an ERROR.
+            cancel = !reset_sampled && !ready_seen && resp_seen && address_item >= 0 && $urandom_range(3) == 0;
+            if (cancel) begin
+                transfers[address_item].outcome = CANCELLED;
+                address_item = -1;
+                cancelled++;
+            end
 
             // Bus reset for the next edge
             reset_next = 1'b0;
@@ -295,14 +347,17 @@ module bus_flush_tb;
             hresetn <= !reset_next;
 
             // Next address phase, always in the first cycle after a release
-            if (address_item < 0 && !reset_next && !quiet) begin
+            if (address_item < 0 && !reset_next && !quiet && !cancel) begin
                 if (reset_sampled || $urandom_range(99) < busy_percent) begin
-                    new_transfer($urandom_range(99) < 75);
+                    new_transfer($urandom_range(99) < 75,
+                                 $urandom_range(99) < ((reset_sampled || core_up_rose) ? 50 : refuse_percent));
                 end
             end
 
             htrans1 <= (address_item >= 0);
-            haddr <= (address_item >= 0) ? 32'(transfers[address_item].addr) << 2 : $urandom;
+            haddr <= (address_item >= 0) ? (32'(transfers[address_item].addr) << 2) | 32'(transfers[address_item].offset)
+                                         : $urandom;
+            hsize <= (address_item >= 0) ? 3'(transfers[address_item].size) : 3'($urandom);
             hwrite <= (address_item >= 0) ? transfers[address_item].write : $urandom_range(1);
             hwdata <= (data_item >= 0 && transfers[data_item].write) ? transfers[data_item].tag : $urandom;
             ready_seen = hreadyout;
@@ -310,6 +365,50 @@ module bus_flush_tb;
             rdata_seen = hrdata;
         end
     end
+
+    // Checks of the cycle that just ended
+    task automatic check_cycle();
+        if (data_item >= 0 && transfers[data_item].refused) begin
+            data_cycles++;
+            if (data_cycles == 1 && (ready_seen || !resp_seen)) begin
+                fail($sformatf("refused transfer %0d: hreadyout %b hresp %b in the first cycle of its response",
+                               data_item, ready_seen, resp_seen));
+            end
+            if (data_cycles == 2 && (!ready_seen || !resp_seen)) begin
+                fail($sformatf("refused transfer %0d: hreadyout %b hresp %b in the second cycle of its response",
+                               data_item, ready_seen, resp_seen));
+            end
+            if (!transfers[data_item].write && rdata_seen != 0) begin
+                fail($sformatf("refused read %0d: hrdata %h in its response", data_item, rdata_seen));
+            end
+        end
+        if (rdata_cleared && rdata_seen != 0
+            && !(data_item >= 0 && !transfers[data_item].write && !transfers[data_item].refused && ready_seen)) begin
+            fail($sformatf("hrdata %h after a refused read, with no read ended since", rdata_seen));
+        end
+        if (data_item >= 0 && !transfers[data_item].write && !transfers[data_item].refused && ready_seen) begin
+            rdata_cleared = 1'b0;
+        end
+        if (data_item < 0 && (!ready_seen || resp_seen)) begin
+            fail($sformatf("hreadyout %b hresp %b with no transfer in its data phase", ready_seen, resp_seen));
+        end
+    endtask
+
+    // What a refused transfer met when taken
+    task automatic count_refused_take();
+        if (data_item >= 0 && transfers[data_item].write && !transfers[data_item].refused && waited > 0 && !resp_seen) begin
+            refused_behind_full++;
+        end
+        if (data_item >= 0 && !transfers[data_item].write && !transfers[data_item].refused && !resp_seen) begin
+            refused_behind_read++;
+        end
+        if (reset_sampled_before) begin
+            refused_after_bus_reset++;
+        end
+        if (core_up_rose) begin
+            refused_after_core_release++;
+        end
+    endtask
 
     // CORE RESETS
     function automatic int pulse_length();
@@ -394,6 +493,8 @@ module bus_flush_tb;
         int     okay_reads = 0;
         int     error_count = 0;
         int     lost = 0;
+        int     refused_count = 0;
+        int     refused_in_core_reset = 0;
         int     short_episodes = 0;
         int     flush_episodes = 0;
         int     last_tag = 0;
@@ -443,6 +544,16 @@ module bus_flush_tb;
             item = transfers[t];
             if (item.outcome == PENDING) begin
                 fail($sformatf("transfer %0d never ended", t));
+            end
+            if (item.refused) begin
+                if (item.outcome == OKAY) begin
+                    fail($sformatf("refused transfer %0d (hsize %0d, offset %0d) ended with OKAY", t, item.size, item.offset));
+                end
+                if (item.outcome == ERROR) begin
+                    refused_count++;
+                    refused_in_core_reset += core_reset_between(item.taken, item.taken + 1);
+                end
+                continue;
             end
             if (item.outcome == ERROR) begin
                 bit allowed;
@@ -514,6 +625,9 @@ module bus_flush_tb;
         // fall while the core was in reset, and the latest ERROR address phase after
         // the core left reset
         foreach (transfers[t]) begin
+            if (transfers[t].refused) begin
+                continue;
+            end
             foreach (episodes[e]) begin
                 if (transfers[t].outcome == OKAY && transfers[t].taken >= episodes[e].first
                     && transfers[t].taken <= episodes[e].last) begin
@@ -540,6 +654,9 @@ module bus_flush_tb;
         $display("RESULT errors=%0d core_resets=%0d shorter_than_hclk=%0d during_bus_flush=%0d bus_resets=%0d okay_writes=%0d applied=%0d lost=%0d okay_reads=%0d error_responses=%0d okay_in_reset_after_fall=%0.2f error_after_leave=%0.2f",
                  errors, episodes.size(), short_episodes, flush_episodes, bus_resets.size(), okay_writes,
                  applied_tag.size(), lost, okay_reads, error_count, okay_in_reset, error_after);
+        $display("REFUSED total=%0d in_core_reset=%0d behind_full_queue=%0d behind_read=%0d first_after_bus_reset=%0d first_after_core_release=%0d cancelled_after_error=%0d",
+                 refused_count, refused_in_core_reset, refused_behind_full, refused_behind_read,
+                 refused_after_bus_reset, refused_after_core_release, cancelled);
     endtask
 
 endmodule
