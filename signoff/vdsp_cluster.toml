@@ -59,13 +59,13 @@ reason = "reserved bundle bits, which the interface specification declares ignor
 [[allow]]
 what = "unread_input"
 names = [
-    "haddr[0]", "haddr[1]", "haddr[11]", "haddr[12]", "haddr[13]", "haddr[14]",
+    "haddr[11]", "haddr[12]", "haddr[13]", "haddr[14]",
     "haddr[15]", "haddr[16]", "haddr[17]", "haddr[18]", "haddr[19]", "haddr[20]",
     "haddr[21]", "haddr[22]", "haddr[23]", "haddr[24]", "haddr[25]", "haddr[26]",
     "haddr[27]", "haddr[28]", "haddr[29]", "haddr[30]", "haddr[31]",
-    "hsize", "hburst", "hprot", "htrans[0]",
+    "hburst", "hprot", "htrans[0]",
 ]
-reason = "AHB-Lite fields that the slave does not decode: it takes word transfers only, ignores address bits above its 2 KB window and below the word, and needs only htrans[1] to tell NONSEQ and SEQ from IDLE and BUSY"
+reason = "AHB-Lite fields that the slave does not decode: it ignores address bits above its 2 KB window, serves bursts as single transfers, and needs only htrans[1] to tell NONSEQ and SEQ from IDLE and BUSY"
 
 # CROSSINGS
 [[crossing]]
