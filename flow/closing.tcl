@@ -117,6 +117,19 @@ proc check_vt_share {} {
     }
 }
 
+# SCAN-ENABLE TREE
+# The tree is built by location at placement with its own fan-out bound. The
+# repairs would take its buffers out on the functional netlist, where scan_en is
+# a constant, so they are held from every repair after placement.
+proc hold_scan_enable_tree {} {
+    set buffers [get_cells -quiet scan_enable_buffer_*]
+    if {[llength $buffers] == 0} {
+        fail "no scan-enable buffers to hold"
+    }
+    set_dont_touch $buffers
+    puts "scan enable: [llength $buffers] tree buffers held from repair"
+}
+
 # REPORTS
 proc report_stage {stage} {
     puts "$stage:"

@@ -6,6 +6,7 @@ read_corner_stage 4_1_cts
 set ::clock_tree_built 1
 read_constraints
 setup_layout_session
+hold_scan_enable_tree
 estimate_parasitics -placement
 
 # TREE

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] closing.tcl]
 
-read_corner_stage 5_3_trunks
+read_corner_stage 5_5_hold_shift
 set ::clock_tree_built 1
 read_constraints
 setup_layout_session

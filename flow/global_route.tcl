@@ -4,6 +4,7 @@ read_corner_stage 4_cts
 set ::clock_tree_built 1
 read_constraints
 setup_layout_session
+hold_scan_enable_tree
 hold_trunks_to_layers
 
 # GLOBAL ROUTE

@@ -7,7 +7,7 @@
 LAYOUT_COMMON := flow/settings.tcl flow/common.tcl tools/tools.mk
 LAYOUT_IMAGE  := $(BUILD)/$(TOP)_placed.png
 
-.PHONY: floorplan pdn place cts global-route detail-route trunk-repair final gds rule-report layout \
+.PHONY: floorplan pdn place cts global-route detail-route trunk-repair hold-repair final gds rule-report layout \
         layout-image routed-image check-floorplan handoff
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
@@ -90,10 +90,37 @@ $(STAMPS)/5_3_trunks: $(STAMPS)/5_2_route flow/trunk_eco.tcl $(TRUNK_LAYER_HOOK)
 $(LAYOUT_DIR)/5_3_trunks.odb: $(STAMPS)/5_3_trunks | $(LAYOUT_DIR)/5_2_route.odb
 	$(call run_stage,5_3_trunks,flow/trunk_eco.tcl)
 
-$(STAMPS)/6_final: $(STAMPS)/5_3_trunks flow/finish.tcl $(CLOSING_COMMON) FORCE
+# HOLD ON EXTRACTED WIRES
+# The last hold repair, on the routed design, in each mode in turn. The hook holds
+# the router's own repair command.
+export ROUTED_REPAIR_HOOK ?= tools/routed_repair.tcl
+ROUTED_REPAIR_COMMON := flow/routed_repair.tcl $(ROUTED_REPAIR_HOOK) $(TRUNK_LAYER_HOOK) $(SHIFT_SDC) $(CLOSING_COMMON)
+
+define run_routed_repair
+	@mkdir -p $(LAYOUT_DIR)
+	@rm -f $(LAYOUT_DIR)/$(3).odb $(LAYOUT_DIR)/$(3).def
+	ROUTED_REPAIR_MODE=$(1) ROUTED_REPAIR_FROM=$(2) ROUTED_REPAIR_STAGE=$(3) \
+	    $(PNR) flow/routed_repair.tcl > $(LAYOUT_DIR)/$(3).log 2>&1 || { tail -30 $(LAYOUT_DIR)/$(3).log; exit 1; }
+endef
+
+hold-repair: $(LAYOUT_DIR)/5_5_hold_shift.odb
+
+$(STAMPS)/5_4_hold_func: $(STAMPS)/5_3_trunks $(ROUTED_REPAIR_COMMON) FORCE
+	$(call content_stamp,$(PNR) func)
+
+$(LAYOUT_DIR)/5_4_hold_func.odb: $(STAMPS)/5_4_hold_func | $(LAYOUT_DIR)/5_3_trunks.odb
+	$(call run_routed_repair,func,5_3_trunks,5_4_hold_func)
+
+$(STAMPS)/5_5_hold_shift: $(STAMPS)/5_4_hold_func $(ROUTED_REPAIR_COMMON) FORCE
+	$(call content_stamp,$(PNR) shift)
+
+$(LAYOUT_DIR)/5_5_hold_shift.odb: $(STAMPS)/5_5_hold_shift | $(LAYOUT_DIR)/5_4_hold_func.odb
+	$(call run_routed_repair,shift,5_4_hold_func,5_5_hold_shift)
+
+$(STAMPS)/6_final: $(STAMPS)/5_5_hold_shift flow/finish.tcl $(CLOSING_COMMON) FORCE
 	$(call content_stamp,$(PNR))
 
-$(LAYOUT_DIR)/6_final.odb: $(STAMPS)/6_final | $(LAYOUT_DIR)/5_3_trunks.odb
+$(LAYOUT_DIR)/6_final.odb: $(STAMPS)/6_final | $(LAYOUT_DIR)/5_5_hold_shift.odb
 	$(call run_stage,6_final,flow/finish.tcl)
 
 # GDS

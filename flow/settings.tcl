@@ -113,8 +113,16 @@ set trunk_detour_margin 0.15              ;# um of M2 to M5 blocked around a tru
 
 # TIMING REPAIR
 set setup_margin       10                 ;# ps
-set hold_margin        24                 ;# ps, sign-off extraction reads about 9 ps less hold than the estimate
-set crossing_hold_margin 12               ;# ps more on shift-mode hclk-to-clk paths, which span two trees that routing moves apart
+# Hold is repaired before routing on estimated wires, and last on the routed
+# design on extracted ones. On release 1.1's final database the placement
+# estimate read hold slack above sign-off's by 0.7 ps at the median endpoint and
+# by 9 ps at the 95th percentile, and the layout's own extraction by 1.9 ps at
+# the 95th percentile of the endpoints within 30 ps (runs/r11_hold_analysis.rst).
+# The 24 ps margin of release 1.1 padded 5,999 of the 6,338 scan-input hold
+# cells' paths that sign-off passes without them.
+set hold_margin        5                  ;# ps, before routing; the few ends that the estimate flatters more are left to the routed repair
+set crossing_hold_margin 0                ;# ps more on shift-mode hclk-to-clk paths; the routed repair times their trees as routed
+set routed_hold_margin 2                  ;# ps, on extracted wires, the 95th percentile of the extraction's residual
 set slvt_pattern       *_ASAP7_75t_SL
 set slvt_share_limit   0.28
 

@@ -7,6 +7,7 @@ read_corner_stage 4_2_repair
 set ::clock_tree_built 1
 read_constraints $::env(SHIFT_SDC)
 setup_layout_session
+hold_scan_enable_tree
 estimate_parasitics -placement
 report_stage "4_cts shift mode before repair"
 
