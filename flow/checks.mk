@@ -3,7 +3,7 @@
 # A missing database is a failure.
 include tools/sim.mk
 
-.PHONY: checks check-scan check-reset check-targets
+.PHONY: checks check-scan check-reset check-targets check-floorplan-final check-cell-growth
 
 CHECK_DIR := $(BUILD)/checks
 
@@ -20,7 +20,7 @@ BENCH_CELLS  := $(sort $(wildcard tb/cells/*.sv))
 SRAM_MODEL   := tb/cells/fakeram7_256x32.sv
 
 # Steps in order; every check runs, and the call fails if any failed.
-CHECKS := check-scan check-reset check-targets
+CHECKS := check-scan check-reset check-targets check-floorplan-final check-cell-growth
 
 checks:
 	@failed=""; \
@@ -64,3 +64,21 @@ check-targets:
 	    --pnr '$(PNR)' --script scripts/targets.tcl --liberty $(SLOW_LIBS) --sdc $(FUNC_SDC) \
 	    --platform $(PLATFORM_DIR) --netlist $(SYNTH_NETLIST) --table $(CHECK_DIR)/targets/table.txt \
 	    $(if $(CHECK_SPEF),--spef $(CHECK_SPEF))
+
+# FLOORPLAN AND SCAN ON THE FINAL DATABASE
+# The placement's floorplan and scan targets held again once every repair has
+# run: the chains, and the scan-enable tree's fan-out bound.
+check-floorplan-final:
+	@test -f $(LAYOUT_DIR)/$(FINAL_STAGE).def || { echo "floorplan check: FAIL, no final database at $(LAYOUT_DIR)/$(FINAL_STAGE).def"; exit 1; }
+	$(PYTHON) scripts/check_floorplan.py --final --platform $(PLATFORM_DIR) --settings flow/settings.tcl $(LAYOUT_DIR)/$(FINAL_STAGE).def
+
+# HOLD-REPAIR CELLS
+# Release 1.2's bound on the cells that the hold repair adds, as make cell-growth
+# counts them: half of release 1.1's 8,265.
+HOLD_REPAIR_LIMIT := 4100
+
+check-cell-growth:
+	@test -f $(LAYOUT_DIR)/$(FINAL_STAGE).def || { echo "cell growth: FAIL, no final database at $(LAYOUT_DIR)/$(FINAL_STAGE).def"; exit 1; }
+	@mkdir -p $(CHECK_DIR)
+	$(PYTHON) scripts/cell_growth.py --synth $(SYNTH_NETLIST) --final $(LAYOUT_DIR)/$(FINAL_STAGE).def \
+	    --out $(CHECK_DIR)/cell_growth.rst --hold-limit $(HOLD_REPAIR_LIMIT)

@@ -113,6 +113,7 @@ def main():
     parser.add_argument("--synth", required=True)
     parser.add_argument("--final", required=True)
     parser.add_argument("--out")
+    parser.add_argument("--hold-limit", type=int, help="fails if the hold repair added more cells than this")
     args = parser.parse_args()
 
     if not args.synth.endswith(".v"):
@@ -198,6 +199,14 @@ def main():
         Path(args.out).write_text(text)
     else:
         sys.stdout.write(text)
+
+    # HOLD-REPAIR TARGET
+    if args.hold_limit is not None:
+        hold = added["Hold repair"]
+        verdict = "PASS" if hold <= args.hold_limit else "FAIL"
+        print(f"hold repair: {hold:,} cells added, at most {args.hold_limit:,}: {verdict}")
+        if verdict == "FAIL":
+            sys.exit(1)
 
 
 if __name__ == "__main__":

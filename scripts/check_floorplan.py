@@ -133,7 +133,7 @@ def padded(master, settings, macros):
     return any(fnmatch.fnmatchcase(master, pattern) for pattern in settings["padding_patterns"])
 
 
-def check(design, settings, macros):
+def check(design, settings, macros, final=False):
     faults = []
     die_w, die_h = design.die[2], design.die[3]
     keepout = [float(v) for v in settings["keepout"]]
@@ -156,7 +156,9 @@ def check(design, settings, macros):
     utilization = 100.0 * cell_area / core_area
     target = 100.0 * float(settings["target_utilization"])
     print(f"utilization: {utilization:.1f}% of the core, {100.0 * (cell_area + padding_area) / core_area:.1f}% with padding")
-    if abs(utilization - target) > UTILIZATION_TOLERANCE:
+    if final:
+        print("utilization: not judged on a final database, only at placement")
+    elif abs(utilization - target) > UTILIZATION_TOLERANCE:
         faults.append(f"utilization {utilization:.1f}% is not within {UTILIZATION_TOLERANCE} points of {target:.0f}%")
     aspect = die_w / die_h
     if abs(aspect - float(settings["aspect_ratio"])) > 0.02:
@@ -269,22 +271,29 @@ def check_chains(design, settings):
     lengths = []
     chained = set()
     def next_scan_pin(net, k):
-        # the one scan input that a net reaches, through buffers that the repairs may add
-        found, frontier = [], [net]
-        for _ in range(6):
+        # The one scan input that a net reaches, through the buffers and inverter
+        # pairs that the repairs may add: only a load behind an even count of
+        # inverters counts.
+        found, frontier = [], [(net, 0)]
+        for _ in range(64):
             following = []
-            for current in frontier:
+            for current, inverted in frontier:
                 for component, pin in loads[current]:
+                    master = masters.get(component, "")
                     if component == "PIN":
-                        if pin == f"scan_out[{k}]":
+                        if pin == f"scan_out[{k}]" and not inverted:
                             found.append((component, pin))
-                    elif pin == "SI" and SCAN_FLOP.match(masters[component]):
-                        found.append((component, pin))
-                    elif pin == "D" and masters[component].startswith("DLL"):
-                        found.append((component, pin))
-                    elif pin == "A" and masters[component].startswith(("BUF", "HB")):
-                        following.append(pin_net.get((component, "Y")))
-            frontier = [n for n in following if n]
+                    elif pin == "SI" and SCAN_FLOP.match(master):
+                        if not inverted:
+                            found.append((component, pin))
+                    elif pin == "D" and master.startswith("DLL"):
+                        if not inverted:
+                            found.append((component, pin))
+                    elif pin == "A" and master.startswith(("BUF", "HB")):
+                        following.append((pin_net.get((component, "Y")), inverted))
+                    elif pin == "A" and master.startswith("INV"):
+                        following.append((pin_net.get((component, "Y")), 1 - inverted))
+            frontier = [(n, i) for n, i in following if n]
         return found[0] if len(found) == 1 else None
 
     for k in range(int(settings["scan_chains"])):
@@ -324,10 +333,47 @@ def check_chains(design, settings):
     return faults
 
 
+def check_scan_enable(design, settings):
+    # Every net of the scan-enable tree, from the port through its buffers, drives
+    # at most scan_enable_fanout loads.
+    limit = int(settings["scan_enable_fanout"])
+    masters = {name: master for name, (master, _) in design.components.items()}
+    pin_net = {}
+    for net, terminals in design.nets.items():
+        for component, pin in terminals:
+            pin_net[(component, pin)] = net
+    root = pin_net.get(("PIN", "scan_en"))
+    if root is None:
+        return ["no net on the scan_en port"]
+    faults, nets, flops, widest = [], 0, 0, 0
+    queue = [root]
+    while queue:
+        net = queue.pop()
+        nets += 1
+        loads = [(c, p) for c, p in design.nets[net] if not (c == "PIN" and p == "scan_en") and p not in ("Y", "QN", "Q")]
+        widest = max(widest, len(loads))
+        if len(loads) > limit:
+            faults.append(f"scan-enable net {net} drives {len(loads)} loads, over the bound of {limit}")
+        for component, pin in loads:
+            master = masters.get(component, "")
+            if pin == "A" and master.startswith(("BUF", "HB", "INV")):
+                following = pin_net.get((component, "Y"))
+                if following:
+                    queue.append(following)
+            elif pin == "SE" and SCAN_FLOP.match(master):
+                flops += 1
+    print(f"scan enable: {nets} nets reach {flops} scan flops, at most {widest} loads a net (bound {limit})")
+    scan_flops = sum(1 for m in masters.values() if SCAN_FLOP.match(m))
+    if flops != scan_flops:
+        faults.append(f"the scan-enable tree reaches {flops} of {scan_flops} scan flops")
+    return faults
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed DEF to the floorplan and scan targets of the layout settings.")
     parser.add_argument("def_file")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--final", action="store_true", help="a final database: utilization is judged only at placement")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
     args = parser.parse_args()
     macros = read_lefs(args.platform)
@@ -335,7 +381,8 @@ def main():
         print(f"FAIL: no LEF views under {args.platform}")
         return 1
     design = Design(args.def_file)
-    faults = check(design, read_settings(args.settings), macros)
+    settings = read_settings(args.settings)
+    faults = check(design, settings, macros, final=args.final) + check_scan_enable(design, settings)
     for fault in faults[:50]:
         print(f"FAIL: {fault}")
     if len(faults) > 50:

@@ -29,7 +29,7 @@ def layout(mutation=None):
     keepout = 24.0
     scale = 1.2 if mutation == "outline" else 1.0
     die_w, die_h = die_w * scale, die_h * scale
-    components, pins, nets, blockages, rows = [], [], [], [], []
+    components, pins, nets, blockages, rows, flops = [], [], [], [], [], []
 
     # rows, cut back east of the keep-out
     y = margin
@@ -61,11 +61,30 @@ def layout(mutation=None):
                 name = f"u_unit_{k}.u_sync.u_first"
             components.append((name, FLOP, 10.0 + index * 10.0, 30.0 + k * 7.0, "N", "PLACED"))
             nets[-1].append((name, "SI"))
+            flops.append(name)
             nets.append([f"{name}_qn", (name, "QN")])
+            # a repair's inverter pair on one link of chain 1, or a lone inverter
+            if k == 1 and index == 1:
+                pair = ["a"] if mutation == "chain_inverter" else ["a", "b"]
+                for tag in pair:
+                    inverter = f"u_unit_{k}.rebuffer_{tag}"
+                    components.append((inverter, "INVx1_ASAP7_75t_R", 15.0 + index * 10.0, 30.0 + k * 7.0, "N", "PLACED"))
+                    nets[-1].append((inverter, "A"))
+                    nets.append([f"{inverter}_y", (inverter, "Y")])
         buffer = f"scan_out_buffer_{k}"
         components.append((buffer, "BUFx2_ASAP7_75t_R", 110.0, 30.0 + k * 7.0, "N", "PLACED"))
         nets[-1].append((buffer, "A"))
         nets.append([f"scan_out[{k}]", (buffer, "Y"), ("PIN", f"scan_out[{k}]")])
+
+    # scan-enable tree: two buffers of 16 flops each, or one of all 32
+    groups = [flops] if mutation == "scan_enable_fanout" else [flops[:len(flops) // 2], flops[len(flops) // 2:]]
+    root = ["scan_en", ("PIN", "scan_en")]
+    for index, group in enumerate(groups):
+        buffer = f"scan_enable_buffer_0_{index}"
+        components.append((buffer, "BUFx4f_ASAP7_75t_R", 60.0, 20.0 + index * 30.0, "N", "PLACED"))
+        root.append((buffer, "A"))
+        nets.append([f"scan_enable_0_{index}", (buffer, "Y")] + [(flop, "SE") for flop in group])
+    nets.append(root)
 
     # standard cells that bring the floorplan to the target utilization
     filler_area = 0.44 * (die_w - 2 * margin) * (die_h - 2 * margin) / scale ** 2 - 11 * SRAM[0] * SRAM[1]
@@ -166,6 +185,8 @@ def test_good_layout_passes(tmp_path):
     ("outline", "utilization"),
     ("outline_grid", "is not a whole number of 0.32 um reserved-track pitches"),
     ("track_offset", "reserved tracks on M6 are off the pattern"),
+    ("scan_enable_fanout", "drives 32 loads, over the bound of 24"),
+    ("chain_inverter", "scan chain 1 does not run from scan_in[1] to scan_out[1]"),
 ])
 def test_broken_layout_fails(tmp_path, mutation, message):
     status, output = run_check(tmp_path, mutation)
