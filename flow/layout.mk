@@ -260,3 +260,45 @@ cell-growth:
 	@test -f $(LAYOUT_DIR)/6_final.def || { echo "cell-growth: no final database at $(LAYOUT_DIR)/6_final.def"; exit 1; }
 	$(PYTHON) scripts/cell_growth.py --synth $(SYNTH_NETLIST) --final $(LAYOUT_DIR)/6_final.def --out $(BUILD)/cell_growth.rst
 	@cat $(BUILD)/cell_growth.rst
+
+# HOLD ANALYSIS
+# The hold-repair cells by the path that each delays, the endpoints' hold slack on
+# the placement estimate and on the layout's own extraction against sign-off's, and
+# the timing-repair buffers by the setup slack through them. HOLD_SPEF_DIR holds a
+# sign-off run's FF.spef and SS.spef of the same database.
+HOLD_DB       ?= $(LAYOUT_DIR)/$(FINAL_STAGE).odb
+HOLD_SPEF_DIR ?= $(BUILD)/signoff/$(TOP)/parasitics
+HOLD_DIR      ?= $(BUILD)/hold_analysis
+HOLD_SESSION   = HA_DB=$(HOLD_DB) HA_OUT=$(HOLD_DIR)/$(1) HA_SDC=$(2) HA_CORNER=$(3) $(4) \
+                 $(firstword $(PNR)) $(wordlist 2,4,$(PNR)) -threads 2 scripts/hold_analysis.tcl > $(HOLD_DIR)/$(1).log 2>&1
+
+.PHONY: hold-analysis
+
+hold-analysis:
+	@for file in $(HOLD_DB) $(HOLD_SPEF_DIR)/FF.spef $(HOLD_SPEF_DIR)/SS.spef; do \
+	    test -f $$file || { echo "hold-analysis: $$file is missing"; exit 1; }; done
+	@rm -rf $(HOLD_DIR)
+	@mkdir -p $(HOLD_DIR)
+	@status=0; \
+	$(call HOLD_SESSION,func_ff,$(FUNC_SDC),fast,HA_SPEF=$(HOLD_SPEF_DIR)/FF.spef) & p1=$$!; \
+	$(call HOLD_SESSION,shift_ff,$(SHIFT_SDC),fast,HA_SPEF=$(HOLD_SPEF_DIR)/FF.spef) & p2=$$!; \
+	$(call HOLD_SESSION,func_ff_estimate,$(FUNC_SDC),fast,) & p3=$$!; \
+	$(call HOLD_SESSION,func_ff_extracted,$(FUNC_SDC),fast,HA_EXTRACT=1) & p4=$$!; \
+	$(call HOLD_SESSION,func_ss,$(FUNC_SDC),slow,HA_SPEF=$(HOLD_SPEF_DIR)/SS.spef HA_BUFFER_PATTERN='rebuffer*') & p5=$$!; \
+	for job in $$p1 $$p2 $$p3 $$p4 $$p5; do wait $$job || status=1; done; \
+	if [ $$status -ne 0 ]; then tail -5 $(HOLD_DIR)/*.log; echo "hold-analysis: a session failed"; exit 1; fi
+	@grep -h "hold_analysis:" $(HOLD_DIR)/*.log
+	$(PYTHON) scripts/hold_report.py --func $(HOLD_DIR)/func_ff --shift $(HOLD_DIR)/shift_ff \
+	    --estimate $(HOLD_DIR)/func_ff_estimate --extracted $(HOLD_DIR)/func_ff_extracted \
+	    --buffers $(HOLD_DIR)/func_ss.buffers.tsv --out $(HOLD_DIR)/hold_analysis.rst
+	@echo "hold-analysis: tables in $(HOLD_DIR)/hold_analysis.rst"
+
+# POWER BY GROUP
+# A sign-off run's power by group of instances. POWER_RUN names the run's folder.
+POWER_RUN ?= $(BUILD)/signoff/$(TOP)
+
+.PHONY: power-groups
+
+power-groups:
+	$(PYTHON) scripts/power_groups.py $(POWER_RUN) --limits signoff/$(TOP).limits.toml --out $(POWER_RUN)/power_groups.rst
+	@cat $(POWER_RUN)/power_groups.rst
