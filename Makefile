@@ -97,6 +97,7 @@ export PLATFORM_DIR
 -include flow/layout.mk
 -include flow/checks.mk
 -include flow/eco.mk
+-include flow/bench_extra.mk
 
 PLACED_STAGE ?= 3_place
 PLACED_DEF   ?= $(LAYOUT_DIR)/$(PLACED_STAGE).def
@@ -232,7 +233,7 @@ tests:
 
 # CI
 # Steps in order; the first failure ends the run, and steps after it count as failed.
-CI_STEPS := check-tools tests bench bench-bus bench-lanes3 flow lec early check-floorplan check-scan check-reset
+CI_STEPS := check-tools tests bench bench-bus bench-lanes3 bench-answer bench-answer-mutant flow lec early check-floorplan check-scan check-reset
 
 ci-steps:
 	@echo $(CI_STEPS)

@@ -1,0 +1,115 @@
+# ANSWER CROSSING AT POWER-UP
+# tb/answer_reset drives the cluster from both resets at power-up, released in either
+# order, with bus transfers from the first cycle after the bus release. Four-state runs
+# start every flop unknown. Two-state runs start them at random and use the bus port
+# bench's synchronizer, whose first stage resolves at random near an edge. Every run
+# prints a result line; a run without one, with a simulator error or past the time-out
+# fails. bench-answer-mutant builds the same runs on a copy of the RTL in which only the
+# answer crossing carries mutant 111, and passes only if the bench fails on it.
+ifndef SIM_FOUR_STATE
+include tools/sim.mk
+endif
+
+.PHONY: bench-answer bench-answer-mutant
+
+ANSWER_DIR        := $(BUILD)/bench_answer
+ANSWER_MUTANT_DIR := $(BUILD)/bench_answer_mutant
+ANSWER_SEEDS      ?= 40
+ANSWER_TIMEOUT    ?= 120
+ANSWER_TOP        := answer_reset_tb
+ANSWER_TB         := tb/answer_reset/answer_reset_tb.sv
+ANSWER_CELLS      := $(sort $(wildcard tb/cells/*.sv))
+ANSWER_SYNC_MODEL := tb/bus_port/sync_cell_metastable.sv
+
+# Each four-state run is held to the simulator's own thread count, so this many run
+# side by side within THREADS.
+ANSWER_PARALLEL   := $(shell echo $$(( $(THREADS) / $(SIM_CHECK_THREADS) > 0 ? $(THREADS) / $(SIM_CHECK_THREADS) : 1 )))
+
+# $(1) folder, $(2) RTL files. Writes $(1)/four_state/seed_N/run.log and
+# $(1)/two_state/seed_N.log, each ending with the line "exit STATUS".
+define answer_runs
+	@rm -rf $(1)/four_state $(1)/two_state
+	@mkdir -p $(1)/four_state $(1)/two_state
+	@for define in $(RTL_DEFINES); do echo "\`define $${define%%=*} $$(echo $$define | sed -n 's/^[^=]*=//p')"; done \
+	    > $(1)/four_state/defines.svh
+	@for file in $(abspath $(1)/four_state/defines.svh $(ANSWER_CELLS) $(2) $(ANSWER_TB)); do echo $$file; done \
+	    > $(1)/four_state/files.f
+	@seq 1 $(ANSWER_SEEDS) | xargs -P $(ANSWER_PARALLEL) -I{} sh -c \
+	    'mkdir -p $(1)/four_state/seed_{} && cd $(1)/four_state/seed_{} && \
+	     timeout $(ANSWER_TIMEOUT) $(subst {files},$(abspath $(1)/four_state/files.f),$(subst {top},$(ANSWER_TOP),$(SIM_FOUR_STATE))) +seed={} \
+	     > run.log 2>&1; echo "exit $$?" >> run.log'
+	@timeout 600 verilator --binary --timing -j $(THREADS) --build-jobs $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	    --x-initial unique --x-assign unique $(addprefix +define+,$(RTL_DEFINES)) +define+SYNTHESIS \
+	    --top-module $(ANSWER_TOP) -Mdir $(1)/two_state/obj -o bench \
+	    $(ANSWER_CELLS) $(ANSWER_SYNC_MODEL) $(filter-out %/sync_cell.sv,$(2)) $(ANSWER_TB) \
+	    > $(1)/two_state/build.log 2>&1 || \
+	    { tail -20 $(1)/two_state/build.log; echo "$@: FAIL, the two-state bench did not build"; exit 1; }
+	@seq 1 $(ANSWER_SEEDS) | xargs -P $(THREADS) -I{} sh -c \
+	    'timeout $(ANSWER_TIMEOUT) $(1)/two_state/obj/bench +seed={} +verilator+seed+{} +verilator+rand+reset+2 \
+	     > $(1)/two_state/seed_{}.log 2>&1; echo "exit $$?" >> $(1)/two_state/seed_{}.log'
+endef
+
+# $(1) folder. Prints one line per simulation kind: passed, failed (a result line with
+# errors) and broken (no result line, or a simulator error or time-out), and the first
+# failure of up to three runs.
+define answer_counts
+	@for kind in four_state two_state; do \
+	    passed=0; failed=0; broken=0; shown=0; \
+	    for log in $$(ls $(1)/$$kind/seed_*.log $(1)/$$kind/seed_*/run.log 2>/dev/null); do \
+	        if grep -q '^RESULT errors=0 ' $$log && grep -qx 'exit 0' $$log; then \
+	            passed=$$((passed + 1)); \
+	        elif grep -q '^RESULT errors=[1-9]' $$log && grep -qx 'exit 0' $$log; then \
+	            failed=$$((failed + 1)); \
+	            if [ $$shown -lt 3 ]; then echo "  $$log: $$(grep -m1 '^FAIL' $$log)"; shown=$$((shown + 1)); fi; \
+	        else \
+	            broken=$$((broken + 1)); \
+	            echo "  $$log: no result line ($$(grep -m1 -E '%Error|rror|^exit' $$log))"; \
+	        fi; \
+	    done; \
+	    echo "$$kind $$passed $$failed $$broken"; \
+	done > $(1)/counts.txt.new 2>&1
+	@grep '^  ' $(1)/counts.txt.new || true
+	@grep -v '^  ' $(1)/counts.txt.new > $(1)/counts.txt
+	@rm -f $(1)/counts.txt.new
+endef
+
+bench-answer:
+	@rm -rf $(ANSWER_DIR)
+	@mkdir -p $(ANSWER_DIR)
+	$(call answer_runs,$(ANSWER_DIR),$(RTL_FILES))
+	$(call answer_counts,$(ANSWER_DIR))
+	@while read -r kind passed failed broken; do \
+	    echo "bench-answer: $$kind $$passed of $$((passed + failed + broken)) seeds passed, $$failed failed, $$broken without a result"; \
+	done < $(ANSWER_DIR)/counts.txt
+	@bad=$$(awk '{ bad += $$3 + $$4; runs += $$2 + $$3 + $$4 } END { print (runs == 2 * $(ANSWER_SEEDS)) ? bad : -1 }' $(ANSWER_DIR)/counts.txt); \
+	    if [ "$$bad" = "0" ]; then echo "bench-answer: PASS"; else echo "bench-answer: FAIL"; exit 1; fi
+
+# MUTANT 111
+# The answer crossing gets its own copy of the crossing module with the read-side
+# reset term of both_reset_write inverted. The request crossing keeps the original.
+ANSWER_MUTANT_RTL := $(ANSWER_MUTANT_DIR)/rtl
+
+bench-answer-mutant:
+	@rm -rf $(ANSWER_MUTANT_DIR)
+	@mkdir -p $(ANSWER_MUTANT_RTL)
+	@cp $(RTL_FILES) $(ANSWER_MUTANT_RTL)/
+	@sed -e 's/^module cdc_fifo #(/module cdc_fifo_answer #(/' \
+	    -e 's/assign both_reset_write = ~wr_rst_n & ~read_reset_sync;/assign both_reset_write = ~wr_rst_n \& read_reset_sync;/' \
+	    rtl/cdc_fifo.sv > $(ANSWER_MUTANT_RTL)/cdc_fifo_answer.sv
+	@tac rtl/ahb_port.sv | sed '/) u_answer_fifo (/,/cdc_fifo #(/ s/cdc_fifo #(/cdc_fifo_answer #(/' | tac \
+	    > $(ANSWER_MUTANT_RTL)/ahb_port.sv
+	@test $$(grep -c '^module cdc_fifo_answer #(' $(ANSWER_MUTANT_RTL)/cdc_fifo_answer.sv) -eq 1 && \
+	    test $$(grep -c 'assign both_reset_write = ~wr_rst_n & read_reset_sync;' $(ANSWER_MUTANT_RTL)/cdc_fifo_answer.sv) -eq 1 && \
+	    test $$(grep -c 'cdc_fifo_answer #(' $(ANSWER_MUTANT_RTL)/ahb_port.sv) -eq 1 && \
+	    test $$(grep -c 'cdc_fifo #(' $(ANSWER_MUTANT_RTL)/ahb_port.sv) -eq 1 || \
+	    { echo "bench-answer-mutant: FAIL, the mutant could not be made from rtl/"; exit 1; }
+	@diff rtl/ahb_port.sv $(ANSWER_MUTANT_RTL)/ahb_port.sv; diff rtl/cdc_fifo.sv $(ANSWER_MUTANT_RTL)/cdc_fifo_answer.sv; true
+	$(call answer_runs,$(ANSWER_MUTANT_DIR),$(patsubst rtl/%,$(ANSWER_MUTANT_RTL)/%,$(RTL_FILES)) $(ANSWER_MUTANT_RTL)/cdc_fifo_answer.sv)
+	$(call answer_counts,$(ANSWER_MUTANT_DIR))
+	@while read -r kind passed failed broken; do \
+	    echo "bench-answer-mutant: $$kind caught mutant 111 in $$failed of $$((passed + failed + broken)) seeds, $$broken without a result"; \
+	done < $(ANSWER_MUTANT_DIR)/counts.txt
+	@verdict=$$(awk '{ caught += $$3; broken += $$4; runs += $$2 + $$3 + $$4 } \
+	    END { print (runs == 2 * $(ANSWER_SEEDS) && broken == 0 && caught > 0) ? "PASS" : "FAIL" }' $(ANSWER_MUTANT_DIR)/counts.txt); \
+	    if [ "$$verdict" = "PASS" ]; then echo "bench-answer-mutant: PASS, the bench fails on mutant 111"; \
+	    else echo "bench-answer-mutant: FAIL, the bench did not fail cleanly on mutant 111"; exit 1; fi
