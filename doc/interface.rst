@@ -656,9 +656,11 @@ field. A refused transfer gets the ERROR response: in the first cycle of its
 data phase ``hreadyout`` is low and ``hresp`` high, in the second both are
 high, and the next transfer can be taken at the end of the second cycle. A
 refused write is not queued and changes nothing in the core. A refused read is
-not sent to the core, and ``hrdata`` is zero in both cycles of its response
-(it stays zero until a later read completes). A refused write leaves ``hrdata``
-as it was. IDLE and BUSY transfers, and any transfer with ``hsel`` low, are
+not sent to the core, and ``hrdata`` is zero in both cycles of its response.
+It stays zero until a later read completes with OKAY: a read that ends with
+ERROR after it, whether refused too or taken in a core reset's window, keeps
+``hrdata`` at zero, since only a read answered by the core loads it. A refused
+write leaves ``hrdata`` as it was. IDLE and BUSY transfers, and any transfer with ``hsel`` low, are
 never refused; IDLE and BUSY get the usual zero-wait OKAY. An address phase
 that is extended while ``hready`` is low is judged at the edge at which
 ``hready`` is high and the transfer is taken.
