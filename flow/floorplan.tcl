@@ -175,32 +175,64 @@ tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_di
     -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width $row_min_width
 
 # PINS
-set pin_lx [expr {$keep_ux + $pin_corner_clearance}]
-set pin_ly [expr {$keep_uy + $pin_corner_clearance}]
-set bank_top [expr {$bank_y + $sram_height + $pin_corner_clearance}]
-set_io_pin_constraint -pin_names [get_ports $north_pins] \
-    -region top:[expr {$pin_corner_clearance}]-[expr {$die_width - $pin_corner_clearance}]
-set_io_pin_constraint -pin_names [get_ports $west_pins] \
-    -region left:${pin_ly}-[expr {$die_height - $pin_corner_clearance}]
-set_io_pin_constraint -pin_names [get_ports $east_pins] \
-    -region right:${bank_top}-[expr {$die_height - $pin_corner_clearance}]
+# A drop-in release takes the chip's pins as they were (pin_placement), each on
+# its layer, shape and place; the pin placer is for a new outline only.
+if {$pin_placement ne ""} {
+    source $pin_placement
+    set misplaced 0
+    set listed 0
+    set stream [open $pin_placement]
+    while {[gets $stream line] >= 0} {
+        if {![regexp {^place_pin -pin_name \{(\S+)\} -layer \S+ -location \{(\S+) (\S+)\}} $line -> name x y]} {
+            continue
+        }
+        incr listed
+        set bterm [[block] findBTerm $name]
+        if {$bterm eq "NULL"} {
+            fail "pin $name of $pin_placement is no port of the design"
+        }
+        set box [$bterm getBBox]
+        set at_x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set at_y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        if {abs($at_x - $x) > 0.0005 || abs($at_y - $y) > 0.0005} {
+            puts "pin $name is at $at_x $at_y, not $x $y"
+            incr misplaced
+        }
+    }
+    close $stream
+    set signal_ports [llength [lsearch -all -not -regexp [lmap bterm [[block] getBTerms] {$bterm getSigType}] {POWER|GROUND}]]
+    if {$misplaced > 0 || $signal_ports != $listed || $listed != $frozen_pin_count} {
+        fail "$misplaced pins off their places; $signal_ports signal ports, $listed pins listed of $frozen_pin_count"
+    }
+    puts "pins: $frozen_pin_count placed as listed in $pin_placement"
+} else {
+    set pin_lx [expr {$keep_ux + $pin_corner_clearance}]
+    set pin_ly [expr {$keep_uy + $pin_corner_clearance}]
+    set bank_top [expr {$bank_y + $sram_height + $pin_corner_clearance}]
+    set_io_pin_constraint -pin_names [get_ports $north_pins] \
+        -region top:[expr {$pin_corner_clearance}]-[expr {$die_width - $pin_corner_clearance}]
+    set_io_pin_constraint -pin_names [get_ports $west_pins] \
+        -region left:${pin_ly}-[expr {$die_height - $pin_corner_clearance}]
+    set_io_pin_constraint -pin_names [get_ports $east_pins] \
+        -region right:${bank_top}-[expr {$die_height - $pin_corner_clearance}]
 
-# The clock root sits in the middle of the north edge.
-place_pin -pin_name clk -layer $vertical_pin_layer \
-    -location [list [expr {$die_width / 2.0}] $die_height] -force_to_die_boundary
+    # The clock root sits in the middle of the north edge.
+    place_pin -pin_name clk -layer $vertical_pin_layer \
+        -location [list [expr {$die_width / 2.0}] $die_height] -force_to_die_boundary
 
-# Scan ports sit at the heights of the chains' bands, south to north.
-set west_span [expr {$die_height - $pin_corner_clearance - $pin_ly}]
-set east_span [expr {$die_height - $pin_corner_clearance - $bank_top}]
-for {set k 0} {$k < $scan_chains} {incr k} {
-    place_pin -pin_name scan_in\[$k\] -layer $horizontal_pin_layer -force_to_die_boundary \
-        -location [list 0 [expr {$pin_ly + ($k + 0.5) * $west_span / $scan_chains}]]
-    place_pin -pin_name scan_out\[$k\] -layer $horizontal_pin_layer -force_to_die_boundary \
-        -location [list $die_width [expr {$bank_top + ($k + 0.5) * $east_span / $scan_chains}]]
+    # Scan ports sit at the heights of the chains' bands, south to north.
+    set west_span [expr {$die_height - $pin_corner_clearance - $pin_ly}]
+    set east_span [expr {$die_height - $pin_corner_clearance - $bank_top}]
+    for {set k 0} {$k < $scan_chains} {incr k} {
+        place_pin -pin_name scan_in\[$k\] -layer $horizontal_pin_layer -force_to_die_boundary \
+            -location [list 0 [expr {$pin_ly + ($k + 0.5) * $west_span / $scan_chains}]]
+        place_pin -pin_name scan_out\[$k\] -layer $horizontal_pin_layer -force_to_die_boundary \
+            -location [list $die_width [expr {$bank_top + ($k + 0.5) * $east_span / $scan_chains}]]
+    }
+
+    place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer \
+        -corner_avoidance $pin_corner_clearance
 }
-
-place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer \
-    -corner_avoidance $pin_corner_clearance
 
 # RESERVED TRACKS
 # Every fifth M6 and M7 track is kept for the top level's wires. A routing

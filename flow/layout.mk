@@ -20,7 +20,11 @@ define run_stage
 	$(PNR) $(2) > $(LAYOUT_DIR)/$(1).log 2>&1 || { tail -30 $(LAYOUT_DIR)/$(1).log; exit 1; }
 endef
 
-$(STAMPS)/1_floorplan: $(STAMPS)/synth flow/floorplan.tcl flow/scan.tcl $(LAYOUT_COMMON) FORCE
+# The chip's pins as release 1.1 has them, which release 1.2 keeps (make pin-freeze
+# writes the file from 1.1's final DEF).
+export PIN_PLACEMENT := flow/pins_release_1.1.tcl
+
+$(STAMPS)/1_floorplan: $(STAMPS)/synth flow/floorplan.tcl flow/scan.tcl $(PIN_PLACEMENT) $(LAYOUT_COMMON) FORCE
 	$(call content_stamp,$(PNR))
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(STAMPS)/1_floorplan | $(SYNTH_NETLIST)

@@ -4,6 +4,7 @@ set netlist        [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "buil
 set func_sdc       [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
 set layout_dir     [expr {[info exists ::env(LAYOUT_DIR)] ? $::env(LAYOUT_DIR) : "build/layout"}]
 set thread_count   [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+set pin_placement  [expr {[info exists ::env(PIN_PLACEMENT)] ? $::env(PIN_PLACEMENT) : ""}]
 
 # PLATFORM
 set platform_dir   [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
