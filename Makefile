@@ -98,6 +98,7 @@ export PLATFORM_DIR
 -include flow/checks.mk
 -include flow/eco.mk
 -include flow/bench_extra.mk
+-include flow/releases.mk
 
 PLACED_STAGE ?= 3_place
 PLACED_DEF   ?= $(LAYOUT_DIR)/$(PLACED_STAGE).def
@@ -220,7 +221,7 @@ early: $(PLACED_DEF)
 # The whole flow to GDS, the hand-off views, the sign-off command on them, the rule
 # report and the project's own checks. Every part runs; the call fails if any
 # failed. SIGNOFF_FLAGS = --record renews runs/signoff.csv.
-signoff: synth layout handoff
+signoff: synth layout handoff release-1.1
 	@failed=""; \
 	$(SIGNOFF) run -j $(THREADS) $(CONFIG) $(SIGNOFF_FLAGS) $(call signoff_out,signoff) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \

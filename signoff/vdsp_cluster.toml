@@ -3,6 +3,7 @@ design = "design.json"
 
 [vars]
 layout = "build/layout/6_final"
+previous = "build/release-1.1/build/eco1/layout/7_final"
 
 [files]
 synth = "build/synth/vdsp_cluster.v"
@@ -110,3 +111,31 @@ reason = "synthesis re-encodes the carry-save rows that the first multiplier sta
 # POWER
 [power]
 workload = "test=workload"
+
+# RELEASE 1.2
+# A drop-in replacement for release 1.1 in every copy at the chip level: the chip
+# sees the block's ports, pin shapes and order, outline, and its M8 and M9 straps,
+# where the chip's grid meets them. make release-1.1 builds 1.1's final database
+# from its release commit.
+[frozen]
+start = "$previous.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+layers = ["M8", "M9"]
+reason = "release 1.2 is a new implementation of release 1.1's function from its RTL, with hold and buffer repair changed, so its placement and clock tree are new and are not kept; the chip meets only what is kept here"
+
+[[goal]]
+figure = "placed_cells"
+max = 65500
+
+[[goal]]
+figure = "cell_area_um2"
+max = 10300
+
+[[goal]]
+figure = "power_mw"
+max = 57.77
+
+[[goal]]
+figure = "bench_fft_cycles"
+min = 3116
+max = 3116
