@@ -306,3 +306,17 @@ POWER_RUN ?= $(BUILD)/signoff/$(TOP)
 power-groups:
 	$(PYTHON) scripts/power_groups.py $(POWER_RUN) --limits signoff/$(TOP).limits.toml --out $(POWER_RUN)/power_groups.rst
 	@cat $(POWER_RUN)/power_groups.rst
+
+# TIMING-REPAIR BUFFER TRIAL
+# Takes the timing-repair buffers out of a final database in a session of its
+# own and counts what the design and setup repairs put back (nothing is written).
+BUFFER_TRIAL_DB ?= $(LAYOUT_DIR)/$(FINAL_STAGE).odb
+
+.PHONY: buffer-trial
+
+buffer-trial:
+	@test -f $(BUFFER_TRIAL_DB) || { echo "buffer-trial: $(BUFFER_TRIAL_DB) is missing"; exit 1; }
+	@mkdir -p $(BUILD)/checks
+	BT_DB=$(BUFFER_TRIAL_DB) $(PNR) scripts/buffer_trial.tcl > $(BUILD)/checks/buffer_trial.log 2>&1 || \
+	    { tail -20 $(BUILD)/checks/buffer_trial.log; exit 1; }
+	@grep -E "^trial:|^worst slack max|^tns max" $(BUILD)/checks/buffer_trial.log
