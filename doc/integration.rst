@@ -524,8 +524,9 @@ the chip it changes:
   read by release 1.0 and now have setup and hold arcs to ``hclk``, and the
   decoding lengthens the arc of ``hwrite`` and the clock-to-output arc of
   ``hreadyout``;
-- the views, which ``make handoff`` writes into ``build/eco1/handoff`` beside
-  release 1.0's in ``build/handoff``, with the same files.
+- the views, which the ECO's flow wrote into ``build/eco1/handoff`` beside
+  release 1.0's in ``build/handoff``, with the same files (from release 1.2
+  on, ``make handoff`` writes the main release's views alone).
 
 ``make eco-model-compare`` times the new inputs through the ECO's model and
 through its routed block as in `Timing model`_. The table gives the arcs that
@@ -595,3 +596,202 @@ Each model figure equals the block's nominal one within 0.2 ps. The new
 inputs are timed by the block's constraints with the AHB-Lite budget of 1.1
 ns, like the other bus inputs, and the longest of them leaves the bus port's
 setup budget of 1.4 ns with about 1 ns to spare at SS.
+
+Release 1.2
+-----------
+
+Release 1.2 replaces release 1.1 in all eight copies. It has 1.1's function
+and RTL, and a new layout whose hold and buffer repair were changed (runs 11
+to 13 in the project's run records): 3,236 hold-repair cells for 8,265,
+64,535 standard cells for 69,945. For the chip it changes:
+
+- nothing in the outline, the pins (layer, shape, place and order, signal
+  and supply), or the M8 and M9 straps where the chip's grid meets the
+  block's: the sign-off configuration's ``[frozen]`` table holds them to
+  release 1.1's final database, and run 13 found no change in ports, pins,
+  pin order, outline, M8 or M9. The floorplan places the signal pins from
+  1.1's final DEF. Copy origins, orientations, the reserved tracks and the
+  rule report above hold as they are;
+- the placement and the clock tree inside the block, which are new;
+- the timing models, in every arc, as the table and figures below show.
+  The chip is timed again with release 1.2's models; every port path still
+  meets the port budgets of *Grundyism-VDSP cluster interface*;
+- the views, which ``make handoff`` writes into ``build/handoff``.
+
+``make model-diff`` reads each corner's model of both releases at an input
+transition of 20 ps and a load of 5 fF. All 590 pins and their arcs are in
+both; no arc was added or removed. The largest changes (run 13 against run
+10):
+
+.. list-table:: Largest changes of the timing models, release 1.1 to 1.2 (make model-diff)
+   :header-rows: 1
+
+   * - Kind
+     - SS
+     - TT
+     - FF
+   * - clock to output
+     - +227.4 ps, ``m_axis_tdata[45]``
+     - +151.3 ps, ``m_axis_tdata[45]``
+     - +108.6 ps, ``m_axis_tdata[45]``
+   * - output transition
+     - -7.7 ps, ``m_axis_tdata[11]``
+     - -3.9 ps, ``m_axis_tdata[11]``
+     - +2.3 ps, ``m_axis_tdata[51]``
+   * - setup
+     - -200.8 ps, ``s_axis_tdata[57]``
+     - -136.1 ps, ``s_axis_tdata[62]``
+     - -109.8 ps, ``s_axis_tdata[62]``
+   * - hold
+     - +193.8 ps, ``s_axis_tdata[52]``
+     - +129.6 ps, ``s_axis_tdata[62]``
+     - +102.7 ps, ``s_axis_tdata[62]``
+   * - pin capacitance
+     - -16.0 fF, ``s_axis_tdata[100]``
+     - -16.0 fF, ``s_axis_tdata[100]``
+     - -16.0 fF, ``s_axis_tdata[100]``
+
+The stream ports move most. In release 1.1 the placement's repair had put
+inverter pairs on some ``s_axis_tdata`` inputs (``s_axis_tdata[52]`` among
+them), which made their setup arcs long and their hold arcs negative;
+release 1.2 has shorter input paths there, so its setup arcs are up to 201 ps
+shorter and its hold arcs up to 194 ps longer at SS. ``s_axis_tdata[100]``
+loads 0.7 fF in 1.2, against 16.8 fF in 1.1. Some ``m_axis_tdata`` registers now sit
+farther from the east edge, with an inverter pair on the way, so their
+clock-to-output arcs are up to 227 ps longer at SS. The port figures of the
+model against the block (``make model-compare``, as in `Timing model`_):
+
+.. list-table:: Port figures of the models, ps (runs 10 and 13, make model-compare)
+   :header-rows: 1
+
+   * - Port
+     - Figure
+     - SS, 1.1
+     - SS, 1.2
+     - FF, 1.1
+     - FF, 1.2
+   * - ``bundle_valid``
+     - setup
+     - 349.1
+     - 349.6
+     - 178.3
+     - 178.3
+   * - ``bundle_ready``
+     - clock to output
+     - 423.2
+     - 477.4
+     - 225.2
+     - 249.5
+   * - ``hwrite``
+     - setup
+     - 341.5
+     - 265.5
+     - 157.6
+     - 137.0
+   * - ``hreadyout``
+     - clock to output
+     - 317.1
+     - 294.9
+     - 158.2
+     - 148.5
+   * - ``s_axis_tvalid``
+     - setup
+     - 335.0
+     - 309.8
+     - 161.9
+     - 162.7
+   * - ``s_axis_tready``
+     - clock to output
+     - 441.6
+     - 435.2
+     - 233.4
+     - 226.5
+   * - ``m_axis_tready``
+     - setup
+     - 267.5
+     - 294.9
+     - 150.6
+     - 160.4
+   * - ``m_axis_tvalid``
+     - clock to output
+     - 423.2
+     - 484.2
+     - 223.7
+     - 256.0
+   * - ``hsize[0]``, ``[1]``, ``[2]``
+     - setup
+     - 411.9, 419.2, 410.1
+     - 338.2, 336.3, 334.6
+     - 188.9, 191.7, 188.2
+     - 168.5, 167.3, 166.8
+   * - ``haddr[0]``, ``[1]``
+     - setup
+     - 404.2, 410.9
+     - 329.5, 335.8
+     - 185.0, 188.5
+     - 164.1, 167.4
+
+Each 1.2 model figure equals the block's nominal one within 0.4 ps. The
+register clock arrivals without derates are 182.4 to 232.0 ps at SS and
+108.4 to 139.1 ps at FF on ``clk`` (187.0 to 232.1 and 111.1 to 147.1 ps in
+1.1), and 60.3 to 67.7 and 38.5 to 43.5 ps on ``hclk`` (60.2 to 68.0 and
+38.4 to 43.2), within 8 ps of 1.1's at either end.
+
+Every port path meets its budget of the block's constraints in both
+releases, by the project's own timing of the final databases on sign-off's
+parasitics (worst setup slack at SS, worst hold slack at FF, functional
+mode; runs 10 and 13):
+
+.. list-table:: Worst slack of the port paths against the budgets, ps
+   :header-rows: 1
+
+   * - Ports
+     - Setup, 1.1
+     - Setup, 1.2
+     - Hold, 1.1
+     - Hold, 1.2
+   * - bundle inputs
+     - +163.5
+     - +161.3
+     - +18.0
+     - +6.7
+   * - ``bundle_ready``
+     - +504.5
+     - +458.1
+     - +68.4
+     - +92.7
+   * - ``s_axis`` inputs
+     - +128.2
+     - +150.2
+     - +13.0
+     - +5.9
+   * - ``s_axis_tready``
+     - +429.8
+     - +449.4
+     - +77.8
+     - +72.6
+   * - ``m_axis_tready``
+     - +145.9
+     - +103.7
+     - +21.3
+     - +20.3
+   * - ``m_axis`` outputs
+     - +213.8
+     - +192.8
+     - +58.7
+     - +59.9
+   * - AHB-Lite inputs
+     - +16.6
+     - +20.0
+     - +23.4
+     - +5.9
+   * - AHB-Lite outputs
+     - +1,064.7
+     - +1,080.6
+     - +58.7
+     - +59.6
+
+The inputs' hold margin inside the block is smaller in 1.2 (5.9 ps at FF
+against 13.0), as the hold repair now aims at what sign-off asks. A chip that
+needs more at the block's inputs gets it from its own hold repair, timed with
+release 1.2's models.

@@ -129,3 +129,36 @@ Figures that rest on the typical-only SRAM model are estimates.
      - 69,945
      - 10,536 um2 of cells (sign-off), 48.8% routed
      - r09_eco1.rst
+   * - 11
+     - ``e233f02``
+     - analysis of release 1.1's rebuilt database (run 10's parasitics): hold cells by path, estimate against sign-off, timing-repair buffers
+     - +16.6 (run 10)
+     - 0.0
+     - +17.3 func and shift FF (run 10); 5,999 of 6,338 scan-input hold cells not needed
+     - n/a
+     - n/a
+     - 69,945
+     - 10,536 um2 of cells (run 10)
+     - r11_hold_analysis.rst
+   * - 12
+     - ``f964fed``
+     - release 1.2, first run: new hold repair; SIGNOFF FAIL on pins placed anew, a stale allow list and the record
+     - +27.1 (sign-off)
+     - 0.0
+     - +5.9 func and shift FF
+     - not kept (the router finished clean)
+     - 0 (router)
+     - 64,526 (3,321 hold)
+     - 10,120 um2 of cells (sign-off), 47.4% routed
+     - r12_release_1.2.rst
+   * - 13
+     - ``92021a0``
+     - release 1.2 with 1.1's pins: every sign-off check passed but the record; project checks passed
+     - +20.7 (sign-off)
+     - 0.0
+     - +5.2 func and shift FF
+     - 0 (501 edges over adjusted capacity, all with free tracks)
+     - 0 (router)
+     - 64,535 (3,236 hold)
+     - 10,110 um2 of cells (sign-off), 47.3% routed
+     - r12_release_1.2.rst
