@@ -162,3 +162,25 @@ Figures that rest on the typical-only SRAM model are estimates.
      - 64,535 (3,236 hold)
      - 10,110 um2 of cells (sign-off), 47.3% routed
      - r12_release_1.2.rst
+   * - 14
+     - ``b1a06cb``
+     - release 1.2: ``make signoff`` from a clean checkout with ``--record``, SIGNOFF PASS and every project check
+     - +20.7 (sign-off)
+     - 0.0
+     - +5.2 func and shift FF
+     - 0 (as run 13)
+     - 0 (router)
+     - 64,535
+     - 10,110 um2 of cells (sign-off), 47.3% routed
+     - r12_release_1.2.rst
+   * - 15
+     - ``eb1743a``
+     - release 1.2: ``signoff run --release`` on run 14's build, SIGNOFF PASS (30 checks, record compared)
+     - +20.7 (sign-off)
+     - 0.0
+     - +5.2 func and shift FF
+     - 0 (as run 13)
+     - 0 (router)
+     - 64,535
+     - 10,110 um2 of cells (sign-off), 47.3% routed
+     - r12_release_1.2.rst

@@ -1,5 +1,5 @@
-Runs 12 and 13: release 1.2
-===========================
+Runs 12 to 15: release 1.2
+==========================
 
 Release 1.2 is a new implementation of release 1.1's function from its RTL,
 made to replace 1.1 in all eight copies at the chip. Its flow carries the
@@ -468,3 +468,43 @@ Findings
 - Port arcs changed with the new placement, within the port budgets (see
   *Grundyism-VDSP cluster integration notes*, Release 1.2).
 - The power changed little: the hold cells drew 0.41 mW in release 1.1.
+
+Runs 14 and 15: the release
+---------------------------
+
+Run 14: a clean checkout of ``b1a06cb`` beside the lock, its ``build/``
+linked to an empty folder, ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``.
+It built release 1.1's final database from ``2a25be4`` (``make
+release-1.1``), release 1.2's layout (its final DEF byte-identical to run
+13's), the views, and ran the whole sign-off command and the project's
+checks:
+
+::
+
+    PASS  frozen       6 of 6 items passed
+    PASS  goals        8 of 8 items passed
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS vdsp_cluster: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    scan shift: PASS, 8 chains of 1458 to 1458 flops shifted
+    reset x: PASS, control outputs known for 400 cycles after reset, reset values as specified
+    targets: PASS
+    floorplan check: passed
+    hold repair: 3,236 cells added, at most 4,100: PASS
+    checks: PASS
+
+Its ``runs/signoff.csv`` was committed as ``eb1743a``, the release commit of
+release 1.2.
+
+Run 15: in the same checkout, moved to ``eb1743a`` (only the record file
+changed, so nothing was built again), ``signoff run
+signoff/vdsp_cluster.toml --release``:
+
+::
+
+    PASS  frozen       6 of 6 items passed, 299 s
+    PASS  mutants      2 of 2 items passed, 1619 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS vdsp_cluster: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The figures of runs 14 and 15 equal run 13's.
