@@ -85,7 +85,11 @@ The ``frozen`` items, each against release 1.1's final DEF:
     layer/M8   0 changes
     layer/M9   0 changes
 
-The project's checks on its database:
+The project's checks on its database (the floorplan and scan check now also
+runs on the final database and judges the scan-enable tree's bound; on
+release 1.1's final DEF it fails, ``FAIL: scan-enable net scan_enable_0_203
+drives 42 loads, over the bound of 24`` and 18 more nets; ``make
+check-cell-growth`` fails there too, with 8,265 hold cells):
 
 ::
 
