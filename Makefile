@@ -1,10 +1,30 @@
 TOP     := vdsp_cluster
 THREADS ?= 4
-BUILD   := build
-STAMPS  := $(BUILD)/stamps
 PYTHON  ?= python3
 SIGNOFF ?= signoff
-CONFIG  := signoff/$(TOP).toml
+
+# SPEED GRADES
+# GRADE = 800 is the product and release 1.2's layout; GRADE = 900 is the 900 MHz
+# grade, built from the same RTL and constraints in a folder of its own with its own
+# design description, settings and sign-off configuration.
+GRADE ?= 800
+ifeq ($(GRADE),800)
+BUILD          := build
+SIGNOFF_NAME   := $(TOP)
+DESIGN_JSON    ?= design.json
+GRADE_SETTINGS :=
+else ifeq ($(GRADE),900)
+BUILD          := build/grade-900
+SIGNOFF_NAME   := $(TOP)_900
+DESIGN_JSON    ?= design_900.json
+GRADE_SETTINGS := flow/settings_900.tcl
+else
+$(error GRADE is 800 or 900, not $(GRADE))
+endif
+export SPEED_GRADE := $(GRADE)
+export GRADE_SETTINGS
+STAMPS  := $(BUILD)/stamps
+CONFIG  := signoff/$(SIGNOFF_NAME).toml
 
 include tools/tools.mk
 
@@ -13,7 +33,7 @@ space := $(empty) $(empty)
 comma := ,
 
 .DELETE_ON_ERROR:
-.PHONY: all check-tools synth flow lec early bench bench-bus bench-lanes3 tests signoff ci ci-steps clean FORCE
+.PHONY: all check-tools synth flow lec early bench bench-bus bench-lanes3 tests signoff signoff-grade ci ci-steps clean FORCE
 
 all: synth
 
@@ -37,7 +57,6 @@ KIT_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 # SOURCES
 # The RTL file list and its defines are those of design.json, which the sign-off
 # command reads too.
-DESIGN_JSON  ?= design.json
 design_field = $(shell $(PYTHON) scripts/design_field.py $(DESIGN_JSON) $(1))
 RTL_FILES    := $(call design_field,files)
 RTL_DEFINES  := $(call design_field,defines)
@@ -99,6 +118,7 @@ export PLATFORM_DIR
 -include flow/eco.mk
 -include flow/bench_extra.mk
 -include flow/releases.mk
+-include flow/grade.mk
 
 PLACED_STAGE ?= 3_place
 PLACED_DEF   ?= $(LAYOUT_DIR)/$(PLACED_STAGE).def
@@ -218,14 +238,26 @@ early: $(PLACED_DEF)
 	$(SIGNOFF) run -j $(THREADS) $(CONFIG) --early $(PLACED_DEF) $(call signoff_out,early)
 
 # FULL SIGN-OFF
-# The whole flow to GDS, the hand-off views, the sign-off command on them, the rule
-# report and the project's own checks. Every part runs; the call fails if any
-# failed. SIGNOFF_FLAGS = --record renews runs/signoff.csv.
-signoff: synth layout handoff release-1.1
+# Both grades, each through the whole flow to GDS, its hand-off views, the sign-off
+# command on them, the rule report and the project's own checks. Every part runs;
+# the call fails if any failed. SIGNOFF_FLAGS = --record renews runs/signoff.csv.
+# The product's configuration compares its database with release 1.1's and the
+# grade's with release 1.2's, so both are built from their commits first.
+signoff:
 	@failed=""; \
-	$(SIGNOFF) run -j $(THREADS) $(CONFIG) $(SIGNOFF_FLAGS) $(call signoff_out,signoff) || failed="$$failed signoff"; \
+	for grade in 800 900; do \
+	    $(MAKE) --no-print-directory signoff-grade GRADE=$$grade || failed="$$failed $$grade"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed at grade$$failed"; exit 1; fi; \
+	echo "make signoff: both grades passed"
+
+SIGNOFF_RELEASES := $(if $(filter 800,$(GRADE)),release-1.1 release-1.2,release-1.2)
+
+signoff-grade: synth layout handoff $(SIGNOFF_RELEASES)
+	@failed=""; \
+	$(SIGNOFF) run -j $(THREADS) $(CONFIG) $(SIGNOFF_FLAGS) $(call signoff_out,$(SIGNOFF_NAME)) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "make signoff, grade $(GRADE): failed:$$failed"; exit 1; fi
 
 # PROJECT TESTS
 # The reference model, its generated cases and the floorplan check's bad inputs.

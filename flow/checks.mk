@@ -3,7 +3,7 @@
 # A missing database is a failure.
 include tools/sim.mk
 
-.PHONY: checks check-scan check-reset check-targets check-floorplan-final check-cell-growth
+.PHONY: checks check-scan check-reset check-targets check-floorplan-final check-cell-growth check-release-1.2
 
 CHECK_DIR := $(BUILD)/checks
 
@@ -20,7 +20,8 @@ BENCH_CELLS  := $(sort $(wildcard tb/cells/*.sv))
 SRAM_MODEL   := tb/cells/fakeram7_256x32.sv
 
 # Steps in order; every check runs, and the call fails if any failed.
-CHECKS := check-scan check-reset check-targets check-floorplan-final check-cell-growth
+CHECKS := check-scan check-reset check-targets check-floorplan-final check-cell-growth \
+          $(if $(filter 800,$(GRADE)),check-release-1.2)
 
 checks:
 	@failed=""; \
@@ -82,3 +83,15 @@ check-cell-growth:
 	@mkdir -p $(CHECK_DIR)
 	$(PYTHON) scripts/cell_growth.py --synth $(SYNTH_NETLIST) --final $(LAYOUT_DIR)/$(FINAL_STAGE).def \
 	    --out $(CHECK_DIR)/cell_growth.rst --hold-limit $(HOLD_REPAIR_LIMIT)
+
+# RELEASE 1.2'S LAYOUT
+# The product's build on this branch stays release 1.2's layout: its final DEF equals
+# the one that make release-1.2 builds from 1.2's commit, byte for byte.
+check-release-1.2:
+	@for file in $(LAYOUT_DIR)/$(FINAL_STAGE).def $(RELEASE_1_2_FINAL); do \
+	    test -f $$file || { echo "release 1.2 layout: FAIL, $$file is missing"; exit 1; }; done
+	@if cmp -s $(LAYOUT_DIR)/$(FINAL_STAGE).def $(RELEASE_1_2_FINAL); then \
+	    echo "release 1.2 layout: PASS, $(LAYOUT_DIR)/$(FINAL_STAGE).def equals $(RELEASE_1_2_FINAL)"; \
+	else \
+	    echo "release 1.2 layout: FAIL, $(LAYOUT_DIR)/$(FINAL_STAGE).def differs from $(RELEASE_1_2_FINAL)"; exit 1; \
+	fi

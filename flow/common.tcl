@@ -1,4 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+    source $::env(GRADE_SETTINGS)
+}
 
 set_thread_count $thread_count
 

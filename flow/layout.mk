@@ -4,7 +4,7 @@
 # A stage's stamp holds the hashes of the previous stage's stamp and of its own
 # scripts, so a stage is redone when what it reads has changed in content, and
 # every stage after it follows.
-LAYOUT_COMMON := flow/settings.tcl flow/common.tcl tools/tools.mk
+LAYOUT_COMMON := flow/settings.tcl $(GRADE_SETTINGS) flow/common.tcl tools/tools.mk
 LAYOUT_IMAGE  := $(BUILD)/$(TOP)_placed.png
 
 .PHONY: floorplan pdn place cts global-route detail-route trunk-repair hold-repair final gds rule-report layout \
@@ -271,7 +271,7 @@ cell-growth:
 # the timing-repair buffers by the setup slack through them. HOLD_SPEF_DIR holds a
 # sign-off run's FF.spef and SS.spef of the same database.
 HOLD_DB       ?= $(LAYOUT_DIR)/$(FINAL_STAGE).odb
-HOLD_SPEF_DIR ?= $(BUILD)/signoff/$(TOP)/parasitics
+HOLD_SPEF_DIR ?= build/signoff/$(SIGNOFF_NAME)/parasitics
 HOLD_DIR      ?= $(BUILD)/hold_analysis
 HOLD_SESSION   = HA_DB=$(HOLD_DB) HA_OUT=$(HOLD_DIR)/$(1) HA_SDC=$(2) HA_CORNER=$(3) $(4) \
                  $(firstword $(PNR)) $(wordlist 2,4,$(PNR)) -threads 2 scripts/hold_analysis.tcl > $(HOLD_DIR)/$(1).log 2>&1
@@ -299,7 +299,7 @@ hold-analysis:
 
 # POWER BY GROUP
 # A sign-off run's power by group of instances. POWER_RUN names the run's folder.
-POWER_RUN ?= $(BUILD)/signoff/$(TOP)
+POWER_RUN ?= build/signoff/$(SIGNOFF_NAME)
 
 .PHONY: power-groups
 

@@ -5,21 +5,22 @@
 # folder that is never committed, with the thread count that 1.1 was built with,
 # since placement and routing repeat exactly only at a fixed count.
 RELEASE_1_1_COMMIT  := 2a25be4958f8720abba3568aa1d6f82ed94ca6da
-RELEASE_1_1_DIR     := $(BUILD)/release-1.1
+RELEASE_1_1_DIR     := build/release-1.1
 RELEASE_1_1_FINAL   := $(RELEASE_1_1_DIR)/build/eco1/layout/7_final.def
 RELEASE_1_1_THREADS := 8
 # Variables that this Makefile exports and the release's own Makefile sets itself
 RELEASE_UNSET := MAKEFLAGS MFLAGS MAKELEVEL NETLIST FUNC_SDC SHIFT_SDC LAYOUT_DIR THREADS PLATFORM_DIR \
-                 TRUNK_LAYER_HOOK ROUTED_REPAIR_HOOK ECO_NAME HANDOFF_DIR PIN_PLACEMENT
+                 TRUNK_LAYER_HOOK ROUTED_REPAIR_HOOK ECO_NAME HANDOFF_DIR PIN_PLACEMENT \
+                 SPEED_GRADE GRADE_SETTINGS GRADE
 
 .PHONY: release-1.1
 
 release-1.1: $(RELEASE_1_1_FINAL)
 
-$(STAMPS)/release-1.1: FORCE
+build/stamps/release-1.1: FORCE
 	$(call content_stamp,$(RELEASE_1_1_COMMIT) $(RELEASE_1_1_THREADS))
 
-$(RELEASE_1_1_FINAL): $(STAMPS)/release-1.1
+$(RELEASE_1_1_FINAL): build/stamps/release-1.1
 	@git cat-file -e $(RELEASE_1_1_COMMIT)^{commit} 2>/dev/null || \
 	    { echo "release-1.1: commit $(RELEASE_1_1_COMMIT) is not in this clone's history"; exit 1; }
 	rm -rf $(RELEASE_1_1_DIR)
@@ -29,6 +30,40 @@ $(RELEASE_1_1_FINAL): $(STAMPS)/release-1.1
 	    THREADS=$(RELEASE_1_1_THREADS) > make.log 2>&1 || { tail -30 make.log; echo "release-1.1: the build failed"; exit 1; }
 	@test -f $@ || { echo "release-1.1: $@ was not written"; exit 1; }
 	@sha256sum $@
+
+# RELEASE 1.2
+# The 900 MHz grade replaces release 1.2 in the chip, so its sign-off compares its
+# final database with 1.2's, and the 800 MHz build on this branch must equal 1.2's
+# byte for byte. make release-1.2 builds 1.2's final database from its release
+# commit, as make release-1.1 does for 1.1.
+RELEASE_1_2_COMMIT  := eb1743a497690143a2a099a8288c7f8c0a93e078
+RELEASE_1_2_DIR     := build/release-1.2
+RELEASE_1_2_FINAL   := $(RELEASE_1_2_DIR)/build/layout/6_final.def
+RELEASE_1_2_THREADS := 8
+RELEASE_1_2_VIEWS   := $(RELEASE_1_2_DIR)/build/handoff
+
+.PHONY: release-1.2 release-1.2-views
+
+release-1.2: $(RELEASE_1_2_FINAL)
+
+build/stamps/release-1.2: FORCE
+	$(call content_stamp,$(RELEASE_1_2_COMMIT) $(RELEASE_1_2_THREADS))
+
+$(RELEASE_1_2_FINAL): build/stamps/release-1.2
+	@git cat-file -e $(RELEASE_1_2_COMMIT)^{commit} 2>/dev/null || \
+	    { echo "release-1.2: commit $(RELEASE_1_2_COMMIT) is not in this clone's history"; exit 1; }
+	rm -rf $(RELEASE_1_2_DIR)
+	mkdir -p $(RELEASE_1_2_DIR)
+	git archive --format=tar $(RELEASE_1_2_COMMIT) | tar -x -C $(RELEASE_1_2_DIR)
+	cd $(RELEASE_1_2_DIR) && env $(addprefix -u ,$(RELEASE_UNSET)) $(MAKE) --no-print-directory final \
+	    THREADS=$(RELEASE_1_2_THREADS) > make.log 2>&1 || { tail -30 make.log; echo "release-1.2: the build failed"; exit 1; }
+	@test -f $@ || { echo "release-1.2: $@ was not written"; exit 1; }
+	@sha256sum $@
+
+release-1.2-views: $(RELEASE_1_2_FINAL)
+	cd $(RELEASE_1_2_DIR) && env $(addprefix -u ,$(RELEASE_UNSET)) $(MAKE) --no-print-directory handoff \
+	    THREADS=$(RELEASE_1_2_THREADS) > handoff.log 2>&1 || { tail -30 handoff.log; echo "release-1.2-views: the views failed"; exit 1; }
+	@ls $(RELEASE_1_2_VIEWS)/$(TOP)_*.lib
 
 # Release 1.1's hand-off views, from the same work tree, for the comparison of
 # the timing models.
@@ -41,16 +76,22 @@ release-1.1-views: $(RELEASE_1_1_FINAL)
 	    THREADS=$(RELEASE_1_1_THREADS) > handoff.log 2>&1 || { tail -30 handoff.log; echo "release-1.1-views: the views failed"; exit 1; }
 	@ls $(RELEASE_1_1_VIEWS)/$(TOP)_*.lib
 
-# MODELS OF 1.2 AGAINST 1.1
-# Each corner's timing model of the hand-off against release 1.1's, arc by arc.
+# MODELS AGAINST THE RELEASE REPLACED
+# Each corner's timing model of the hand-off against the release that the build
+# replaces in the chip, arc by arc: release 1.1's for the product, release 1.2's for
+# the 900 MHz grade.
+MODEL_BASE_VIEWS := $(if $(filter 800,$(GRADE)),$(RELEASE_1_1_VIEWS),$(RELEASE_1_2_VIEWS))
+MODEL_BASE_LABEL := $(if $(filter 800,$(GRADE)),1.1 to 1.2,1.2 to the 900 MHz grade)
+MODEL_BASE_RULE  := $(if $(filter 800,$(GRADE)),release-1.1-views,release-1.2-views)
+
 .PHONY: model-diff
 
 model-diff:
 	@failed=0; for corner in $(HANDOFF_CORNERS); do \
-	    for file in $(RELEASE_1_1_VIEWS)/$(TOP)_$$corner.lib $(HANDOFF_DIR)/$(TOP)_$$corner.lib; do \
-	        test -f $$file || { echo "model-diff: $$file is missing (make handoff release-1.1-views)"; exit 1; }; done; \
-	    $(PYTHON) scripts/model_diff.py $(RELEASE_1_1_VIEWS)/$(TOP)_$$corner.lib $(HANDOFF_DIR)/$(TOP)_$$corner.lib \
-	        --label "$$corner, 1.1 to 1.2" || failed=1; \
+	    for file in $(MODEL_BASE_VIEWS)/$(TOP)_$$corner.lib $(HANDOFF_DIR)/$(TOP)_$$corner.lib; do \
+	        test -f $$file || { echo "model-diff: $$file is missing (make handoff $(MODEL_BASE_RULE))"; exit 1; }; done; \
+	    $(PYTHON) scripts/model_diff.py $(MODEL_BASE_VIEWS)/$(TOP)_$$corner.lib $(HANDOFF_DIR)/$(TOP)_$$corner.lib \
+	        --label "$$corner, $(MODEL_BASE_LABEL)" || failed=1; \
 	done; test $$failed -eq 0
 
 # PINS OF RELEASE 1.1

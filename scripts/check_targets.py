@@ -57,6 +57,8 @@ def read_report(path):
                 data["time_unit"] = float(words[1])
             elif key == "sink":
                 data["sinks"].append((words[1], float(words[2])))
+            elif key == "constraints":
+                data["constraints"] = line.split(None, 1)[1].strip()
             elif key == "end":
                 ended = True
             else:
@@ -65,7 +67,7 @@ def read_report(path):
             raise ReportError(f"{path}:{number}: unread line: {line.strip()[:80]}")
     if not ended:
         raise ReportError(f"{path} stops before its end line")
-    for key in ("die_polygon", "die", "core", "site", "clock_port_loads", "parasitics", "time_unit"):
+    for key in ("die_polygon", "die", "core", "site", "clock_port_loads", "parasitics", "time_unit", "constraints"):
         if key not in data:
             raise ReportError(f"{path} has no {key} line")
     if not data["masters"]:
@@ -223,6 +225,86 @@ def outline_rows(data):
                 f"{aspect:.4f} ({width:.3f} x {height:.3f} um, {width * height:.0f} um2)", "PASS" if within else "FAIL")]
 
 
+# CROSSING BOUNDS
+# Every delay bound from the core clock to the bus clock stays within one core
+# period: Gray pointers that move on every core edge must not skew by more.
+def read_constraints(path):
+    """Clock periods, input and output delay clocks of ports, and delay bounds of an SDC that the timer wrote."""
+    if not os.path.isfile(path):
+        raise ReportError(f"the constraints as read, {path}, are missing")
+    text = re.sub(r"\\\n\s*", " ", open(path).read())
+    periods, port_clocks, bounds = {}, {}, []
+    for number, line in enumerate(text.splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] == "create_clock":
+            match = re.search(r"-name (\S+) .*-period ([0-9.]+)", line)
+            if not match:
+                raise ReportError(f"{path}:{number}: unread clock: {line[:80]}")
+            periods[match.group(1)] = float(match.group(2))
+        elif words[0] in ("set_input_delay", "set_output_delay"):
+            clock = re.search(r"-clock \[get_clocks \{([^}]*)\}\]", line)
+            ports = re.search(r"\[get_ports \{([^}]*)\}\]\s*$", line)
+            if clock and ports:
+                for port in ports.group(1).split():
+                    port_clocks.setdefault(port, set()).add(clock.group(1))
+        elif words[0] == "set_max_delay":
+            match = re.search(r"(-?[0-9.]+)\s*$", line)
+            if not match:
+                raise ReportError(f"{path}:{number}: unread bound: {line[:80]}")
+            ends = {}
+            for side in ("from", "to"):
+                found = re.search(rf"-{side} \[(get_\w+) \{{([^}}]*)\}}\]", line)
+                if found:
+                    ends[side] = (found.group(1), found.group(2).split())
+                elif f"-{side} " in line:
+                    ends[side] = ("unread", [])
+                else:
+                    ends[side] = None
+            bounds.append((float(match.group(1)), ends, line.strip()))
+    return periods, port_clocks, bounds
+
+
+def bound_clocks(end, port_clocks, clocks):
+    """The clocks that one end of a bound covers, or None where the end names cells or pins."""
+    if end is None:
+        return set(clocks)
+    kind, names = end
+    if kind == "get_clocks":
+        return set(names)
+    if kind == "get_ports":
+        return set().union(*(port_clocks.get(name, set()) for name in names))
+    return None
+
+
+def crossing_rows(data, core_clock, bus_clock):
+    target = f"{core_clock}-to-{bus_clock} delay bounds"
+    try:
+        periods, port_clocks, bounds = read_constraints(data["constraints"])
+    except (OSError, ReportError) as error:
+        return [Row(target, "one core period", "-", "FAIL", str(error))]
+    if core_clock not in periods or bus_clock not in periods:
+        return [Row(target, "one core period", "-", "FAIL", f"the constraints create no clock {core_clock} or {bus_clock}")]
+    period = periods[core_clock]
+    limit = f"<= {period:.1f} ps"
+    crossing, unresolved = [], []
+    for value, ends, line in bounds:
+        sources = bound_clocks(ends["from"], port_clocks, periods)
+        sinks = bound_clocks(ends["to"], port_clocks, periods)
+        if sources is None or sinks is None:
+            unresolved.append(line)
+        elif core_clock in sources and bus_clock in sinks:
+            crossing.append(value)
+    if unresolved:
+        return [Row(target, limit, "-", "FAIL", f"{len(unresolved)} bounds name cells or pins: {unresolved[0][:60]}")]
+    if not crossing:
+        return [Row(target, limit, "none", "FAIL", f"no bound from {core_clock} to {bus_clock}")]
+    longest = max(crossing)
+    return [Row(target, limit, f"{len(crossing)} bounds, longest {longest:.1f} ps", "PASS" if longest <= period + 1e-6 else "FAIL",
+                f"core period {period:.1f} ps as the timer read it")]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hold a layout database to the targets that the sign-off command does not measure.")
     parser.add_argument("--database", help="layout database (.odb) to read through --pnr")
@@ -236,6 +318,7 @@ def main():
     parser.add_argument("--netlist", help="synthesized netlist, for the starting utilization")
     parser.add_argument("--top", default="vdsp_cluster")
     parser.add_argument("--clock", default="clk")
+    parser.add_argument("--bus-clock", default="hclk")
     parser.add_argument("--table", help="file for the result table")
     parser.add_argument("--timeout", type=int, default=1200)
     args = parser.parse_args()
@@ -259,7 +342,7 @@ def main():
         return 1
 
     rows = vt_rows(data) + clock_rows(data, args.clock) + start_rows(data, args.netlist, args.top) + \
-        utilization_rows(data) + outline_rows(data)
+        utilization_rows(data) + outline_rows(data) + crossing_rows(data, args.clock, args.bus_clock)
     rows.append(Row("registers at ports, skew to mean", "-", "-", "-", "not measured here, the sign-off command's clocks check holds it"))
 
     # TABLE

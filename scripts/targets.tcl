@@ -69,6 +69,11 @@ puts $report "clock_port_loads $loads $direct"
 # delay are judged on the nominal tree, and the derates are left to the timing sign-off.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+
+# The constraints as the timer read them, for the crossing bounds
+set constraints_file [file normalize [file rootname $::env(REPORT_FILE)].sdc]
+write_sdc $constraints_file
+puts $report "constraints $constraints_file"
 unset_timing_derate
 source $::env(PLATFORM_DIR)/setRC.tcl
 

@@ -25,7 +25,39 @@ def netlist():
     return "\n".join(lines) + "\n"
 
 
-def report(mutation=None):
+CONSTRAINTS = """\
+create_clock -name clk -period 1111.0000 [get_ports {clk}]
+create_clock -name hclk -period 2222.0000 [get_ports {hclk}]
+set_input_delay 1100.0000 -clock [get_clocks {hclk}] -max -add_delay [get_ports {hresetn}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -add_delay [get_ports {rst_n}]
+set_max_delay -ignore_clock_latency\\
+    -from [get_clocks {clk}]\\
+    -to [get_clocks {hclk}] CORE_TO_BUS
+set_max_delay -ignore_clock_latency\\
+    -from [get_clocks {hclk}]\\
+    -to [get_clocks {clk}] 1250.0000
+set_max_delay -ignore_clock_latency\\
+    -from [get_ports {hresetn}]\\
+    -to [get_clocks {clk}] 1250.0000
+set_max_delay -ignore_clock_latency\\
+    -from [get_ports {rst_n}]\\
+    -to [get_clocks {clk}] 1250.0000
+"""
+
+
+def constraints(tmp_path, mutation=None):
+    """The 900 MHz grade's crossing bounds as the timer writes them, or the 800 MHz bound of 1.25 ns."""
+    path = tmp_path / "constraints.sdc"
+    text = CONSTRAINTS.replace("CORE_TO_BUS", "1250.0000" if mutation == "crossing" else "1111.0000")
+    if mutation == "no_crossing":
+        text = text.replace("-to [get_clocks {hclk}]", "-to [get_clocks {clk}]")
+    if mutation == "reset_to_all":
+        text = text.replace("-from [get_ports {rst_n}]\\\n    -to [get_clocks {clk}]", "-from [get_ports {rst_n}]")
+    path.write_text(text)
+    return path
+
+
+def report(mutation=None, constraints_path=None):
     """A database report that meets every target, with one fault if mutation names it."""
     start_area = FLOPS * 1.35 * 0.27 + INVERTERS * 0.162 * 0.27 + 8.36 * 42.0
     side = math.sqrt(start_area / 0.44)
@@ -51,6 +83,8 @@ def report(mutation=None):
     lines.append("clock_port_loads 12 12" if mutation == "no_tree" else "clock_port_loads 1 0")
     lines.append("parasitics placement_estimate")
     lines.append("time_unit 1e-12")
+    if mutation != "no_constraints":
+        lines.append(f"constraints {constraints_path}")
     arrivals = [200.0, 230.0, 290.0 if mutation == "skew" else 250.0, 360.0 if mutation == "insertion" else 240.0]
     for i, value in enumerate(arrivals):
         lines.append(f"sink flop{i}/CLK {value}")
@@ -79,7 +113,7 @@ def row(output, target):
 
 
 def test_targets_pass(tmp_path):
-    result = run_check(tmp_path, report())
+    result = run_check(tmp_path, report(constraints_path=constraints(tmp_path)))
     assert result.returncode == 0, result.stdout
     assert result.stdout.splitlines()[-1] == "targets: PASS"
     assert "6.5 % (20 of 310)" in row(result.stdout, "SLVT share")
@@ -87,6 +121,7 @@ def test_targets_pass(tmp_path):
     assert "44.0 %" in row(result.stdout, "starting utilization")
     # flops and the four-input AOI22 are padded, the three-input AOI21 is not
     assert "padding 3 um2" in row(result.stdout, "utilization of the database")
+    assert "1 bounds, longest 1111.0 ps" in row(result.stdout, "clk-to-hclk delay bounds")
     assert (tmp_path / "table.txt").read_text().splitlines()[-1] == "targets: PASS"
 
 
@@ -98,9 +133,12 @@ def test_targets_pass(tmp_path):
     ("insertion", "insertion delay on clk", "360.0 ps"),
     ("aspect", "outline aspect ratio", "1.3000"),
     ("polygon", "outline shape", "polygon of 6 corners"),
+    ("crossing", "clk-to-hclk delay bounds", "longest 1250.0 ps"),
+    ("no_crossing", "clk-to-hclk delay bounds", "no bound from clk to hclk"),
+    ("reset_to_all", "clk-to-hclk delay bounds", "longest 1250.0 ps"),
 ])
 def test_missed_target_fails(tmp_path, mutation, target, symptom):
-    result = run_check(tmp_path, report(mutation))
+    result = run_check(tmp_path, report(mutation, constraints(tmp_path, mutation)))
     assert result.returncode == 1, result.stdout
     line = row(result.stdout, target)
     assert "FAIL" in line and symptom in line
@@ -108,17 +146,18 @@ def test_missed_target_fails(tmp_path, mutation, target, symptom):
 
 
 def test_starting_utilization_fails_without_netlist(tmp_path):
-    result = run_check(tmp_path, report(), with_netlist=False)
+    result = run_check(tmp_path, report(constraints_path=constraints(tmp_path)), with_netlist=False)
     assert result.returncode == 1
     assert "FAIL" in row(result.stdout, "starting utilization")
 
 
 @pytest.mark.parametrize("mutation, symptom", [
     ("truncated", "stops before its end line"),
+    ("no_constraints", "has no constraints line"),
     ("unread", "unread line"),
 ])
 def test_unread_report_fails(tmp_path, mutation, symptom):
-    result = run_check(tmp_path, report(mutation))
+    result = run_check(tmp_path, report(mutation, constraints(tmp_path)))
     assert result.returncode == 1
     assert result.stdout.startswith("targets: FAIL") and symptom in result.stdout
 

@@ -1,0 +1,2 @@
+# 900 MHZ GRADE
+# Read after the product's settings, by every stage of the grade's build.

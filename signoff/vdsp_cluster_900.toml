@@ -1,0 +1,53 @@
+include = ["signoff/vdsp_cluster_900.limits.toml", "signoff/vdsp_cluster.design.toml"]
+design = "design_900.json"
+
+[vars]
+layout = "build/grade-900/layout/6_final"
+previous = "build/release-1.2/build/layout/6_final"
+
+[files]
+synth = "build/grade-900/synth/vdsp_cluster.v"
+def = "$layout.def"
+gds = "$layout.gds"
+
+# MODES
+# The functional constraints are the product's, timed at the grade's periods.
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { SPEED_GRADE = "900" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# RELEASE 1.3
+# The 900 MHz grade goes into the chip in place of release 1.2, in any copy, so the
+# chip must see the same ports, pin shapes and order, outline, and M8 and M9 straps.
+# make release-1.2 builds 1.2's final database from its release commit.
+[frozen]
+start = "$previous.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+layers = ["M8", "M9"]
+reason = "the 900 MHz grade is a new implementation of release 1.2's RTL at a shorter core period, with its own placement densities, threshold voltages, sizing and clock tree, so placement and clock tree are new and are not kept; the chip meets only what is kept here"
+
+[[goal]]
+figure = "placed_cells"
+max = 68000
+
+[[goal]]
+figure = "cell_area_um2"
+max = 10700
+
+[[goal]]
+figure = "power_mw"
+max = 66.0
+
+[[goal]]
+figure = "bench_fft_cycles"
+min = 3116
+max = 3116
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.0
