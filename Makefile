@@ -266,7 +266,18 @@ tests:
 
 # CI
 # Steps in order; the first failure ends the run, and steps after it count as failed.
-CI_STEPS := check-tools tests bench bench-bus bench-lanes3 bench-answer bench-answer-mutant flow lec early check-floorplan check-scan check-reset
+CI_STEPS := check-tools tests bench bench-bus bench-lanes3 bench-answer bench-answer-mutant flow lec early check-floorplan check-scan check-reset \
+            lock-900 flow-900 early-900 check-floorplan-900
+
+# The 900 MHz grade: the lock and design checks of its configuration, and its flow
+# through placement with the same checks as the product's.
+.PHONY: lock-900 flow-900 early-900 check-floorplan-900
+
+lock-900:
+	$(SIGNOFF) run -j $(THREADS) signoff/$(TOP)_900.toml --only lock,design $(call signoff_out,lock-900)
+
+flow-900 early-900 check-floorplan-900:
+	$(MAKE) --no-print-directory GRADE=900 $(patsubst %-900,%,$@)
 
 ci-steps:
 	@echo $(CI_STEPS)

@@ -13,7 +13,9 @@ define stage_groups
 	    jobs="$$jobs $$!"; \
 	done; \
 	for job in $$jobs; do wait $$job || status=1; done; \
-	if [ $$status -ne 0 ]; then tail -5 $(2)/$(4)_*.log; echo "stage groups: a session failed"; exit 1; fi
+	if [ $$status -ne 0 ]; then tail -5 $(2)/$(4)_*.log; echo "stage groups: a session failed"; exit 1; fi; \
+	if grep -q "STA-1654" $(2)/$(4)_1.log; then \
+	    echo "stage groups: FAIL, the parasitics name pins that $(1) lacks, so they come from another database"; exit 1; fi
 	$(PYTHON) scripts/stage_report.py $(2)/$(4)_1.ends.tsv --ports $(2)/$(4)_1.ports.tsv --bare $(2)/$(4)_0.ends.tsv \
 	    --label "$(4), $(6)" > $(2)/$(4).txt || { cat $(2)/$(4).txt; exit 1; }
 	@cat $(2)/$(4).txt

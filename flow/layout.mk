@@ -304,7 +304,7 @@ POWER_RUN ?= build/signoff/$(SIGNOFF_NAME)
 .PHONY: power-groups
 
 power-groups:
-	$(PYTHON) scripts/power_groups.py $(POWER_RUN) --limits signoff/$(TOP).limits.toml --out $(POWER_RUN)/power_groups.rst
+	$(PYTHON) scripts/power_groups.py $(POWER_RUN) --limits signoff/$(SIGNOFF_NAME).limits.toml --out $(POWER_RUN)/power_groups.rst
 	@cat $(POWER_RUN)/power_groups.rst
 
 # TIMING-REPAIR BUFFER TRIAL
