@@ -795,3 +795,141 @@ The inputs' hold margin inside the block is smaller in 1.2 (5.9 ps at FF
 against 13.0), as the hold repair now aims at what sign-off asks. A chip that
 needs more at the block's inputs gets it from its own hold repair, timed with
 release 1.2's models.
+
+The 900 MHz grade
+-----------------
+
+The 900 MHz grade (release 1.3) is release 1.2's RTL built for ``clk`` at
+1.111 ns. It goes into the chip in place of release 1.2, in any copy, and
+release 1.2 stays the 800 MHz product. ``make handoff GRADE=900`` writes its
+views into ``build/grade-900/handoff``, beside release 1.2's in
+``build/handoff``. The figures below come from runs 17 and 18 in the
+project's run records.
+
+- Outline, pins and straps. The grade's sign-off configuration holds ports,
+  pins, pin order, outline and the M8 and M9 straps to release 1.2's final
+  database (``[frozen]``, against the DEF that ``make release-1.2`` builds
+  from 1.2's commit), and found 0 changes in each. Its abstract has the same
+  592 pins as 1.2's, shape for shape, and the same obstructions on M1 and on
+  M6 to M9, so the reserved tracks, copy origins, orientations and the chip's
+  grid stay as above. Its obstructions on M2 to M5 and on the implant layers
+  follow the new placement and routing inside the block.
+- Clocks. The grade was timed with ``clk`` at 1.111 ns and ``hclk`` at
+  2.222 ns (450 MHz), twice the core period, because its testbench runs the
+  bus clock at that ratio. The bus fabric's 400 MHz is slower, so it is
+  covered. The port budgets of *Grundyism-VDSP cluster interface* are the
+  same in nanoseconds at both grades.
+- Static IR drop. The grade drops 0.756% of the supply on the worse rail
+  (estimate, typical-only SRAM views, 1.6875 mW a SRAM), against 0.71% in
+  release 1.2. Of the 3% that the block and the chip's grid share, the chip
+  keeps 2.24% with the grade (2.29% with 1.2), above the 2% that it needs.
+- Power at the sign-off workload is 64.74 mW (estimate), against 57.47 mW
+  for release 1.2.
+
+``make model-diff GRADE=900`` compares the grade's models with release 1.2's
+(``make release-1.2-views``) at an input transition of 20 ps and a load of
+5 fF. All 590 pins and their arcs are in both. The largest changes (run 17
+against run 14):
+
+.. list-table:: Largest changes of the timing models, release 1.2 to the 900 MHz grade (make model-diff)
+   :header-rows: 1
+
+   * - Kind
+     - SS
+     - TT
+     - FF
+   * - clock to output
+     - -223.9 ps, ``m_axis_tdata[43]``
+     - -151.3 ps, ``m_axis_tdata[43]``
+     - -108.9 ps, ``m_axis_tdata[43]``
+   * - output transition
+     - -8.5 ps, ``m_axis_tdata[13]``
+     - -4.8 ps, ``m_axis_tdata[44]``
+     - +3.1 ps, ``m_axis_tdata[9]``
+   * - setup
+     - -164.2 ps, ``s_axis_tdata[4]``
+     - -103.4 ps, ``s_axis_tdata[4]``
+     - -68.4 ps, ``s_axis_tdata[28]``
+   * - hold
+     - +155.7 ps, ``s_axis_tdata[74]``
+     - +94.0 ps, ``s_axis_tdata[25]``
+     - +63.8 ps, ``s_axis_tdata[28]``
+   * - pin capacitance
+     - +13.5 fF, ``s_axis_tdata[78]``
+     - +13.5 fF, ``s_axis_tdata[78]``
+     - +13.5 fF, ``s_axis_tdata[78]``
+
+The stream ports move most again. The grade's setup repair shortened the
+paths behind some ``m_axis_tdata`` and ``s_axis_tdata`` ports, and on four
+stream inputs (``s_axis_tdata[73]``, ``[78]``, ``[113]`` and ``[126]``) it
+buffered the port net away from the pin, so they load 9.9 to 14.1 fF where
+1.2 loads 0.7 fF. Release 1.2 has one such input (``s_axis_tdata[122]``,
+14.0 fF). The sign-off command timed every port with the constraints'
+driver (``BUFx2``) and found the budgets met. The port figures of the models
+(``make model-compare MODEL_CORNERS="slow fast"``, 1.2's in its own work
+tree):
+
+.. list-table:: Port figures of the models, ps (runs 14 and 17, make model-compare)
+   :header-rows: 1
+
+   * - Port
+     - Figure
+     - SS, 1.2
+     - SS, grade
+     - FF, 1.2
+     - FF, grade
+   * - ``bundle_valid``
+     - setup
+     - 349.6
+     - 287.7
+     - 178.3
+     - 156.3
+   * - ``bundle_ready``
+     - clock to output
+     - 477.4
+     - 400.4
+     - 249.5
+     - 214.7
+   * - ``hwrite``
+     - setup
+     - 265.5
+     - 209.7
+     - 137.0
+     - 101.9
+   * - ``hreadyout``
+     - clock to output
+     - 294.9
+     - 311.2
+     - 148.5
+     - 155.2
+   * - ``s_axis_tvalid``
+     - setup
+     - 309.8
+     - 186.7
+     - 162.7
+     - 105.7
+   * - ``s_axis_tready``
+     - clock to output
+     - 435.2
+     - 437.4
+     - 226.5
+     - 227.8
+   * - ``m_axis_tready``
+     - setup
+     - 294.9
+     - 211.6
+     - 160.4
+     - 116.2
+   * - ``m_axis_tvalid``
+     - clock to output
+     - 484.2
+     - 473.3
+     - 256.0
+     - 244.6
+
+Each of the grade's model figures equals the block's within 0.4 ps. Its
+register clock arrivals without derates are 181.7 to 238.4 ps at SS and 108.7
+to 137.9 ps at FF on ``clk`` (182.4 to 232.0 and 108.4 to 139.1 ps in 1.2),
+and 59.4 to 67.9 and 37.6 to 42.8 ps on ``hclk`` (60.3 to 67.7 and 38.5 to
+43.5). A chip that takes the grade is timed again with the grade's models and
+``clk`` at 1.111 ns.

@@ -524,6 +524,16 @@ Clocks, resets and modes
      - 10 ns
      - scan shift, both clocks driven in phase by the tester
 
+The 900 MHz speed grade is the same design built and timed with ``clk`` at
+1.111 ns and a setup uncertainty of 33.4 ps (3%). Its ``hclk`` is timed at
+2.222 ns (450 MHz), two core periods, which is stricter than the bus fabric's
+400 MHz. The grade's testbench runs ``hclk`` at 2.002 to 2.014 core periods,
+and the sign-off power analysis lets no clock run faster than its constraint,
+so ``hclk`` can be timed no slower than 2.224 ns there. Timed at 2.222 ns, the
+bus port also covers the fabric's 2.5 ns. The derivations below count clock
+edges, so their bounds in cycles hold at the grade too, and the nanosecond
+figures shrink with the periods.
+
 Each domain has an active-low reset.
 
 - ``rst_n`` is asynchronous. ``reset_sync`` samples it with a chain of four
@@ -591,9 +601,23 @@ returns it. The write side takes only an acknowledge of its own phase, and the
 read side acknowledges only a phase that it has not acknowledged yet, so a late
 request or acknowledge of an earlier flush never ends the current one. No
 queued write is therefore applied twice or after the flush. The paths into the
-synchronizers, and ``rst_n`` into ``reset_sync``, are bounded to one core
-period (1.25 ns) without clock latency, because their timing is set by the
-synchronizers and not by a clock relation.
+synchronizers, and ``rst_n`` into ``reset_sync``, carry a delay bound without
+clock latency and no hold check, because their timing is set by the
+synchronizers and not by a clock relation:
+
+- from ``clk`` to ``hclk``, one core period (1.25 ns, and 1.111 ns at the
+  900 MHz grade). The answer FIFO's write pointer and the request FIFO's read
+  pointer can move on every core edge, so the bits of a pointer must arrive
+  within one core period of each other, or the ``hclk`` side can sample a code
+  that is none of the pointer's values;
+- from ``hclk`` to ``clk``, 1.25 ns at either grade. These pointers move once
+  a bus period at most, and a word is read two core periods after its pointer
+  reaches the first synchronizer stage at the earliest, so 1.25 ns is inside
+  both;
+- ``rst_n`` into ``reset_sync``, and ``hresetn`` into the ``clk`` side's reset
+  synchronizers, 1.25 ns at either grade. The ``hresetn`` budget counts from
+  the ``hclk`` arrival at the bus port's registers plus its 1.1 ns input
+  delay, so one core period of the grade would leave the path 11 ps.
 
 While both resets are asserted, each side of the crossing forces its half of
 the handshake to a fixed state, because at power-up the handshake flops hold no
@@ -923,6 +947,10 @@ Timing
 
 After the 5% derate on data paths, 1,035 ps leaves 0.95 to 0.99 ns of logic
 and wire a stage, the lower figure for a launching flop with a heavy load.
+At the 900 MHz grade the period is 1,111 ps and the uncertainty 33.4 ps, which
+leaves about 900 ps, or 0.82 to 0.86 ns of logic and wire. The grade gets
+there by synthesis at its own period and by the timing repair's sizing and
+SLVT cells, without a change of pipeline.
 The multiplier is split into its two stages against that, with an estimated
 20 to 80 ps of margin. Splitting the multiply and adder paths further would
 cost data-path stages, which come in pairs. Only one pair is spare (D = 9,

@@ -184,3 +184,47 @@ Figures that rest on the typical-only SRAM model are estimates.
      - 64,535
      - 10,110 um2 of cells (sign-off), 47.3% routed
      - r12_release_1.2.rst
+   * - 16
+     - ``d3f5e07``
+     - 900 MHz grade analysis: release 1.2's netlist placed and clocked at 1.111 ns with the product's settings
+     - -9.4 placed (5 multiplier endpoints), +13.6 after the tree (estimates)
+     - -17 placed, 0.0 after the tree
+     - not run
+     - 0 (539 edges over adjusted capacity, all with free tracks)
+     - not run
+     - 64,392 after the tree
+     - 47.3% after the tree
+     - r16_grade_900_analysis.rst
+   * - 17
+     - ``d3f5e07``
+     - 900 MHz grade, synthesized at 1.111 ns: every sign-off check passed but the record (no row yet); project checks passed
+     - +22.9 (sign-off)
+     - 0.0
+     - +4.3 func and shift FF
+     - 0 (451 edges over adjusted capacity, all with free tracks)
+     - 0 (router)
+     - 65,363 (3,332 hold)
+     - 10,179 um2 of cells (sign-off), 47.6% routed
+     - r17_grade_900.rst
+   * - 18
+     - ``7e681fb``
+     - release 1.3: ``make signoff`` from a clean checkout with ``--record``, SIGNOFF PASS for both configurations and every project check on both databases
+     - +20.7 product, +22.9 grade (sign-off)
+     - 0.0
+     - +5.2 product, +4.3 grade, func and shift FF
+     - 0 (as runs 14 and 17)
+     - 0 (router)
+     - 64,535 product, 65,363 grade
+     - 10,110 and 10,179 um2 of cells (sign-off)
+     - r17_grade_900.rst
+   * - 19
+     - ``76dac67``
+     - release 1.3: ``signoff run signoff/vdsp_cluster_900.toml --release`` on run 18's build, SIGNOFF PASS (30 checks, record compared)
+     - +22.9 (sign-off)
+     - 0.0
+     - +4.3 func and shift FF
+     - 0 (as run 17)
+     - 0 (router)
+     - 65,363
+     - 10,179 um2 of cells (sign-off), 47.6% routed
+     - r17_grade_900.rst

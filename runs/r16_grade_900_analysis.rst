@@ -7,7 +7,8 @@ pins. Before any fix we placed release 1.2's own synthesized netlist (built by
 its clock tree, and timed it at the grade's constraints: ``clk`` at 1.111 ns
 with 33.4 ps of setup uncertainty, ``hclk`` at 2.222 ns, and the
 ``clk``-to-``hclk`` bound at one core period. This is ``make analysis-900
-THREADS=8`` on ``d3f5e07``. Each database was timed at the slow corner on the
+THREADS=8`` on the work tree that became ``d3f5e07``, whose ``rst_n`` bound
+did not yet name ``-to [get_clocks clk]``, which times the same paths. Each database was timed at the slow corner on the
 placement estimate by ``scripts/stage_groups.tcl``, once with and once
 without parasitics, and ``scripts/stage_report.py`` grouped the endpoints.
 
