@@ -228,3 +228,14 @@ Figures that rest on the typical-only SRAM model are estimates.
      - 65,363
      - 10,179 um2 of cells (sign-off), 47.6% routed
      - r17_grade_900.rst
+   * - 20
+     - ``ef2b601``
+     - the product's configuration (release 1.2's layout), ``signoff run --release`` on run 18's build after its common part moved into its own file, SIGNOFF PASS (30 checks, record compared)
+     - +20.7 (sign-off)
+     - 0.0
+     - +5.2 func and shift FF
+     - 0 (as run 13)
+     - 0 (router)
+     - 64,535
+     - 10,110 um2 of cells (sign-off), 47.3% routed
+     - r17_grade_900.rst

@@ -1,4 +1,4 @@
-Runs 17 to 19: the 900 MHz grade, release 1.3
+Runs 17 to 20: the 900 MHz grade, release 1.3
 =============================================
 
 Run 16 (``runs/r16_grade_900_analysis.rst``) found that release 1.2's netlist,
@@ -323,8 +323,8 @@ Findings
 - Not run on this database: a ``--release`` run (run 19 is on the clean
   build).
 
-Runs 18 and 19: the release
----------------------------
+Runs 18 to 20: the release
+--------------------------
 
 Run 18: a clean checkout of ``7e681fb`` beside the lock, its ``build/``
 linked to an empty folder, ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``.
@@ -377,6 +377,15 @@ signoff/vdsp_cluster_900.toml --release``:
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS vdsp_cluster_900: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-Not run: a ``--release`` run of the product's configuration, whose layout
-and figures are release 1.2's (run 15), although that configuration now
-takes its common part from ``signoff/vdsp_cluster.design.toml``.
+Run 20: the same build in a checkout of ``ef2b601`` (documents only since
+``76dac67``), ``signoff run signoff/vdsp_cluster.toml --release``, since the
+product's configuration now takes its common part from
+``signoff/vdsp_cluster.design.toml`` and names its grade:
+
+::
+
+    PASS  frozen       6 of 6 items passed, 331 s
+    PASS  mutants      2 of 2 items passed, 1759 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS vdsp_cluster: 30 passed; not applicable: antenna, rebuilt, levels, faults
