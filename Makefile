@@ -119,6 +119,7 @@ export PLATFORM_DIR
 -include flow/bench_extra.mk
 -include flow/releases.mk
 -include flow/grade.mk
+-include flow/spares.mk
 
 PLACED_STAGE ?= 3_place
 PLACED_DEF   ?= $(LAYOUT_DIR)/$(PLACED_STAGE).def
@@ -241,8 +242,8 @@ early: $(PLACED_DEF)
 # Both grades, each through the whole flow to GDS, its hand-off views, the sign-off
 # command on them, the rule report and the project's own checks. Every part runs;
 # the call fails if any failed. SIGNOFF_FLAGS = --record renews runs/signoff.csv.
-# The product's configuration compares its database with release 1.1's and the
-# grade's with release 1.2's, so both are built from their commits first.
+# Both configurations compare their databases with release 1.2's, so that is built
+# from its commit first.
 signoff:
 	@failed=""; \
 	for grade in 800 900; do \
@@ -251,7 +252,7 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff: failed at grade$$failed"; exit 1; fi; \
 	echo "make signoff: both grades passed"
 
-SIGNOFF_RELEASES := $(if $(filter 800,$(GRADE)),release-1.1 release-1.2,release-1.2)
+SIGNOFF_RELEASES := release-1.2
 
 signoff-grade: synth layout handoff $(SIGNOFF_RELEASES)
 	@failed=""; \

@@ -20,8 +20,7 @@ BENCH_CELLS  := $(sort $(wildcard tb/cells/*.sv))
 SRAM_MODEL   := tb/cells/fakeram7_256x32.sv
 
 # Steps in order; every check runs, and the call fails if any failed.
-CHECKS := check-scan check-reset check-targets check-floorplan-final check-cell-growth \
-          $(if $(filter 800,$(GRADE)),check-release-1.2)
+CHECKS := check-scan check-reset check-targets check-floorplan-final check-cell-growth
 
 checks:
 	@failed=""; \
@@ -57,6 +56,10 @@ check-reset:
 	    cat $(CHECK_DIR)/reset/result.txt; exit $$status
 
 # TARGETS
+# TARGETS_FLAGS = --eco on an ECO's database: the spare cells are counted as used
+# or free there, and their reach is not held.
+TARGETS_FLAGS ?=
+
 check-targets:
 	@rm -rf $(CHECK_DIR)/targets
 	@mkdir -p $(CHECK_DIR)/targets
@@ -64,7 +67,7 @@ check-targets:
 	@$(PYTHON) scripts/check_targets.py --database $(CHECK_DB) --report $(CHECK_DIR)/targets/database.txt \
 	    --pnr '$(PNR)' --script scripts/targets.tcl --liberty $(SLOW_LIBS) --sdc $(FUNC_SDC) \
 	    --platform $(PLATFORM_DIR) --netlist $(SYNTH_NETLIST) --table $(CHECK_DIR)/targets/table.txt \
-	    $(if $(CHECK_SPEF),--spef $(CHECK_SPEF))
+	    $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) $(TARGETS_FLAGS)
 
 # FLOORPLAN AND SCAN ON THE FINAL DATABASE
 # The placement's floorplan and scan targets held again once every repair has
@@ -74,9 +77,9 @@ check-floorplan-final:
 	$(PYTHON) scripts/check_floorplan.py --final --platform $(PLATFORM_DIR) --settings flow/settings.tcl $(LAYOUT_DIR)/$(FINAL_STAGE).def
 
 # HOLD-REPAIR CELLS
-# Release 1.2's bound on the cells that the hold repair adds, as make cell-growth
-# counts them: half of release 1.1's 8,265.
-HOLD_REPAIR_LIMIT := 4100
+# Release 1.4's bounds on the cells that the hold repair adds, as make cell-growth
+# counts them, for each grade. Release 1.2's was 4,100, half of release 1.1's 8,265.
+HOLD_REPAIR_LIMIT := $(if $(filter 900,$(GRADE)),3500,3400)
 
 check-cell-growth:
 	@test -f $(LAYOUT_DIR)/$(FINAL_STAGE).def || { echo "cell growth: FAIL, no final database at $(LAYOUT_DIR)/$(FINAL_STAGE).def"; exit 1; }
@@ -85,8 +88,9 @@ check-cell-growth:
 	    --out $(CHECK_DIR)/cell_growth.rst --hold-limit $(HOLD_REPAIR_LIMIT)
 
 # RELEASE 1.2'S LAYOUT
-# The product's build on this branch stays release 1.2's layout: its final DEF equals
-# the one that make release-1.2 builds from 1.2's commit, byte for byte.
+# Release 1.3 kept the product's build as release 1.2's layout, and this check held
+# its final DEF equal to 1.2's, byte for byte. Since release 1.4 both grades have
+# layouts of their own, so the check is no longer among the checks above.
 check-release-1.2:
 	@for file in $(LAYOUT_DIR)/$(FINAL_STAGE).def $(RELEASE_1_2_FINAL); do \
 	    test -f $$file || { echo "release 1.2 layout: FAIL, $$file is missing"; exit 1; }; done

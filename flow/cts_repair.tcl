@@ -25,6 +25,7 @@ legalize
 # REPAIR
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+leave_scan_input_hold
 repair_timing -hold -hold_margin $hold_margin
 legalize
 

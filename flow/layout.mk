@@ -36,7 +36,7 @@ $(STAMPS)/2_pdn: $(STAMPS)/1_floorplan flow/pdn.tcl $(LAYOUT_COMMON) FORCE
 $(LAYOUT_DIR)/2_pdn.odb: $(STAMPS)/2_pdn | $(LAYOUT_DIR)/1_floorplan.odb
 	$(call run_stage,2_pdn,flow/pdn.tcl)
 
-$(STAMPS)/3_place: $(STAMPS)/2_pdn flow/place.tcl flow/scan.tcl $(FUNC_SDC) $(LAYOUT_COMMON) FORCE
+$(STAMPS)/3_place: $(STAMPS)/2_pdn flow/place.tcl flow/scan.tcl flow/spares.tcl $(FUNC_SDC) $(LAYOUT_COMMON) FORCE
 	$(call content_stamp,$(PNR))
 
 $(LAYOUT_DIR)/3_place.odb: $(STAMPS)/3_place | $(LAYOUT_DIR)/2_pdn.odb

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
 read_stage 2_pdn
 
@@ -50,6 +51,11 @@ proc padded_masters {} {
 set padded [padded_masters]
 set_placement_padding -masters $padded -left $padding_sites -right $padding_sites
 puts "padding: $padding_sites site on each side of [llength $padded] library cells"
+
+# SPARE CELLS
+# Placed and fixed before the functional cells, which then flow round them.
+# The spare flops are stitched with the rest below.
+spare_insert 0
 
 # GLOBAL PLACEMENT
 # scan_en is held from the placer's repairs, because its tree is built by

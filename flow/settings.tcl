@@ -96,6 +96,35 @@ set padding_patterns   {DFF* SDF* DLL* DHL* FA* XOR* XNOR*}
 set place_density      0.62
 set routing_adjustment 0.25
 
+# SPARE CELLS
+# Every cell is to have a spare of each kind within 30 um, Manhattan, centre to
+# centre. An 8 x 6 grid puts every point of the core within 24.9 um of a grid
+# point, and a group's cells lie within 2.8 um of its centre; its columns miss
+# the twiddle banks, where a 7 x 6 grid stood three groups off them and left
+# cells between the banks 30.8 um from a spare. Groups are then added where a
+# row point is still over the aim, which leaves 1 um for the sampling. Kind,
+# master, count in a group, count in a group beside the bus port (the top row
+# under the h* pins), in row order.
+set spare_grid         {8 6}
+set spare_reach_aim    29.0
+set spare_sample_step  1.0
+set spare_bus_pins     h*
+set spare_mix {
+    tielo TIELOx1_ASAP7_75t_R 1 1
+    inv1  INVx1_ASAP7_75t_R   1 3
+    inv2  INVx2_ASAP7_75t_R   1 1
+    buf2  BUFx2_ASAP7_75t_R   1 1
+    buf4  BUFx4_ASAP7_75t_R   1 1
+    nand2 NAND2x1_ASAP7_75t_R 1 3
+    nor2  NOR2x1_ASAP7_75t_R  1 3
+    aoi22 AOI22x1_ASAP7_75t_R 1 2
+    oai22 OAI22x1_ASAP7_75t_R 1 2
+    xor2  XOR2x1_ASAP7_75t_R  1 1
+    flop  SDFHx1_ASAP7_75t_R  1 1
+    hflop SDFHx1_ASAP7_75t_R  0 2
+    tiehi TIEHIx1_ASAP7_75t_R 1 1
+}
+
 # CORNERS
 # Hold is repaired at the fast corner beside the slow one. The SRAM has one view,
 # which serves both, with the 10% derate of the constraints.

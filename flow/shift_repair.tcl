@@ -22,6 +22,7 @@ set_false_path -hold -from [get_ports hresetn]
 # their hold uncertainty is raised for this repair only.
 set_clock_uncertainty -hold [expr {8 + $crossing_hold_margin}] -from [get_clocks hclk] -to [get_clocks clk]
 
+leave_scan_input_hold
 repair_design
 repair_timing -hold -hold_margin $hold_margin
 legalize

@@ -27,8 +27,10 @@ ADDED = [
     ("Hold repair", r"hold\d+", None, "``hold*``"),
     ("Scan-out buffers", r"scan_out_buffer_\d+", None, "``scan_out_buffer_<chain>``"),
     ("Scan lockup latches", r"scan_lockup_\d+", r"^DLL", "``scan_lockup_<chain>``"),
-    ("Tie cells", r".+_\d+", r"^TIE(HI|LO)",
+    ("Tie cells", r"(?!spare_).+_\d+", r"^TIE(HI|LO)",
      "new ``TIEHI`` or ``TIELO`` instance, named after a pin that it holds"),
+    ("Spare cells", r"spare_g\d{2,}_[a-z0-9]+_\d+", None,
+     "``spare_g<NN>_<kind>_<i>``, the spare groups over the standard-cell area"),
 ]
 
 # SYNTHESIZED CELLS THAT ARE GONE

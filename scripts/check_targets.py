@@ -6,6 +6,8 @@ import shlex
 import subprocess
 import sys
 
+import numpy
+
 from netlist_reader import Netlist, NetlistError
 
 SLVT_SHARE_MAX = 28.0          # percent of standard cells
@@ -22,6 +24,29 @@ PHYSICAL_NAMES = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 SCAN_TWIN = "SDFHx1_ASAP7_75t_R"
 PLAIN_FLOP = re.compile(r"^DFFHQN")
 
+# SPARE CELLS
+SPARE_SHARE_MAX = 2.0          # percent of the functional standard-cell area
+SPARE_REACH_MAX = 30.0         # um, Manhattan, centre to centre
+SPARE_NAME = re.compile(r"^spare_g(\d{2,})_([a-z0-9]+)_(\d+)$")
+SPARE_MASTERS = {
+    "inv1": "INVx1_ASAP7_75t_R",
+    "inv2": "INVx2_ASAP7_75t_R",
+    "buf2": "BUFx2_ASAP7_75t_R",
+    "buf4": "BUFx4_ASAP7_75t_R",
+    "nand2": "NAND2x1_ASAP7_75t_R",
+    "nor2": "NOR2x1_ASAP7_75t_R",
+    "aoi22": "AOI22x1_ASAP7_75t_R",
+    "oai22": "OAI22x1_ASAP7_75t_R",
+    "xor2": "XOR2x1_ASAP7_75t_R",
+    "flop": SCAN_TWIN,
+    "hflop": SCAN_TWIN,
+    "tiehi": "TIEHIx1_ASAP7_75t_R",
+    "tielo": "TIELOx1_ASAP7_75t_R",
+}
+BUS_KINDS = ("hflop",)         # only in the groups beside the bus port
+FLOP_KINDS = ("flop", "hflop")
+TIE_KINDS = ("tiehi", "tielo")
+
 
 class ReportError(Exception):
     pass
@@ -29,7 +54,7 @@ class ReportError(Exception):
 
 # DATABASE REPORT
 def read_report(path):
-    data = {"masters": {}, "sinks": []}
+    data = {"masters": {}, "sinks": [], "cells": [], "spares": {}}
     ended = False
     for number, line in enumerate(open(path), 1):
         words = line.split()
@@ -57,6 +82,16 @@ def read_report(path):
                 data["time_unit"] = float(words[1])
             elif key == "sink":
                 data["sinks"].append((words[1], float(words[2])))
+            elif key == "cell":
+                data["cells"].append((words[1], words[2], float(words[3]), float(words[4])))
+            elif key == "spare":
+                data["spares"][words[1]] = {"master": words[2], "x": float(words[3]), "y": float(words[4]), "pins": []}
+            elif key == "spare_pin":
+                if words[1] not in data["spares"] or words[5] not in ("0", "1"):
+                    raise ValueError(key)
+                data["spares"][words[1]]["pins"].append({"pin": words[2], "direction": words[3], "net": words[4],
+                                                         "tied": words[5] == "1", "terminals": int(words[6]),
+                                                         "spares": words[7:]})
             elif key == "constraints":
                 data["constraints"] = line.split(None, 1)[1].strip()
             elif key == "end":
@@ -72,7 +107,25 @@ def read_report(path):
             raise ReportError(f"{path} has no {key} line")
     if not data["masters"]:
         raise ReportError(f"{path} lists no masters")
+    check_cell_lines(path, data)
     return data
+
+
+def check_cell_lines(path, data):
+    """Every standard cell of the master counts has its own centre line, and no more."""
+    listed = {}
+    for _, master, _, _ in data["cells"]:
+        listed[master] = listed.get(master, 0) + 1
+    for spare in data["spares"].values():
+        listed[spare["master"]] = listed.get(spare["master"], 0) + 1
+    for name in listed:
+        if name not in data["masters"]:
+            raise ReportError(f"{path} places cells of {name}, which it lists no master for")
+    for name, master in data["masters"].items():
+        if is_physical(name, master) or is_macro(master):
+            continue
+        if listed.get(name, 0) != master["count"]:
+            raise ReportError(f"{path} counts {master['count']} cells of {name} and places {listed.get(name, 0)}")
 
 
 def run_database_report(args, report):
@@ -225,6 +278,130 @@ def outline_rows(data):
                 f"{aspect:.4f} ({width:.3f} x {height:.3f} um, {width * height:.0f} um2)", "PASS" if within else "FAIL")]
 
 
+# SPARE CELLS
+def listing(names, shown=3):
+    text = ", ".join(names[:shown])
+    return text + (f" and {len(names) - shown} more" if len(names) > shown else "")
+
+
+def used_spares(spares):
+    """The spares that an ECO has connected."""
+    used = set()
+    for name, spare in spares.items():
+        pins = spare["pins"]
+        if spare["kind"] in FLOP_KINDS:
+            if not any(pin["pin"] == "D" and pin["tied"] for pin in pins):
+                used.add(name)
+        elif spare["kind"] not in TIE_KINDS:
+            if any(pin["direction"] == "OUTPUT" and pin["terminals"] for pin in pins) or \
+                    any(pin["direction"] == "INPUT" and not pin["tied"] for pin in pins):
+                used.add(name)
+
+    # A group's TIELO always holds the inputs of its free spares, so a tie spare
+    # counts as used only once its net reaches a used spare or any other cell.
+    for name, spare in spares.items():
+        if spare["kind"] in TIE_KINDS:
+            for pin in spare["pins"]:
+                if pin["terminals"] > len(pin["spares"]) or any(load in used for load in pin["spares"]):
+                    used.add(name)
+    return used
+
+
+def spare_rows(data, clock, eco):
+    masters = data["masters"]
+    named, misnamed = {}, []
+    for name, spare in data["spares"].items():
+        match = SPARE_NAME.match(name)
+        if match and match.group(2) in SPARE_MASTERS:
+            named[name] = dict(spare, group=f"g{match.group(1)}", kind=match.group(2))
+        else:
+            misnamed.append(name)
+    groups = sorted({spare["group"] for spare in named.values()})
+    used = used_spares(named)
+    clocked = {pin.rsplit("/", 1)[0] for pin, _ in data["sinks"]}
+
+    # COUNT BY KIND
+    rows = []
+    if not data["spares"]:
+        rows.append(Row("spare cells", "named by group and kind", "none", "FAIL", "no spare_* cells in the database"))
+    else:
+        rows.append(Row("spare cells", "named by group and kind", f"{len(data['spares'])} in {len(groups)} groups",
+                        "FAIL" if misnamed else "PASS",
+                        f"not spare_g<NN>_<kind>_<i>: {listing(sorted(misnamed))}" if misnamed else ""))
+    for kind, master in SPARE_MASTERS.items():
+        members = sorted(name for name, spare in named.items() if spare["kind"] == kind)
+        faults = []
+        if not members:
+            faults.append("none")
+        elif kind not in BUS_KINDS:
+            missing = [group for group in groups if not any(named[name]["group"] == group for name in members)]
+            if missing:
+                faults.append(f"none in {listing(missing)}")
+        wrong = [name for name in members if named[name]["master"] != master]
+        if wrong:
+            faults.append(f"{listing(wrong, 1)} not {master}")
+        if kind in FLOP_KINDS:
+            on_clock = kind not in BUS_KINDS
+            stray = [name for name in members if (name in clocked) != on_clock]
+            if stray:
+                faults.append(f"{listing(stray, 1)} {'not ' if on_clock else ''}on {clock}")
+        taken = [name for name in members if name in used]
+        measured = str(len(members))
+        if eco:
+            measured += f", {len(taken)} used, {len(members) - len(taken)} free"
+        elif taken:
+            faults.append(f"{listing(taken, 1)} not free")
+        limit = "one or more" if kind in BUS_KINDS else "one in every group"
+        rows.append(Row(f"spare {kind} count", limit, measured, "FAIL" if faults else "PASS", ", ".join(faults)))
+
+    # AREA SHARE
+    def area(name):
+        return masters[name]["width"] * masters[name]["height"]
+
+    limit = f"<= {SPARE_SHARE_MAX:.0f} %"
+    cells = sum(area(name) * master["count"] for name, master in masters.items()
+                if master["count"] and not is_physical(name, master) and not is_macro(master))
+    spares = sum(area(spare["master"]) for spare in data["spares"].values())
+    functional = cells - spares
+    if not data["spares"]:
+        rows.append(Row("spare area share", limit, "none", "FAIL", "no spare_* cells in the database"))
+    elif functional <= 0:
+        rows.append(Row("spare area share", limit, "-", "FAIL", "no functional standard cells"))
+    else:
+        share = 100.0 * spares / functional
+        rows.append(Row("spare area share", limit, f"{share:.2f} % ({spares:.1f} of {functional:.0f} um2)",
+                        "PASS" if share <= SPARE_SHARE_MAX else "FAIL", "functional cells without fill, taps and spares"))
+
+    # REACH
+    if eco:
+        rows.append(Row("spare reach", "not held on an ECO", "-", "-", "an ECO uses up the spares nearest to its change"))
+        return rows
+    limit = f"<= {SPARE_REACH_MAX:.0f} um"
+    functional_cells = [(name, x, y) for name, master, x, y in data["cells"]
+                        if not is_physical(master, masters[master]) and not is_macro(masters[master])]
+    centres = numpy.array([(x, y) for _, x, y in functional_cells]).reshape(-1, 2)
+    for kind in SPARE_MASTERS:
+        if kind in BUS_KINDS:
+            continue
+        target = f"spare {kind} reach"
+        points = [(spare["x"], spare["y"]) for name, spare in named.items() if spare["kind"] == kind and name not in used]
+        if not functional_cells:
+            rows.append(Row(target, limit, "-", "FAIL", "no functional standard cells"))
+            continue
+        if not points:
+            rows.append(Row(target, limit, "-", "FAIL", f"no free {kind} spare"))
+            continue
+        nearest = numpy.full(len(functional_cells), numpy.inf)
+        for x, y in points:
+            numpy.minimum(nearest, numpy.abs(centres[:, 0] - x) + numpy.abs(centres[:, 1] - y), out=nearest)
+        index = int(numpy.argmax(nearest))
+        distance = float(nearest[index])
+        rows.append(Row(target, limit, f"{distance:.2f} um at {functional_cells[index][0]}",
+                        "PASS" if distance <= SPARE_REACH_MAX + 1e-6 else "FAIL",
+                        f"{len(points)} spares, {len(functional_cells)} cells, Manhattan between centres"))
+    return rows
+
+
 # CROSSING BOUNDS
 # Every delay bound from the core clock to the bus clock stays within one core
 # period: Gray pointers that move on every core edge must not skew by more.
@@ -321,6 +498,8 @@ def main():
     parser.add_argument("--bus-clock", default="hclk")
     parser.add_argument("--table", help="file for the result table")
     parser.add_argument("--timeout", type=int, default=1200)
+    parser.add_argument("--eco", action="store_true",
+                        help="an ECO's database: spare cells counted as used or free, their reach not held")
     args = parser.parse_args()
 
     try:
@@ -342,7 +521,8 @@ def main():
         return 1
 
     rows = vt_rows(data) + clock_rows(data, args.clock) + start_rows(data, args.netlist, args.top) + \
-        utilization_rows(data) + outline_rows(data) + crossing_rows(data, args.clock, args.bus_clock)
+        utilization_rows(data) + outline_rows(data) + crossing_rows(data, args.clock, args.bus_clock) + \
+        spare_rows(data, args.clock, args.eco)
     rows.append(Row("registers at ports, skew to mean", "-", "-", "-", "not measured here, the sign-off command's clocks check holds it"))
 
     # TABLE

@@ -31,7 +31,11 @@ STYLES = {
     "label": (0xffffff, 0xffffff, 0, 0),
     "text": (0x202020, 0x202020, 0, 0),
     "keepout_text": (0xa01010, 0xa01010, 0, 0),
+    "spare": (0x20a040, 0x0c5a20, 0, 2),
+    "spare_bus": (0xf0d020, 0x0c5a20, 0, 2),
 }
+SPARE_NAME = re.compile(r"^spare_(g\d+)_([a-z0-9]+)_\d+$")
+SPARE_MARK = 9  # pixels, the side of a group's mark
 
 
 class PictureError(Exception):
@@ -66,7 +70,7 @@ def def_statements(path, sections):
 
 
 def read_design(path, macros):
-    design = {"units": None, "die": None, "cells": [], "srams": [], "keepouts": []}
+    design = {"units": None, "die": None, "cells": [], "srams": [], "keepouts": [], "spares": {}}
     point = r"\(\s*(-?\d+)\s+(-?\d+)\s*\)"
     for kind, statement in def_statements(path, ("COMPONENTS", "BLOCKAGES")):
         if kind == "UNITS":
@@ -86,6 +90,11 @@ def read_design(path, macros):
             if place.group(3) in SIDEWAYS:
                 width, height = height, width
             x, y = int(place.group(1)) / design["units"], int(place.group(2)) / design["units"]
+            spare = SPARE_NAME.match(name)
+            if spare:
+                group = design["spares"].setdefault(spare.group(1), {"boxes": [], "kinds": set()})
+                group["boxes"].append((x, y, x + width, y + height))
+                group["kinds"].add(spare.group(2))
             if master.startswith("fakeram"):
                 design["srams"].append((name, master, (x, y, x + width, y + height)))
             elif not NOT_LOGIC.match(master):
@@ -200,7 +209,7 @@ def draw(design, banks, width, path):
     margin = 3.0
     die_width = die[2] - die[0]
     scale = LAYOUT_WIDTH / (die_width + 2 * margin)
-    legend_height = 60 / scale
+    legend_height = (90 if design["spares"] else 60) / scale
     window = (die[0] - margin, die[1] - margin - legend_height, die[2] + margin, die[3] + margin)
     picture = Picture(scale)
 
@@ -230,12 +239,23 @@ def draw(design, banks, width, path):
             tall = box[3] - box[1] > box[2] - box[0]
             picture.text("label", label, (box[0] + box[2]) / 2, (box[1] + box[3]) / 2, 18, rotate=tall)
 
+    # SPARE GROUPS
+    # A square on each group's centre; the groups with hclk flops, beside the bus
+    # port, in their own colour.
+    mark = SPARE_MARK / scale
+    for group in design["spares"].values():
+        boxes = group["boxes"]
+        centre_x = (min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2
+        centre_y = (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2
+        layer = "spare_bus" if "hflop" in group["kinds"] else "spare"
+        picture.box(layer, (centre_x - mark / 2, centre_y - mark / 2, centre_x + mark / 2, centre_y + mark / 2))
+
     picture.box("die", die)
 
     # LEGEND
     keepout = design["keepouts"][0]
     size = f"{keepout[2] - keepout[0]:g} x {keepout[3] - keepout[1]:g} um"
-    row_y = die[1] - margin - legend_height / 2
+    row_y = die[1] - margin - 30 / scale
     swatch = 20 / scale
     gap = 8 / scale
     x = die[0]
@@ -248,13 +268,22 @@ def draw(design, banks, width, path):
     picture.box("keepout", (x, row_y - swatch / 2, x + swatch, row_y + swatch / 2))
     picture.box("hatch", (x, row_y - swatch / 2, x + swatch, row_y + swatch / 2))
     x += swatch + gap
-    picture.text("text", f"keep-out {size}", x, row_y, 18, anchor="left")
+    x += picture.text("text", f"keep-out {size}", x, row_y, 18, anchor="left")
+    if design["spares"]:
+        x = die[0]
+        row_y -= 30 / scale
+        bus = sum("hflop" in group["kinds"] for group in design["spares"].values())
+        for layer, label in (("spare", f"{len(design['spares']) - bus} spare groups"),
+                             ("spare_bus", f"{bus} beside the bus port")):
+            picture.box(layer, (x, row_y - mark / 2, x + mark, row_y + mark / 2))
+            x += mark + gap
+            x += picture.text("text", label, x, row_y, 18, anchor="left") + 4 * gap
 
     picture.save(path, window, width)
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Draw the routed block from its DEF: die, SRAM banks, keep-out and cell density.")
+    parser = argparse.ArgumentParser(description="Draw the routed block from its DEF: die, SRAM banks, keep-out, spare groups and cell density.")
     parser.add_argument("def_file")
     parser.add_argument("png_file")
     parser.add_argument("--settings", default="flow/settings.tcl")

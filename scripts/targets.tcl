@@ -49,6 +49,57 @@ foreach library [[ord::get_db] getLibs] {
     }
 }
 
+# CELL CENTRES AND SPARE CELLS
+# Every standard cell but fill and taps, by its centre. Spare cells also list
+# their signal pins: the net, whether a tie cell or a supply holds it, how many
+# other terminals it has, and which of those sit on spare cells.
+proc centre {inst} {
+    set box [$inst getBBox]
+    return "[microns [expr {([$box xMin] + [$box xMax]) / 2.0}]] [microns [expr {([$box yMin] + [$box yMax]) / 2.0}]]"
+}
+
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^(BLOCK|CORE_SPACER|CORE_WELLTAP|CORE_ANTENNACELL|ENDCAP)} [$master getType]]} {
+        continue
+    }
+    set name [$inst getName]
+    if {![string match spare_* $name]} {
+        puts $report "cell $name [$master getName] [centre $inst]"
+        continue
+    }
+    puts $report "spare $name [$master getName] [centre $inst]"
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            puts $report "spare_pin $name [$mterm getName] [$mterm getIoType] - 0 0"
+            continue
+        }
+        set tied [expr {[$net getSigType] in {POWER GROUND}}]
+        set terminals [llength [$net getBTerms]]
+        set spares {}
+        foreach other [$net getITerms] {
+            if {[$other getId] == [$iterm getId]} {
+                continue
+            }
+            incr terminals
+            set other_inst [$other getInst]
+            set other_master [$other_inst getMaster]
+            if {[$other_master getType] in {CORE_TIEHIGH CORE_TIELOW} && [[$other getMTerm] getIoType] eq "OUTPUT"} {
+                set tied 1
+            }
+            if {[string match spare_* [$other_inst getName]]} {
+                lappend spares [$other_inst getName]
+            }
+        }
+        puts $report "spare_pin $name [$mterm getName] [$mterm getIoType] [$net getName] $tied $terminals [join $spares]"
+    }
+}
+
 # CLOCK TREE
 # Without a tree the clock port's own net reaches the registers and clock gates.
 set clock_name $::env(CLOCK_NAME)

@@ -3,7 +3,7 @@ design = "design.json"
 
 [vars]
 layout = "build/layout/6_final"
-previous = "build/release-1.1/build/eco1/layout/7_final"
+previous = "build/release-1.2/build/layout/6_final"
 
 [files]
 synth = "build/synth/vdsp_cluster.v"
@@ -20,28 +20,32 @@ vars = { SPEED_GRADE = "800" }
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# RELEASE 1.2
-# A drop-in replacement for release 1.1 in every copy at the chip level: the chip
+# RELEASE 1.4
+# A drop-in replacement for release 1.2 in every copy at the chip level: the chip
 # sees the block's ports, pin shapes and order, outline, and its M8 and M9 straps,
-# where the chip's grid meets them. make release-1.1 builds 1.1's final database
+# where the chip's grid meets them. make release-1.2 builds 1.2's final database
 # from its release commit.
 [frozen]
 start = "$previous.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["M8", "M9"]
-reason = "release 1.2 is a new implementation of release 1.1's function from its RTL, with hold and buffer repair changed, so its placement and clock tree are new and are not kept; the chip meets only what is kept here"
+reason = "release 1.4 places spare-cell groups in the base layers before the functional cells, so its placement and clock tree (which balances the spare flops in) are new and are not kept; the chip meets only what is kept here"
 
 [[goal]]
 figure = "placed_cells"
-max = 65500
+max = 66500
 
 [[goal]]
 figure = "cell_area_um2"
-max = 10300
+max = 10450
 
 [[goal]]
 figure = "power_mw"
 max = 57.77
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.0
 
 [[goal]]
 figure = "bench_fft_cycles"
