@@ -4,7 +4,7 @@
 # scan, floorplan and equivalence checks on it. It decided how spares are
 # clocked, stitched and tied before the layout flow placed them.
 SPARE_TRIAL_DIR    := build/spare_trial
-SPARE_TRIAL_GROUPS := g00 g24 g36 g41
+SPARE_TRIAL_GROUPS := g00 g19 g41 g47
 SPARE_TRIAL_START  := $(RELEASE_1_2_DIR)/build/layout/6_final.odb
 SPARE_TRIAL_CHECKS := structure,equiv,rtl,gatesim,constrained,clocks,electrical,lvs
 
