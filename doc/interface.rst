@@ -625,7 +625,7 @@ response below. Aligned word transfers are served as in release 1.0.
      - kept
      - table word ``r`` = (offset - 0x400) / 4, real part in bits 31:16
 
-Other offsets read as 0 and ignore writes, with an OKAY response.
+Offsets 0x010 to 0x3FC are unmapped (see Unmapped offsets).
 
 Writes are posted: the slave takes a write with no wait state while its write
 queue has room, and holds ``hreadyout`` low while the queue is full. The queue
@@ -711,6 +711,57 @@ that is extended while ``hready`` is low is judged at the edge at which
    * - the master cancelling the next transfer (``htrans`` IDLE in the
        response's second cycle, as AHB-Lite allows after ERROR)
      - nothing is taken, and ``hreadyout`` stays high with ``hresp`` low
+
+Unmapped offsets
+~~~~~~~~~~~~~~~~
+
+Until ECO 2, offsets 0x010 to 0x3FC read as 0 and ignore writes, with an OKAY
+response, so software that addresses them by mistake sees no fault. ECO 2
+refuses a transfer to these offsets in the same way as a transfer that is not
+an aligned word. The offset is judged from ``haddr[10:2]`` when the transfer is
+taken: it is unmapped when ``haddr[10]`` is low and ``haddr[9:4]`` is not zero.
+Address bits 31:11 stay ignored, so the gap repeats in every 2 kB window (0x810
+is refused like 0x010). Offsets 0x000 to 0x00C and 0x400 to 0x7FC are served as
+before.
+
+An unmapped transfer gets the two-cycle ERROR response. An unmapped write is
+not queued and changes nothing in the core, and an unmapped read is not sent to
+the core and sets ``hrdata`` as a refused read does. A transfer that is both
+unmapped and not an aligned word gets one ERROR response like any other refused
+transfer. From ECO 2 on, a word transfer in the table above means one to a
+mapped offset. Where an unmapped transfer meets the cases of that table, it ends
+as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where an unmapped transfer meets
+     - Outcome
+   * - a posted write just before it
+     - the write ends with OKAY and takes effect in bus order as usual. The
+       unmapped transfer then gets ERROR.
+   * - a full write queue
+     - its address phase is extended until the waiting write ends, with OKAY or,
+       where the core reset discards it, with ERROR. The unmapped transfer then
+       gets ERROR with no further wait state and takes no room in the queue.
+   * - a read waiting for the core
+     - its address phase is extended until the read ends, with OKAY and its
+       data or with ERROR, and it is taken after the master has sampled that
+       read's ``hrdata``. It then gets ERROR. An unmapped read sets ``hrdata``
+       to zero, and an unmapped write leaves it.
+   * - the core in reset
+     - ERROR, as for every transfer in a core reset, and an unmapped read sets
+       ``hrdata`` to zero. Both ways of ending in the core reset's window are
+       ERROR, so an unmapped transfer whose address phase comes less than six
+       ``hclk`` cycles after ``rst_n`` falls, or less than four after the core
+       leaves reset, gets ERROR too.
+   * - ``hresetn`` low during the response
+     - the response is cut. ``hreadyout`` is high, ``hresp`` low and ``hrdata``
+       zero while ``hresetn`` is low, as in Resets.
+   * - the first cycle after ``hresetn`` rises, or after the core's release
+       has crossed to ``hclk``
+     - an unmapped transfer taken at the end of that cycle gets ERROR, and a
+       transfer to a mapped offset gets the usual response
 
 Resets
 ------
