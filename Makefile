@@ -240,10 +240,11 @@ early: $(PLACED_DEF)
 
 # FULL SIGN-OFF
 # Both grades, each through the whole flow to GDS, its hand-off views, the sign-off
-# command on them, the rule report and the project's own checks. Every part runs;
+# command on them, the rule report and the project's own checks, and then the same
+# for the grade's ECO on that database where eco/ holds a change. Every part runs;
 # the call fails if any failed. SIGNOFF_FLAGS = --record renews runs/signoff.csv.
-# Both configurations compare their databases with release 1.2's, so that is built
-# from its commit first.
+# Both release configurations compare their databases with release 1.2's, so that is
+# built from its commit first; each ECO configuration compares with its grade's own.
 signoff:
 	@failed=""; \
 	for grade in 800 900; do \
@@ -254,11 +255,26 @@ signoff:
 
 SIGNOFF_RELEASES := release-1.2
 
-signoff-grade: synth layout handoff $(SIGNOFF_RELEASES)
+signoff-grade: synth layout handoff-grade $(SIGNOFF_RELEASES)
 	@failed=""; \
 	$(SIGNOFF) run -j $(THREADS) $(CONFIG) $(SIGNOFF_FLAGS) $(call signoff_out,$(SIGNOFF_NAME)) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
+	if [ -n "$(ECO_PATCHES)" ]; then \
+	    $(MAKE) --no-print-directory eco-synth eco-handoff || failed="$$failed $(ECO)-layout"; \
+	    $(SIGNOFF) run -j $(THREADS) $(ECO_CONFIG) $(SIGNOFF_FLAGS) $(call signoff_out,$(SIGNOFF_NAME)_$(ECO)) \
+	        || failed="$$failed $(ECO)-signoff"; \
+	    $(MAKE) --no-print-directory eco-checks || failed="$$failed $(ECO)-checks"; \
+	fi; \
 	if [ -n "$$failed" ]; then echo "make signoff, grade $(GRADE): failed:$$failed"; exit 1; fi
+
+# HAND-OFF VIEWS
+# Each grade's release views, and its ECO's where eco/ holds a change.
+.PHONY: handoff
+handoff:
+	@for grade in 800 900; do \
+	    $(MAKE) --no-print-directory handoff-grade GRADE=$$grade || exit 1; \
+	    if [ -n "$(ECO_PATCHES)" ]; then $(MAKE) --no-print-directory eco-handoff GRADE=$$grade || exit 1; fi; \
+	done
 
 # PROJECT TESTS
 # The reference model, its generated cases and the floorplan check's bad inputs.
@@ -268,7 +284,8 @@ tests:
 # CI
 # Steps in order; the first failure ends the run, and steps after it count as failed.
 CI_STEPS := check-tools tests bench bench-bus bench-lanes3 bench-answer bench-answer-mutant flow lec early check-floorplan check-scan check-reset \
-            lock-900 flow-900 early-900 check-floorplan-900
+            lock-900 flow-900 early-900 check-floorplan-900 \
+            eco-bench eco-bench-bus eco-bench-answer eco-bench-answer-mutant lock-900-eco2
 
 # The 900 MHz grade: the lock and design checks of its configuration, and its flow
 # through placement with the same checks as the product's.
@@ -279,6 +296,15 @@ lock-900:
 
 flow-900 early-900 check-floorplan-900:
 	$(MAKE) --no-print-directory GRADE=900 $(patsubst %-900,%,$@)
+
+# ECO 2 (release 1.5): on the patched copies, the bench of the product's ECO
+# configuration, the bus port bench, and the answer-reset bench with its mutant;
+# the lock and design checks of the grade's ECO configuration.
+.PHONY: lock-900-eco2
+
+lock-900-eco2:
+	$(MAKE) --no-print-directory GRADE=900 eco-sources
+	$(SIGNOFF) run -j $(THREADS) signoff/$(TOP)_900_eco2.toml --only lock,design $(call signoff_out,lock-900-eco2)
 
 ci-steps:
 	@echo $(CI_STEPS)

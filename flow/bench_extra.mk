@@ -2,7 +2,8 @@
 # tb/answer_reset drives the cluster from both resets at power-up, released in either
 # order, with bus transfers from the first cycle after the bus release. Four-state runs
 # start every flop unknown. Two-state runs start them at random and use the bus port
-# bench's synchronizer, whose first stage resolves at random near an edge. Every run
+# bench's synchronizer, whose first stage resolves at random near an edge. ANSWER_RTL
+# and ANSWER_TB name other copies, such as an ECO's patched ones. Every run
 # prints a result line; a run without one, with a simulator error or past the time-out
 # fails. bench-answer-mutant builds the same runs on a copy of the RTL in which only the
 # answer crossing carries mutant 111, and passes only if the bench fails on it.
@@ -12,12 +13,13 @@ endif
 
 .PHONY: bench-answer bench-answer-mutant
 
-ANSWER_DIR        := $(BUILD)/bench_answer
-ANSWER_MUTANT_DIR := $(BUILD)/bench_answer_mutant
+ANSWER_DIR        ?= $(BUILD)/bench_answer
+ANSWER_MUTANT_DIR ?= $(BUILD)/bench_answer_mutant
 ANSWER_SEEDS      ?= 40
 ANSWER_TIMEOUT    ?= 120
 ANSWER_TOP        := answer_reset_tb
-ANSWER_TB         := tb/answer_reset/answer_reset_tb.sv
+ANSWER_RTL        ?= rtl
+ANSWER_TB         ?= tb/answer_reset/answer_reset_tb.sv
 ANSWER_CELLS      := $(sort $(wildcard tb/cells/*.sv))
 ANSWER_SYNC_MODEL := tb/bus_port/sync_cell_metastable.sv
 
@@ -76,7 +78,7 @@ endef
 bench-answer:
 	@rm -rf $(ANSWER_DIR)
 	@mkdir -p $(ANSWER_DIR)
-	$(call answer_runs,$(ANSWER_DIR),$(RTL_FILES))
+	$(call answer_runs,$(ANSWER_DIR),$(patsubst rtl/%,$(ANSWER_RTL)/%,$(RTL_FILES)))
 	$(call answer_counts,$(ANSWER_DIR))
 	@while read -r kind passed failed broken; do \
 	    echo "bench-answer: $$kind $$passed of $$((passed + failed + broken)) seeds passed, $$failed failed, $$broken without a result"; \
@@ -92,18 +94,18 @@ ANSWER_MUTANT_RTL := $(ANSWER_MUTANT_DIR)/rtl
 bench-answer-mutant:
 	@rm -rf $(ANSWER_MUTANT_DIR)
 	@mkdir -p $(ANSWER_MUTANT_RTL)
-	@cp $(RTL_FILES) $(ANSWER_MUTANT_RTL)/
+	@cp $(patsubst rtl/%,$(ANSWER_RTL)/%,$(RTL_FILES)) $(ANSWER_MUTANT_RTL)/
 	@sed -e 's/^module cdc_fifo #(/module cdc_fifo_answer #(/' \
 	    -e 's/assign both_reset_write = ~wr_rst_n & ~read_reset_sync;/assign both_reset_write = ~wr_rst_n \& read_reset_sync;/' \
-	    rtl/cdc_fifo.sv > $(ANSWER_MUTANT_RTL)/cdc_fifo_answer.sv
-	@tac rtl/ahb_port.sv | sed '/) u_answer_fifo (/,/cdc_fifo #(/ s/cdc_fifo #(/cdc_fifo_answer #(/' | tac \
+	    $(ANSWER_RTL)/cdc_fifo.sv > $(ANSWER_MUTANT_RTL)/cdc_fifo_answer.sv
+	@tac $(ANSWER_RTL)/ahb_port.sv | sed '/) u_answer_fifo (/,/cdc_fifo #(/ s/cdc_fifo #(/cdc_fifo_answer #(/' | tac \
 	    > $(ANSWER_MUTANT_RTL)/ahb_port.sv
 	@test $$(grep -c '^module cdc_fifo_answer #(' $(ANSWER_MUTANT_RTL)/cdc_fifo_answer.sv) -eq 1 && \
 	    test $$(grep -c 'assign both_reset_write = ~wr_rst_n & read_reset_sync;' $(ANSWER_MUTANT_RTL)/cdc_fifo_answer.sv) -eq 1 && \
 	    test $$(grep -c 'cdc_fifo_answer #(' $(ANSWER_MUTANT_RTL)/ahb_port.sv) -eq 1 && \
 	    test $$(grep -c 'cdc_fifo #(' $(ANSWER_MUTANT_RTL)/ahb_port.sv) -eq 1 || \
-	    { echo "bench-answer-mutant: FAIL, the mutant could not be made from rtl/"; exit 1; }
-	@diff rtl/ahb_port.sv $(ANSWER_MUTANT_RTL)/ahb_port.sv; diff rtl/cdc_fifo.sv $(ANSWER_MUTANT_RTL)/cdc_fifo_answer.sv; true
+	    { echo "bench-answer-mutant: FAIL, the mutant could not be made from $(ANSWER_RTL)/"; exit 1; }
+	@diff $(ANSWER_RTL)/ahb_port.sv $(ANSWER_MUTANT_RTL)/ahb_port.sv; diff $(ANSWER_RTL)/cdc_fifo.sv $(ANSWER_MUTANT_RTL)/cdc_fifo_answer.sv; true
 	$(call answer_runs,$(ANSWER_MUTANT_DIR),$(patsubst rtl/%,$(ANSWER_MUTANT_RTL)/%,$(RTL_FILES)) $(ANSWER_MUTANT_RTL)/cdc_fifo_answer.sv)
 	$(call answer_counts,$(ANSWER_MUTANT_DIR))
 	@while read -r kind passed failed broken; do \

@@ -2,17 +2,17 @@
 # An ECO on a release's final database. The release's RTL, constraints and layout
 # scripts stay as they are; the RTL and testbench changes are patches in eco/,
 # applied to copies in the build folder, and the ECO has a sign-off configuration
-# of its own, signoff/$(TOP)_$(ECO).toml, whose [frozen] table starts from the
-# release's final DEF. ECO names the change (eco2 for the next one), and its new
-# cells and nets are named after it. Release 1.1 was made so (ECO 1, commit
-# 2a25be4); main holds no ECO at present.
+# of its own, signoff/$(SIGNOFF_NAME)_$(ECO).toml, whose [frozen] table starts from
+# the release's final DEF. ECO 2 (release 1.5) is made in metal alone on the spare
+# cells of release 1.4, and its new nets are named after it. Release 1.1 (ECO 1,
+# commit 2a25be4) placed new cells instead, with the scripts of that commit.
 ECO         ?= eco2
 ECO_ADDED_INPUTS ?=
 export ECO_NAME := $(ECO)
 ECO_DIR     := $(BUILD)/$(ECO)
 ECO_DESIGN  := $(ECO_DIR)/design.json
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_CONFIG  := signoff/$(TOP)_$(ECO).toml
+ECO_CONFIG  := signoff/$(SIGNOFF_NAME)_$(ECO).toml
 ECO_RTL     := $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(RTL_FILES))
 BENCH_FILES := $(shell find tb -type f | sort)
 
@@ -70,51 +70,43 @@ eco-bench-bus: $(ECO_DESIGN)
 	@$(MAKE) --no-print-directory bench-bus BUS_BENCH_RTL=$(ECO_DIR)/rtl BUS_BENCH_TB=$(ECO_DIR)/tb \
 	    BUS_BENCH_DIR=$(ECO_DIR)/bench_bus
 
+# The answer-reset bench and its mutant on the patched copies
+.PHONY: eco-bench-answer eco-bench-answer-mutant
+eco-bench-answer eco-bench-answer-mutant: $(ECO_DESIGN)
+	@$(MAKE) --no-print-directory $(patsubst eco-%,%,$@) ANSWER_RTL=$(ECO_DIR)/rtl \
+	    ANSWER_TB=$(ECO_DIR)/tb/answer_reset/answer_reset_tb.sv \
+	    ANSWER_DIR=$(ECO_DIR)/bench_answer ANSWER_MUTANT_DIR=$(ECO_DIR)/bench_answer_mutant
+
 eco-bench-lanes3: $(ECO_DESIGN)
 	@$(MAKE) --no-print-directory bench-lanes3 DESIGN_JSON=$(ECO_DESIGN) LANES3_DIR=$(ECO_DIR)/bench_lanes3
 
-# PATCH
-# The changed register cones of the patched netlist, mapped onto the netlist of
-# the release's final database.
+# METAL-ONLY CHANGE
+# The change's gates, flow/$(ECO)_gates.tcl, are mapped onto the free spare cells
+# of the release's final database nearest to where they connect, and wired in
+# metal alone; the nets that they touch are routed again, and the fill stays.
 ECO_LAYOUT  := $(ECO_DIR)/layout
 ECO_START   := $(LAYOUT_DIR)/6_final
-ECO_PATCH   := $(ECO_LAYOUT)/patch.tcl
+ECO_GATES   := flow/$(ECO)_gates.tcl
 ECO_COMMON  := $(CLOSING_COMMON)
-ECO_LIBS    := $(SLOW_LIBS)
 
-eco-patch: $(ECO_PATCH)
-
-$(STAMPS)/eco-patch: $(STAMPS)/eco-synth $(STAMPS)/6_final scripts/eco_patch.py scripts/netlist_reader.py FORCE
-	$(call content_stamp,$(ECO_LIBS))
-
-$(ECO_PATCH): $(STAMPS)/eco-patch | $(ECO_NETLIST) $(ECO_START).odb
-	@mkdir -p $(ECO_LAYOUT)
-	$(PYTHON) scripts/eco_patch.py --patched $(ECO_NETLIST) --database $(ECO_START).v --top $(TOP) \
-	    --liberty $(ECO_LIBS) --prefix $(ECO) --hold scan_en=0 --inserted 'scan_out*' \
-	    --tcl $@.new --report $(ECO_LAYOUT)/patch.txt --removed $(ECO_LAYOUT)/removed.txt
-	mv $@.new $@
-
-# LAYOUT
-# Patch, placement of the new cells and repair on global routes; detailed
-# routing of the nets that changed; fill.
 define run_eco_stage
 	@mkdir -p $(ECO_LAYOUT)
 	@rm -f $(ECO_LAYOUT)/$(1).odb $(ECO_LAYOUT)/$(1).def
-	LAYOUT_DIR=$(ECO_LAYOUT) ECO_START=$(ECO_START).odb ECO_PATCH=$(ECO_PATCH) \
+	LAYOUT_DIR=$(ECO_LAYOUT) ECO_START=$(ECO_START).odb ECO_GATES=$(ECO_GATES) \
 	    $(PNR) $(2) > $(ECO_LAYOUT)/$(1).log 2>&1 || { tail -30 $(ECO_LAYOUT)/$(1).log; exit 1; }
 endef
 
-.PHONY: eco-patch eco-place eco-route eco-final eco-layout
+.PHONY: eco-place eco-route eco-final eco-layout
 
 eco-place: $(ECO_LAYOUT)/7_1_eco.odb
 eco-route: $(ECO_LAYOUT)/7_2_eco_route.odb
 eco-final: $(ECO_LAYOUT)/7_final.odb
 
-$(STAMPS)/7_1_eco: $(STAMPS)/eco-patch flow/eco_place.tcl $(ECO_COMMON) $(TRUNK_LAYER_HOOK) FORCE
+$(STAMPS)/7_1_eco: $(STAMPS)/6_final $(ECO_GATES) flow/eco_spares.tcl $(ECO_COMMON) $(TRUNK_LAYER_HOOK) FORCE
 	$(call content_stamp,$(PNR))
 
-$(ECO_LAYOUT)/7_1_eco.odb: $(STAMPS)/7_1_eco | $(ECO_PATCH)
-	$(call run_eco_stage,7_1_eco,flow/eco_place.tcl)
+$(ECO_LAYOUT)/7_1_eco.odb: $(STAMPS)/7_1_eco | $(ECO_START).odb
+	$(call run_eco_stage,7_1_eco,flow/eco_spares.tcl)
 
 $(STAMPS)/7_2_eco_route: $(STAMPS)/7_1_eco flow/eco_route.tcl $(ECO_COMMON) $(TRUNK_LAYER_HOOK) FORCE
 	$(call content_stamp,$(PNR))
@@ -171,7 +163,7 @@ eco-layout: $(ECO_GDS) $(ECO_RULE_REPORT) $(ECO_IMAGE)
 # The same views as the release's, from the ECO's final database.
 ECO_HANDOFF := $(ECO_DIR)/handoff
 
-eco-handoff: eco-layout $(HANDOFF_VIEWS)
+eco-handoff: eco-layout $(HANDOFF_VIEWS) $(HANDOFF_DIR)/$(TOP)_shift.sdc
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-handoff-views
 
 .PHONY: eco-handoff-views
@@ -199,22 +191,16 @@ eco-model-compare:
 	    MODEL_ADDED_INPUTS='$(ECO_ADDED_INPUTS)'
 
 # PROJECT CHECKS ON THE ECO
-# Scan shift through the eight chains and the target check on the ECO's final
-# database, and the four-state reset simulation with the patched copies in
-# place of the RTL files.
+# Scan shift through the eight chains, the target check with its spare report
+# (used and free by kind; the reach is not held on an ECO), floorplan and scan,
+# and hold-repair cells on the ECO's final database, and the four-state reset
+# simulation with the patched copies in place of the RTL files. The change adds
+# no cell, so the release's synthesized netlist stays the reference for the
+# cell counts.
 eco-checks: $(ECO_DESIGN)
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks \
-	    LAYOUT_DIR=$(ECO_LAYOUT) FINAL_STAGE=7_final CHECK_DIR=$(ECO_DIR)/checks SYNTH_NETLIST=$(ECO_NETLIST) \
+	    LAYOUT_DIR=$(ECO_LAYOUT) FINAL_STAGE=7_final CHECK_DIR=$(ECO_DIR)/checks TARGETS_FLAGS=--eco \
 	    RESET_SUBSTITUTES="$(foreach file,$(RTL_FILES),--substitute $(file) $(ECO_DIR)/$(file))"
-
-# The sign-off configuration's list of removed cells must be the patch's.
-.PHONY: eco-frozen-list
-eco-frozen-list: $(ECO_PATCH)
-	@$(PYTHON) -c 'import sys, tomllib; listed = sorted(tomllib.load(open(sys.argv[1], "rb"))["frozen"]["except"]); \
-	    removed = open(sys.argv[2]).read().split(); \
-	    sys.exit(0 if listed == removed else "eco-patch: the frozen except list of %s is not the patch'"'"'s %d removed cells" % (sys.argv[1], len(removed)))' \
-	    $(ECO_CONFIG) $(ECO_LAYOUT)/removed.txt
-	@echo "eco-frozen-list: the frozen except list is the patch's $$(wc -l < $(ECO_LAYOUT)/removed.txt) removed cells"
 
 # EQUIVALENCE
 # The ECO's final netlist against the patched RTL, as the release's placed

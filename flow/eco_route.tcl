@@ -8,7 +8,8 @@ hold_trunks_to_layers
 
 # DETAILED ROUTE
 # Wires of the start are loaded as they are; only the nets without wire, those
-# of the patch, are routed, and neighbours move only where they must give way.
+# that the change touched, are routed, and neighbours move only where they must
+# give way.
 set drc_report [file join $layout_dir 7_2_eco_route_drc.rpt]
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $drc_report -droute_end_iter $detail_route_end_iteration \
@@ -36,5 +37,12 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 report_stage "7_2_eco_route"
 report_checks -path_delay max -digits 1
 report_checks -path_delay min -digits 1 -scenes fast
-report_checks -path_delay max -digits 1 -through [get_pins ${eco_prefix}*/*]
-report_checks -path_delay min -digits 1 -scenes fast -through [get_pins ${eco_prefix}*/*]
+set eco_cells {}
+set cells_file [open [file join $layout_dir 7_1_eco_cells.txt]]
+while {[gets $cells_file line] >= 0} {
+    lappend eco_cells [lindex $line 1]
+}
+close $cells_file
+set eco_pins [get_pins -of_objects [get_cells $eco_cells]]
+report_checks -path_delay max -digits 1 -through $eco_pins -group_path_count 3
+report_checks -path_delay min -digits 1 -scenes fast -through $eco_pins -group_path_count 3

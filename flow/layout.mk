@@ -8,7 +8,7 @@ LAYOUT_COMMON := flow/settings.tcl $(GRADE_SETTINGS) flow/common.tcl tools/tools
 LAYOUT_IMAGE  := $(BUILD)/$(TOP)_placed.png
 
 .PHONY: floorplan pdn place cts global-route detail-route trunk-repair hold-repair final gds rule-report layout \
-        layout-image routed-image check-floorplan handoff
+        layout-image routed-image check-floorplan handoff-grade
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 pdn: $(LAYOUT_DIR)/2_pdn.odb
@@ -196,7 +196,7 @@ HANDOFF_VIEWS   := $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_D
                    $(HANDOFF_DIR)/$(TOP)_func.sdc
 export HANDOFF_DIR
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/$(TOP)_shift.sdc $(HANDOFF_MODELS) \
+handoff-grade: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/$(TOP)_shift.sdc $(HANDOFF_MODELS) \
          $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP)_rules.rpt
 	@ls -l $(HANDOFF_DIR)
 

@@ -5,8 +5,8 @@ Reads the per-instance table of the sign-off command's power check
 (power/instances.tsv), the power that the limits add to each macro instance
 ([power] macro_mw, which the table leaves out) and, for the total, the run's
 report.json. The groups follow
-the names and masters that the flow gives: clock tree (tree buffers, the SRAMs'
-clock buffers and the clock gates), SRAMs, registers (flops and the lockup
+the names and masters that the flow gives: spare cells (spare_*, their flops
+apart), clock tree (tree buffers, the SRAMs' clock buffers and the clock gates), SRAMs, registers (flops and the lockup
 latch), repair buffers (hold repair, timing repair and slew repair) and logic
 (all other standard cells, port and scan-enable buffers among them).
 """
@@ -19,6 +19,8 @@ import tomllib
 from pathlib import Path
 
 GROUPS = [
+    ("Spare flops", lambda name, cell: name.startswith("spare_") and re.match(r"(SDF|DFF)", cell)),
+    ("Spare gates and ties", lambda name, cell: name.startswith("spare_")),
     ("Clock tree", lambda name, cell: re.match(r"(\w+_)?(clkbuf_|sram_clock_buffer_)", name) or cell.startswith("ICG")),
     ("SRAMs", lambda name, cell: cell.startswith("fakeram")),
     ("Registers", lambda name, cell: re.match(r"(SDF|DFF|DLL|DHL)", cell)),
