@@ -265,6 +265,14 @@ cell-growth:
 	$(PYTHON) scripts/cell_growth.py --synth $(SYNTH_NETLIST) --final $(LAYOUT_DIR)/6_final.def --out $(BUILD)/cell_growth.rst
 	@cat $(BUILD)/cell_growth.rst
 
+# HOLD CELLS BY LOAD
+# Where the hold repair put its cells, by what each chain of them drives, read
+# from the final DEF alone.
+.PHONY: hold-loads
+hold-loads:
+	@test -f $(LAYOUT_DIR)/6_final.def || { echo "hold-loads: no final database at $(LAYOUT_DIR)/6_final.def"; exit 1; }
+	$(PYTHON) scripts/hold_loads.py $(LAYOUT_DIR)/6_final.def
+
 # HOLD ANALYSIS
 # The hold-repair cells by the path that each delays, the endpoints' hold slack on
 # the placement estimate and on the layout's own extraction against sign-off's, and
