@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture of the cluster was reviewed once, before design work
+The architecture of the cluster was first reviewed before design work
 started, by engineers who had no part in it. They had the requirements and
 the architecture alone. They worked concrete cases through it by reading and
 recomputing, and reported only faults for which they could show a failing
@@ -499,3 +499,96 @@ the RTL patch's comment for DR-28, and the bench patch covers each.
      - The comment says that transfers other than aligned words end with
        ERROR. The netlist is the same.
      - (text only)
+
+Review of the spare-cell base and the metal-only ECO
+----------------------------------------------------
+
+Release 1.4 adds spare cells to the base layers of both grades, and release
+1.5 (ECO 2) makes a functional change in metal alone on those spares. The
+plan for both releases was reviewed once, by reading and small calculations.
+No flow was run in the review. The plan was changed for each of the six
+findings below, and the last column names the runs that cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 30 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - SR-1
+     - serious
+     - The locked bench uses unmapped offsets as ordinary traffic.
+       ``registers`` reads 0x010, 0x014, 0x100 and 0x3FC expecting zero with
+       OKAY, and writes 0x010 and 0x3FC. Several refused-transfer and reset
+       cases use a write to 0x010 as the posted write that they meet. The bus
+       item predicts ERROR from ``hsize`` and ``haddr[1:0]`` alone, and the
+       answer-reset bench sends about 4% of its transfers to unmapped words.
+       After ECO 2 all of these fail. A patch that widened only the
+       prediction would leave the posted-write cases without their stimulus,
+       and they would still pass.
+     - The bench patch widens the prediction and turns each unmapped check
+       into an ERROR check. Each filler write becomes a mapped write that
+       changes nothing but reaches the core (0 to ``STATUS``). The
+       answer-reset bench is patched too and runs on the patched copy with
+       its mutant.
+     - ECO 2's bench patch (``eco/tb.patch``) in the bench check of the ECO's
+       configurations, and ``make eco-bench``, ``eco-bench-answer`` and
+       ``eco-bench-answer-mutant`` in CI. Each moved case is seen to reach the
+       core (runs 28 and 29).
+   * - SR-2
+     - serious
+     - A spare scan flop with a tied clock stops the scan stage, and one left
+       off the chains fails the floorplan and scan check (scan flops on no
+       chain).
+     - Spare flops are sinks of an ungated branch of the tree, stitched into
+       the chains with the other flops, with D tied low.
+     - The spare trial (runs 21 and 22): scan shift, the floorplan and scan
+       check, and CI's equivalence step on release 1.2's database with four
+       groups. The floorplan and scan check on both release 1.4 databases
+       (run 25).
+   * - SR-3
+     - serious
+     - A spare flop with a tied clock cannot be used later without a new tree
+       sink, which the ECO's ``clock_tree`` item refuses. A flop on a gated
+       branch stops whenever its slot is idle, and near the bus port the
+       branch it needs is ``hclk``.
+     - Every spare flop is a sink of an ungated tree, ``clk``, or ``hclk`` in
+       the bus-port groups. Their clock power is counted in the power goals.
+     - Skew and insertion delay of the target check, and power by group, on
+       both release 1.4 databases (run 25). ``clock_tree`` is kept in ECO 2's
+       ``[frozen]`` check (runs 28 and 29).
+   * - SR-4
+     - serious
+     - ECO 2 uses up the spares nearest to its change, so the reach cannot
+       hold on an ECO's database. Removing a group inside the grid does not
+       make the check fail, because its neighbours still reach every cell.
+     - The reach is held on release 1.4 only. On an ECO's database the check
+       reports the used and free spares of each kind. The failing case
+       removes a corner group.
+     - The target check on both release 1.4 databases (run 25).
+       ``make spare-reach-fails``: without ``g47`` the reach is 43.1 um and
+       the check fails as intended. The target check's ``--eco`` report on
+       the ECO databases (runs 28 and 29).
+   * - SR-5
+     - serious
+     - A failure on the pending list gives SIGNOFF OPEN, and a release run
+       (``--release``) allows nothing open, so a pending row for a sign-off
+       check that objects to spares would leave both releases unsigned.
+     - The spare trial has three outcomes for such a check: a change of
+       design, an ``[[allow]]`` entry with its reason, or the kind left out
+       with the check's lines recorded.
+     - The spare trial (runs 21 and 22). All eight sign-off checks of the
+       trial and the project's checks passed with the spares, so no
+       allowance, pending row or left-out kind was needed.
+   * - SR-6
+     - minor
+     - A floor of 1% would add cells only to reach a size, and a ceiling of 3%
+       does not fit the cell goals. Lowering the grade's power goal from
+       66.0 mW would leave 0.26 mW.
+     - The share is at most 2%, and the share follows from the reach and the
+       mix. The grade keeps its goal of 66.0 mW.
+     - The target check's share row (0.75% on the product, run 25) and the
+       grade's ``power_mw`` goal (run 25).

@@ -347,7 +347,8 @@ that it passes on and the stored pattern alternates in polarity along a chain.
 With 1,458 flops in every chain, a bit leaves ``scan_out`` with the polarity it
 entered with, after 1,458 shift cycles. The lockup latch neither inverts nor
 adds a cycle. The shift constraints give the scan ports 2 ns of the 10 ns shift
-period on each side.
+period on each side. Release 1.4 adds the spare flops to the chains (see
+`Spare cells and metal-only changes`_).
 
 Timing model
 ------------
@@ -933,3 +934,113 @@ to 137.9 ps at FF on ``clk`` (182.4 to 232.0 and 108.4 to 139.1 ps in 1.2),
 and 59.4 to 67.9 and 37.6 to 42.8 ps on ``hclk`` (60.3 to 67.7 and 38.5 to
 43.5). A chip that takes the grade is timed again with the grade's models and
 ``clk`` at 1.111 ns.
+
+Spare cells and metal-only changes
+----------------------------------
+
+Release 1.4 adds spare cells to the base layers of both grades, the 800 MHz
+product and the 900 MHz grade, so that a later functional change can be made
+in the metal layers alone. Release 1.5 is such a change (ECO 2), and it gives
+the ERROR response to the unmapped bus offsets (*Grundyism-VDSP cluster
+interface*, section "Unmapped offsets").
+
+Where the spares are
+~~~~~~~~~~~~~~~~~~~~
+
+The spares stand in 51 groups, one near each point of an 8 x 6 grid over the
+core and three more where the grid left cells out of reach, 652 cells in all.
+A group is one row of 12 cells: a TIELO, two inverters, two buffers, a NAND2,
+a NOR2, an AOI22, an OAI22, an XOR2, an SDFHx1 on ``clk`` and a TIEHI. The
+four groups of the top row under the ``h*`` pins (``g40`` to ``g43``) hold 22
+cells, with more gates for the bus port and two SDFHx1 on ``hclk``. The mix,
+the grid and the rules are derived in *Grundyism-VDSP cluster design
+specification*, section "Spare cells".
+
+- A cell is named ``spare_g<NN>_<kind>_<n>`` and a group's tie-low net
+  ``spare_g<NN>_low``.
+- Every spare input is tied low, and the outputs of the gates are open.
+- The spare flops are sinks of the clock trees and stand on the scan chains
+  with the other flops.
+
+The grade's layout is its own, but the spares are inserted before placement
+on the same floorplan, with the same grid and the same search. In both
+grades' release 1.4 final DEFs (run 25) the 652 ``spare_*`` components have
+the same cell, the same location and the same orientation, and all are
+fixed, so the spares stand in the same places in both grades' release 1.4
+databases.
+
+The spare flops lengthen the chains. Each chain, traced through the final
+DEFs of both grades' release 1.4 databases (run 25) with the flops and the
+inverters between them counted, has the same counts in both:
+
+.. list-table:: Scan chains of release 1.4 (run 25, traced in the final DEFs)
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - Spare flops among them
+     - Polarity at ``scan_out``
+   * - 0 to 2
+     - 1,466 each
+     - 14, 3 and 8
+     - as entered
+   * - 3 to 6
+     - 1,465 each
+     - 0, 8, 0 and 8
+     - inverted
+   * - 7
+     - 1,465 (315 ``hclk``, then 1,150 ``clk``)
+     - 18, the 8 ``hclk`` spares among them
+     - inverted
+
+Chains 3 to 7 hold an odd number of flops, so in release 1.4 a bit leaves their
+``scan_out`` inverted, after 1,465 shift cycles. Test patterns written for
+the chains of `Scan`_ must be generated again from the release 1.4 netlist.
+
+Outline, pins and abstract
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off configurations of release 1.4 hold ports, pins, pin order,
+outline and the M8 and M9 straps to release 1.2's final DEF (``[frozen]``),
+and found 0 changes on both grades' databases (run 25). The pins, the outline
+and the supply straps of the abstract are therefore those of release 1.2, and
+copy origins, orientations, the reserved tracks and the chip's grid stay as
+above. The abstract's obstructions on M2 to M5 and on the implant layers
+follow the new placement and routing inside the block.
+
+Making a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A change is written as a list of gates in ``flow/<eco>_gates.tcl`` (ECO 2's
+is ``flow/eco2_gates.tcl``) with two commands:
+
+- ``eco_gate NAME KIND INPUTS [LOADS]`` takes a free spare of the kind, puts
+  the nets or ports of ``INPUTS`` on its inputs in pin order, and drives a new
+  net ``NAME`` from its output. ``LOADS`` names the pins that the gate will
+  drive, which count with its inputs when its spare is chosen;
+- ``eco_move_loads FROM TO`` moves every load of ``FROM`` to the output of gate
+  ``TO``.
+
+``make eco-final`` then builds the change on the release 1.4 database
+(``make eco-final GRADE=900`` for the grade):
+
+- Each gate is mapped onto the free spare of its kind nearest the mean of its
+  connections. A port is taken after its input buffer, so that it keeps a
+  single load.
+- The nets that the change touches lose their wires and are routed again, by
+  an incremental global route and then by the detailed router on those nets
+  alone. The fill stays where it is.
+- The stage fails if any cell was added, removed, moved, resized or
+  re-oriented.
+
+The ECO's sign-off configuration holds ``base_layers``, ``ports``, ``pins``,
+``pin_order``, ``outline`` and ``clock_tree``, and the layers M8 and M9,
+against the release 1.4 final DEF of its grade (``[frozen]``), and its goals
+set ``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized``
+to 0.
+
+ECO 2 used nine spares, in groups ``g40``, ``g41``, ``g42`` and ``g48`` on
+both grades, and routed 21 nets again (runs 28 and 29). Its ``[frozen]`` table fails
+its sign-off on any change to the outline, the pins, the M8 and M9 straps or
+the clock tree of release 1.4, so a release 1.5 that passes its sign-off
+meets the chip at these points as release 1.4 does.

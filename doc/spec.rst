@@ -632,7 +632,8 @@ The modes are ``func`` and ``shift``. ``scan_en`` is 0 by case analysis in
 
 - Full scan uses eight chains, balanced within 5%, which enter on the west
   edge (``scan_in``) and leave on the east (``scan_out``). The four-lane
-  netlist has 11,664 flops, 1,458 a chain.
+  netlist has 11,664 flops, 1,458 a chain. From release 1.4 on, the chains
+  also hold the 59 spare flops (see `Spare cells`_).
 - The ``hclk`` flops sit at the head of one chain, with a lockup latch before
   its ``clk`` part, because the two trees do not share an insertion delay.
 - Each slot has a ``clock_gate`` (an ICG with its test enable on
@@ -798,6 +799,194 @@ The chip's process monitor takes 24 x 24 um at the south-west corner. It is a
 placement blockage with routing blockages on M1 to M4, and no pin is placed
 along it.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.4 on, both grades carry spare cells in the base layers, so
+that a later functional change can be made in the metal layers alone. The
+spares stand in groups on a grid over the core. They are placed and fixed
+before global placement, and the functional cells are placed round them.
+
+The mix of a group comes from the changes that this block can be expected to
+need:
+
+- a decode term in the bus port. The decode of the unmapped offsets in ECO 2
+  (release 1.5, *Grundyism-VDSP cluster interface*, section "Unmapped
+  offsets") takes nine gates (six NOR2, one NAND2 and two inverters), all
+  beside the bus port under the north pins;
+- a gate on a slot's enable, which is a NAND2 or NOR2 with an inverter, or an
+  AOI22 or OAI22 where an enable meets a select;
+- a register added to a status field, which takes a flop of the kind that the
+  design uses (SDFHx1), an AOI22 or OAI22 as its load multiplexer, and an
+  inverter;
+- an XOR2 for a compare or a parity term;
+- buffers at two drives, to carry a new net farther than one group reaches.
+
+.. list-table:: Cells of a spare group, in row order, all RVT
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Group
+     - Bus-port group
+   * - ``tielo``
+     - TIELOx1
+     - 1
+     - 1
+   * - ``inv1``
+     - INVx1
+     - 1
+     - 3
+   * - ``inv2``
+     - INVx2
+     - 1
+     - 1
+   * - ``buf2``
+     - BUFx2
+     - 1
+     - 1
+   * - ``buf4``
+     - BUFx4
+     - 1
+     - 1
+   * - ``nand2``
+     - NAND2x1
+     - 1
+     - 3
+   * - ``nor2``
+     - NOR2x1
+     - 1
+     - 3
+   * - ``aoi22``
+     - AOI22x1
+     - 1
+     - 2
+   * - ``oai22``
+     - OAI22x1
+     - 1
+     - 2
+   * - ``xor2``
+     - XOR2x1
+     - 1
+     - 1
+   * - ``flop``
+     - SDFHx1 on ``clk``
+     - 1
+     - 1
+   * - ``hflop``
+     - SDFHx1 on ``hclk``
+     - 0
+     - 2
+   * - ``tiehi``
+     - TIEHIx1
+     - 1
+     - 1
+   * - all
+     -
+     - 12 cells, 1.37 um2
+     - 22 cells, 2.83 um2
+
+The bus-port groups are the four groups of the top row that stand under the
+``h*`` pins, where changes to the register map land. They hold the extra
+inverters, NAND2, NOR2, AOI22 and OAI22 cells and the two ``hclk`` flops.
+
+Every functional standard cell must have a spare of each kind within 30 um,
+Manhattan, centre to centre. The grid and the count follow from that rule:
+
+- An 8 x 6 grid over the core (193.75 x 153.90 um) has a pitch of 24.22 x
+  25.65 um, so every point of the core lies within 12.11 + 12.83 = 24.9 um of
+  a grid point.
+- A group is 5.5 um long (11.3 um in the bus port), so its cells lie within
+  2.8 um of its centre (5.7 um in a bus-port group). A group on its grid
+  point therefore reaches every point of its grid cell within 27.7 um, and a
+  bus-port group within 30.6 um, which the last step below covers.
+- Each group goes to the free place nearest its grid point, with a site kept
+  free at each end of the row span that it takes. A grid point that falls on a
+  macro or the keep-out puts its group beside it, and some cells can then be
+  out of reach.
+- The rows are then sampled every 1 um along every fourth row, the keep-out
+  left out, and a group is added at the worst point while any point is more
+  than 29 um from the farthest cell of its nearest group. The 1 um below the rule
+  covers the sampling.
+
+On both grades the last step adds three groups: ``g48`` under the north pins
+between two bus-port groups, ``g49`` at the north-west corner and ``g50``
+beside sample bank 7. That makes 51 groups with 652 spare cells, of which 59
+are flops (51 on ``clk`` and 8 on ``hclk``).
+
+A 7 x 6 grid came first. With seven columns three grid points fall on the
+twiddle banks, their groups stood off the banks, and cells between twiddle
+banks 1 and 2 were 30.8 um from a spare (run 23). The eight columns of the
+grid miss the twiddle banks.
+
+The spares take 75.7 um2, against 10,094 um2 of functional standard cells on
+the product's release 1.4 database (0.75%) and about 0.7% on the grade's
+(run 25). The ceiling is 2%. The share follows from the reach and the mix,
+and no cell is added to reach a share.
+
+Ties and holds:
+
+- One TIELO in each group drives every spare input, the gates' inputs and the
+  D pin of each spare flop. The TIEHI is left free for a change that needs a
+  constant one.
+- The output of every combinational spare is left open.
+- The tie cells, the combinational spares and each group's tie-low net are
+  held (``dont_touch``) through every repair. An ECO lifts the hold on the
+  cells and nets that it uses.
+
+Spare flops:
+
+- Each spare flop is connected to its clock port's net (``clk``, and ``hclk``
+  in the bus-port groups) before the tree is built, so the tree builder
+  balances it in as a sink of a branch that passes no clock gate. A flop on a
+  gated branch would stop whenever its slot is idle, and a flop with a tied
+  clock could not be used without a new tree sink, which a metal-only change
+  cannot add.
+- D is tied low and SE is on ``scan_en``. SI and QN are stitched by location
+  into the eight chains with the other flops, so a spare that a change uses is
+  still scanned. The chains hold 1,465 or 1,466 flops, and the scan-enable
+  tree keeps at most 24 loads a net.
+- The spare flops draw clock power, and the power goals count it.
+
+SDFHx1, XOR2x1, AOI22x1 and OAI22x1 are listed cells of the padding rule
+(`Manufacturability rules`_). Inside a group each of them keeps a free site on
+each side, so two sites stand between two listed neighbours, because the
+placer pads each cell apart. The rule report of both release 1.4 databases
+reads 0, 0 and 0 (run 25).
+
+The cells are named ``spare_g<NN>_<kind>_<n>``, with the kinds of the table
+above, and each group's tie-low net is ``spare_g<NN>_low``. Groups ``g00`` to
+``g47`` are the grid points, row by row from the south-west corner, and the
+groups added for the reach follow from ``g48``.
+
+The project's target check measures the count of each kind, the share and
+the reach on both grades' release 1.4 databases. On an ECO's database it
+reports the used and free spares of each kind in place of the reach, because
+the change uses up the spares nearest to it. ``make spare-reach-fails`` shows
+the reach rows failing on a copy without the north-east corner group ``g47``
+(43.1 um on the grade's database). A group inside the grid would not do,
+because its neighbours still reach every cell.
+
+.. list-table:: Spare cells of the product's release 1.4 database (run 25, target check)
+   :header-rows: 1
+
+   * - Figure
+     - Rule
+     - Measured
+   * - groups, spare cells
+     -
+     - 51, 652
+   * - spares of each kind
+     - one in every group (``hflop`` in the bus-port groups)
+     - 59 ``inv1``, ``nand2`` and ``nor2``, 55 ``aoi22`` and ``oai22``, 8
+       ``hflop``, and 51 of every other kind
+   * - area share
+     - at most 2%
+     - 0.75% (75.7 of 10,094 um2)
+   * - farthest cell from a spare of its kind
+     - at most 30 um
+     - 27.8 um (``tiehi``)
+
 Pins
 ~~~~
 
@@ -906,7 +1095,8 @@ applied by script at build time.
      - flops (DFF, SDF), FAx1, XOR2 and XNOR2, and the four-input AOI and
        OAI cells (AOI22, AOI211, AOI31, OAI22, OAI211, OAI31, A2O1A1I,
        O2A1O1I) get one site (0.054 um) on each side before every
-       legalization, in placement, clock tree, repair and each ECO
+       legalization, in placement, clock tree, repair and each ECO. Spare
+       cells of these kinds are listed like any other (see `Spare cells`_)
    * - reserved tracks
      - every fifth track of M6 and M7 (0.32 um apart, the first at 0.16 um
        from the die edge) is blocked over the whole block, macros included,

@@ -239,3 +239,80 @@ Figures that rest on the typical-only SRAM model are estimates.
      - 64,535
      - 10,110 um2 of cells (sign-off), 47.3% routed
      - r17_grade_900.rst
+   * - 21
+     - working tree after ``f97cea8``
+     - spare trial, 7 x 6 grid: four groups in release 1.2's final database; ``structure``, ``equiv``, ``rtl``, ``gatesim``, ``constrained``, ``clocks``, ``electrical``, ``lvs`` and the project's scan, floorplan, reset and equivalence checks all passed
+     - not judged (trial)
+     - not judged
+     - not judged
+     - n/a
+     - 0 (router, new nets)
+     - release 1.2 with 58 spare cells
+     - n/a
+     - r21_spare_trial.rst
+   * - 22
+     - ``dc7252e``
+     - spare trial on the 8 x 6 grid's groups g00, g19, g41, g47: the same checks, all passed
+     - not judged (trial)
+     - not judged
+     - not judged
+     - n/a
+     - 0 (router, new nets)
+     - release 1.2 with 58 spare cells
+     - n/a
+     - r21_spare_trial.rst
+   * - 23
+     - working tree after ``f97cea8``
+     - both grades to the final database, 7 x 6 spare grid: reach 30.8 um over 30 on the grade, grade's hold cells 3,540 over 3,500
+     - +17.2 product, +27.7 grade (layout)
+     - 0.0
+     - +5.5 product, +2.2 grade (layout)
+     - not recorded
+     - 0 (router)
+     - not recorded
+     - not recorded
+     - r21_spare_trial.rst
+   * - 24
+     - working tree after ``f97cea8``
+     - both grades to the final database, 8 x 6 grid with reach top-up: reach held, product's hold cells 3,474 over 3,400
+     - +28.9 product, +15.4 grade (layout)
+     - 0.0
+     - +5.6 product, +5.0 grade (layout)
+     - not recorded
+     - 0 (router)
+     - not recorded
+     - not recorded
+     - r21_spare_trial.rst
+   * - 25
+     - ``f674873``
+     - release 1.4: ``make signoff`` from a clean checkout with ``--record``, SIGNOFF PASS for both configurations and every project check
+     - +29.4 product, +16.6 grade (sign-off)
+     - 0.0
+     - +3.7 product, +4.1 grade, func and shift FF
+     - not recorded
+     - 0 (router)
+     - 65,138 product, 65,749 grade
+     - 10,170 and 10,244 um2 of cells (sign-off), 47.5% and 47.8% routed
+     - r25_release_1.4.rst
+   * - 26
+     - ``d389797``
+     - release 1.4, product: ``signoff run signoff/vdsp_cluster.toml --release`` on run 25's build, SIGNOFF PASS (30 checks, record compared)
+     - +29.4 (sign-off)
+     - 0.0
+     - +3.7 func and shift FF
+     - as run 25
+     - 0 (router)
+     - 65,138
+     - 10,170 um2 of cells (sign-off)
+     - r25_release_1.4.rst
+   * - 27
+     - ``d389797``
+     - release 1.4, grade: ``signoff run signoff/vdsp_cluster_900.toml --release`` on run 25's build, SIGNOFF PASS (30 checks, record compared)
+     - +16.6 (sign-off)
+     - 0.0
+     - +4.1 func and shift FF
+     - as run 25
+     - 0 (router)
+     - 65,749
+     - 10,244 um2 of cells (sign-off)
+     - r25_release_1.4.rst
