@@ -316,3 +316,47 @@ Figures that rest on the typical-only SRAM model are estimates.
      - 65,749
      - 10,244 um2 of cells (sign-off)
      - r25_release_1.4.rst
+   * - 28
+     - ``48806e3``
+     - ECO 2, product: the change on run 25's database in metal only (nine spares, 21 nets), ``signoff run signoff/vdsp_cluster_eco2.toml --record``, SIGNOFF PASS (frozen base layers and clock tree, no cell changed); project checks passed
+     - +29.3 (sign-off)
+     - 0.0
+     - +3.7 func and shift FF
+     - as run 25
+     - 0 (router)
+     - 65,138
+     - 10,170 um2 of cells (sign-off)
+     - r28_eco2.rst
+   * - 29
+     - ``48806e3``
+     - ECO 2, grade: the same on the grade's database, ``signoff run signoff/vdsp_cluster_900_eco2.toml --record``, SIGNOFF PASS; project checks passed
+     - +16.6 (sign-off)
+     - 0.0
+     - +4.1 func and shift FF
+     - as run 25
+     - 0 (router)
+     - 65,749
+     - 10,244 um2 of cells (sign-off)
+     - r28_eco2.rst
+   * - 30
+     - ``69b4651``
+     - ECO 2, product: ``signoff run signoff/vdsp_cluster_eco2.toml --release`` on run 28's build, SIGNOFF PASS (30 checks, record compared)
+     - +29.3 (sign-off)
+     - 0.0
+     - +3.7 func and shift FF
+     - as run 25
+     - 0 (router)
+     - 65,138
+     - 10,170 um2 of cells (sign-off)
+     - r28_eco2.rst
+   * - 31
+     - ``69b4651``
+     - ECO 2, grade: ``signoff run signoff/vdsp_cluster_900_eco2.toml --release`` on run 29's build, SIGNOFF PASS (30 checks, record compared)
+     - +16.6 (sign-off)
+     - 0.0
+     - +4.1 func and shift FF
+     - as run 25
+     - 0 (router)
+     - 65,749
+     - 10,244 um2 of cells (sign-off)
+     - r28_eco2.rst
