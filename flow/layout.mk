@@ -277,8 +277,12 @@ hold-loads:
 # The hold-repair cells by the path that each delays, the endpoints' hold slack on
 # the placement estimate and on the layout's own extraction against sign-off's, and
 # the timing-repair buffers by the setup slack through them. HOLD_SPEF_DIR holds a
-# sign-off run's FF.spef and SS.spef of the same database.
+# sign-off run's FF.spef and SS.spef of the same database. The cells are also
+# counted by the stage that added them, from the stage DEFs HOLD_STAGES beside
+# HOLD_DB (empty for a database without them, such as an ECO's).
 HOLD_DB       ?= $(LAYOUT_DIR)/$(FINAL_STAGE).odb
+HOLD_STAGES   ?= 4_2_repair 4_cts 5_1_grt 5_4_hold_func 5_5_hold_shift
+HOLD_STAGE_DIR ?= $(patsubst %/,%,$(dir $(HOLD_DB)))
 HOLD_SPEF_DIR ?= build/signoff/$(SIGNOFF_NAME)/parasitics
 HOLD_DIR      ?= $(BUILD)/hold_analysis
 HOLD_SESSION   = HA_DB=$(HOLD_DB) HA_OUT=$(HOLD_DIR)/$(1) HA_SDC=$(2) HA_CORNER=$(3) $(4) \
@@ -287,7 +291,7 @@ HOLD_SESSION   = HA_DB=$(HOLD_DB) HA_OUT=$(HOLD_DIR)/$(1) HA_SDC=$(2) HA_CORNER=
 .PHONY: hold-analysis
 
 hold-analysis:
-	@for file in $(HOLD_DB) $(HOLD_SPEF_DIR)/FF.spef $(HOLD_SPEF_DIR)/SS.spef; do \
+	@for file in $(HOLD_DB) $(HOLD_SPEF_DIR)/FF.spef $(HOLD_SPEF_DIR)/SS.spef $(foreach stage,$(HOLD_STAGES),$(HOLD_STAGE_DIR)/$(stage).def); do \
 	    test -f $$file || { echo "hold-analysis: $$file is missing"; exit 1; }; done
 	@rm -rf $(HOLD_DIR)
 	@mkdir -p $(HOLD_DIR)
@@ -302,7 +306,8 @@ hold-analysis:
 	@grep -h "hold_analysis:" $(HOLD_DIR)/*.log
 	$(PYTHON) scripts/hold_report.py --func $(HOLD_DIR)/func_ff --shift $(HOLD_DIR)/shift_ff \
 	    --estimate $(HOLD_DIR)/func_ff_estimate --extracted $(HOLD_DIR)/func_ff_extracted \
-	    --buffers $(HOLD_DIR)/func_ss.buffers.tsv --out $(HOLD_DIR)/hold_analysis.rst
+	    --buffers $(HOLD_DIR)/func_ss.buffers.tsv $(foreach stage,$(HOLD_STAGES),--stage $(stage)=$(HOLD_STAGE_DIR)/$(stage).def) \
+	    --out $(HOLD_DIR)/hold_analysis.rst
 	@echo "hold-analysis: tables in $(HOLD_DIR)/hold_analysis.rst"
 
 # POWER BY GROUP

@@ -5,7 +5,9 @@ The hold-repair cells are classed by the path that they delay at the fast corner
 on sign-off parasitics, in each mode; the endpoints' hold slack on the placement
 estimate and on the layout's own extraction is set against sign-off's; and the
 timing-repair buffers are listed by the setup slack through them at the slow
-corner. The output is reStructuredText for the run record.
+corner. Given the layout's stage DEFs in order (--stage LABEL=DEF), the repair
+cells are also counted by the first stage whose DEF holds them. The output is
+reStructuredText for the run record.
 """
 import argparse
 import csv
@@ -79,21 +81,24 @@ def table(title, header, rows, widths=None):
     return "\n".join(lines) + "\n"
 
 
+def judge(f, s):
+    """The modes in which a repair cell is needed, and the path row that classes it."""
+    need_f, need_s = needed(f), needed(s)
+    if need_f and need_s:
+        return "both", f
+    if need_f:
+        return "func only", f
+    if need_s:
+        return "shift only", s
+    return "neither", f if f["end_kind"] else s
+
+
 def repair_cells(func, shift):
     if set(func) != set(shift):
         fail("the two modes list different repair cells")
     counts = defaultdict(Counter)
     for name in func:
-        f, s = func[name], shift[name]
-        need_f, need_s = needed(f), needed(s)
-        if need_f and need_s:
-            mode, row = "both", f
-        elif need_f:
-            mode, row = "func only", f
-        elif need_s:
-            mode, row = "shift only", s
-        else:
-            mode, row = "neither", f if f["end_kind"] else s
+        mode, row = judge(func[name], shift[name])
         kind = cell_class(row)
         counts[kind][mode] += 1
         counts[kind]["all"] += 1
@@ -126,6 +131,53 @@ def repair_cells(func, shift):
                           ["delay of the repair cells on it"] + percentiles(delay),
                           ["slack without them"] + percentiles(spare)])
     return text
+
+
+def def_components(path):
+    """The instance names in a DEF's COMPONENTS section."""
+    if not Path(path).is_file():
+        fail(f"{path} is missing")
+    names, inside, seen = set(), False, False
+    with open(path) as text:
+        for line in text:
+            word = line.split(None, 1)[0] if line.strip() else ""
+            if word == "COMPONENTS":
+                inside, seen = True, True
+            elif word == "END" and line.split()[1:2] == ["COMPONENTS"]:
+                break
+            elif inside and word == "-":
+                names.add(line.split()[1])
+    if not seen:
+        fail(f"{path} has no COMPONENTS section")
+    return names
+
+
+def by_stage(func, shift, stages):
+    """Repair cells by the first stage DEF that holds them, and by path delayed."""
+    held = [(label, def_components(path)) for label, path in stages]
+    counts = defaultdict(Counter)
+    order = [label for label, _ in held] + ["after the last stage given"]
+    for name in func:
+        stage = next((label for label, names in held if name in names), order[-1])
+        mode, row = judge(func[name], shift[name])
+        need = mode != "neither"
+        kind = cell_class(row)
+        counts[stage]["all"] += 1
+        counts[stage][kind] += 1
+        if need:
+            counts[stage]["needed"] += 1
+            counts[stage][kind + " needed"] += 1
+    rows = []
+    for stage in order:
+        c = counts[stage]
+        if not c["all"] and stage == order[-1]:
+            continue
+        rows.append([stage, f"{c['all']:,}", f"{c['needed']:,}"] +
+                    [f"{c[k]:,} ({c[k + ' needed']:,})" for k in CLASSES[:-1]])
+    header = ["Stage that added them", "Cells", "Needed in either mode"] + \
+        [f"{k} (needed)" for k in CLASSES[:-1]]
+    return table("Hold-repair cells by the stage that added them, fast corner, sign-off parasitics",
+                 header, rows)
 
 
 def residual(estimate, signoff, label, near):
@@ -184,12 +236,22 @@ def main():
     parser.add_argument("--extracted", required=True, help="prefix of the functional tables on the layout's extraction")
     parser.add_argument("--buffers", help="buffers table of the timing-repair buffers")
     parser.add_argument("--near", type=float, default=30.0, help="ps; endpoints under this slack at sign-off")
+    parser.add_argument("--stage", action="append", default=[], metavar="LABEL=DEF",
+                        help="a stage's DEF, in the layout's order; repeat for each stage")
     parser.add_argument("--out")
     args = parser.parse_args()
 
     func = read(args.func + ".cells.tsv", "cell")
     shift = read(args.shift + ".cells.tsv", "cell")
     text = repair_cells(func, shift) + "\n"
+    if args.stage:
+        stages = []
+        for item in args.stage:
+            label, _, path = item.partition("=")
+            if not label or not path:
+                fail(f"--stage {item}: expected LABEL=DEF")
+            stages.append((label, path))
+        text += by_stage(func, shift, stages) + "\n"
 
     signoff = read(args.func + ".ends.tsv", "end")
     estimate = read(args.estimate + ".ends.tsv", "end")
