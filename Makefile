@@ -284,28 +284,28 @@ tests:
 # CI
 # Steps in order; the first failure ends the run, and steps after it count as failed.
 CI_STEPS := check-tools tests bench bench-bus bench-lanes3 bench-answer bench-answer-mutant flow lec early check-floorplan check-scan check-reset \
-            lock-900 flow-900 early-900 check-floorplan-900 \
-            eco-bench eco-bench-bus eco-mutants eco-bench-answer eco-bench-answer-mutant lock-900-eco2
+            bench-900 flow-900 early-900 check-floorplan-900 \
+            eco-bench eco-bench-bus eco-mutants eco-bench-answer eco-bench-answer-mutant bench-900-eco2
 
-# The 900 MHz grade: the lock and design checks of its configuration, and its flow
-# through placement with the same checks as the product's.
-.PHONY: lock-900 flow-900 early-900 check-floorplan-900
+# The 900 MHz grade: the lock, design and bench checks of its configuration, and its
+# flow through placement with the same checks as the product's.
+.PHONY: bench-900 flow-900 early-900 check-floorplan-900
 
-lock-900:
-	$(SIGNOFF) run -j $(THREADS) signoff/$(TOP)_900.toml --only lock,design $(call signoff_out,lock-900)
+bench-900:
+	$(SIGNOFF) run -j $(THREADS) signoff/$(TOP)_900.toml --only lock,design,bench $(call signoff_out,bench-900)
 
 flow-900 early-900 check-floorplan-900:
 	$(MAKE) --no-print-directory GRADE=900 $(patsubst %-900,%,$@)
 
 # ECO 2 (release 1.5): on the patched copies, the bench of the product's ECO
 # configuration, the bus port bench and the decode's mutants in it, and the
-# answer-reset bench with its mutant; the lock and design checks of the grade's
-# ECO configuration.
-.PHONY: lock-900-eco2
+# answer-reset bench with its mutant; the lock, design and bench checks of the
+# grade's ECO configuration.
+.PHONY: bench-900-eco2
 
-lock-900-eco2:
+bench-900-eco2:
 	$(MAKE) --no-print-directory GRADE=900 eco-sources
-	$(SIGNOFF) run -j $(THREADS) signoff/$(TOP)_900_eco2.toml --only lock,design $(call signoff_out,lock-900-eco2)
+	$(SIGNOFF) run -j $(THREADS) signoff/$(TOP)_900_eco2.toml --only lock,design,bench $(call signoff_out,bench-900-eco2)
 
 ci-steps:
 	@echo $(CI_STEPS)
