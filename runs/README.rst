@@ -360,3 +360,47 @@ Figures that rest on the typical-only SRAM model are estimates.
      - 65,749
      - 10,244 um2 of cells (sign-off)
      - r28_eco2.rst
+   * - 32
+     - ``1f3d1b3``
+     - release 1.5: ``make signoff`` from a clean checkout with ``--record``, SIGNOFF PASS for all four configurations (both grades' release 1.4 and ECO 2) and every project check; layouts byte for byte those of runs 25, 28 and 29, record unchanged
+     - +29.4 product, +29.3 product ECO, +16.6 grade and grade ECO (sign-off)
+     - 0.0
+     - +3.7 product, +4.1 grade, func and shift FF, with and without the ECO
+     - as run 25
+     - 0 (router)
+     - 65,138 product, 65,749 grade (the ECO changes no cell)
+     - 10,170 and 10,244 um2 of cells (sign-off)
+     - r32_release_1.5.rst
+   * - 33
+     - ``65bc3da``
+     - release 1.4: ``make hold-analysis`` on both grades' run 25 databases with runs 26 and 27's parasitics; the repair on global routes put in 1,224 and 1,440 scan-input hold cells, of which sign-off needs 122 and 336
+     - as run 25
+     - n/a
+     - as run 25
+     - n/a
+     - n/a
+     - 3,046 and 2,772 hold-repair cells, 1,848 and 1,508 of them needed
+     - n/a
+     - r33_hold_analysis_1.4.rst
+   * - 34
+     - ``1f3d1b3``
+     - release 1.5, product: ``signoff run signoff/vdsp_cluster_eco2.toml --release`` on run 32's build, SIGNOFF PASS (30 checks, record compared)
+     - +29.3 (sign-off)
+     - 0.0
+     - +3.7 func and shift FF
+     - as run 25
+     - 0 (router)
+     - 65,138
+     - 10,170 um2 of cells (sign-off)
+     - r32_release_1.5.rst
+   * - 35
+     - ``1f3d1b3``
+     - release 1.5, grade: ``signoff run signoff/vdsp_cluster_900_eco2.toml --release`` on a new build of the grade from the same commit, byte for byte run 32's, SIGNOFF PASS (30 checks, record compared)
+     - +16.6 (sign-off)
+     - 0.0
+     - +4.1 func and shift FF
+     - as run 25
+     - 0 (router)
+     - 65,749
+     - 10,244 um2 of cells (sign-off)
+     - r32_release_1.5.rst

@@ -127,4 +127,6 @@ about nine in ten hold cells on scan inputs are not needed at sign-off.
 So the hold repairs before routing leave the scan inputs to the repair on
 extracted wires (``leave_scan_input_hold`` in ``flow/closing.tcl``). The
 same layouts then added 3,046 (product) and 2,772 (grade) hold cells, and run
-25 signed them off (``runs/r25_release_1.4.rst``).
+25 signed them off (``runs/r25_release_1.4.rst``). Run 33 found later that
+only the repairs on the placement estimate call it: the repair on global
+routes still repairs scan inputs (``runs/r33_hold_analysis_1.4.rst``).

@@ -4,8 +4,10 @@ Runs 25 to 27: release 1.4, spare cells in both grades
 Release 1.4 is release 1.3's RTL, bench and constraints in both grades, with
 51 spare-cell groups placed and fixed before the functional cells
 (*Grundyism-VDSP cluster design specification*, Floorplan, Spare cells), and
-with the hold repairs before routing leaving the scan inputs to the repair on
-extracted wires. Runs 21 to 24 (``runs/r21_spare_trial.rst``) settled both.
+with the hold repairs on the placement estimate leaving the scan inputs to
+later repairs (the repair on global routes still repairs them: run 33,
+``runs/r33_hold_analysis_1.4.rst``). Runs 21 to 24
+(``runs/r21_spare_trial.rst``) settled both.
 
 Run 25: make signoff from a clean checkout
 ------------------------------------------
@@ -302,13 +304,16 @@ Findings
   of the product's 3,046 end on a scan input, 1,010 on logic, 652 on a
   flop's ``D`` and 150 on SRAM pins; the grade's 2,772 split 1,444, 657, 587
   and 55. ``make hold-analysis``, which would say how many of them sign-off
-  needs, was not run on these databases.
+  needs, was not run on these databases. (Run 33, ``runs/r33_hold_analysis_1.4.rst``,
+  ran it later: the repair on global routes, which does not leave scan inputs
+  out, put in 1,224 and 1,440 of the scan-input cells, and sign-off needs
+  122 and 336 of them.)
 - The spares sit in the same places in both grades, and the scan chains hold
   them in the same order; the chains' lengths became odd in five of the
   eight, so a bit leaves those chains inverted (*Grundyism-VDSP cluster
   integration notes*, Spare cells and metal-only changes).
-- Not run on these databases: ``make hold-analysis`` and ``make
-  stage-groups``.
+- Not run on these databases at the time: ``make hold-analysis`` (run 33
+  later) and ``make stage-groups``.
 
 Runs 26 and 27: the release
 ---------------------------

@@ -94,8 +94,15 @@ failing of 40):
      - 40
      - 30
 
-These mutant runs were made once, on copies outside the build folder; no make
-target repeats them. Weaknesses of the bench patch:
+These mutant runs were made once, on copies outside the build folder. Later,
+``make eco-mutants`` (``eco/eco2_mutants.tsv``, ``scripts/make_mutant.py``,
+and a CI step) was written to repeat the bus port column: at 40 seeds it
+caught the nine mutants in the same counts as the table (39 for ``haddr[6]``
+dropped, 34 for the range starting at 0x014, 40 for the others), and it
+failed as it should when given the tenth mutant of its table, an equivalent
+form of the decode (``|haddr[9:4]``), which no seed catches. The bench runs
+and the answer-reset column have no make target. Weaknesses of the bench
+patch:
 a filler write is shown to reach the core by bus order, and only the
 queue-places case sees one arrive directly; that case compares a count of
 five with a count taken on this RTL, not with the interface document's bound
@@ -281,5 +288,6 @@ the checkout at that commit, ``signoff run signoff/vdsp_cluster_eco2.toml
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS vdsp_cluster_900_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-Release 1.5 still wants ``make signoff`` of all four configurations from one
-clean checkout, after which its ``--release`` runs are made again.
+Release 1.5 still wanted ``make signoff`` of all four configurations from one
+clean checkout, after which its ``--release`` runs were made again: runs 32,
+34 and 35 (``runs/r32_release_1.5.rst``).
