@@ -284,8 +284,7 @@ tests:
 # CI
 # Steps in order; the first failure ends the run, and steps after it count as failed.
 CI_STEPS := check-tools tests bench bench-bus bench-lanes3 bench-answer bench-answer-mutant flow lec early check-floorplan check-scan check-reset \
-            bench-900 flow-900 early-900 check-floorplan-900 \
-            eco-bench eco-bench-bus eco-mutants eco-bench-answer eco-bench-answer-mutant bench-900-eco2
+            bench-900 flow-900 early-900 check-floorplan-900 decode-mutants
 
 # The 900 MHz grade: the lock, design and bench checks of its configuration, and its
 # flow through placement with the same checks as the product's.
@@ -296,16 +295,6 @@ bench-900:
 
 flow-900 early-900 check-floorplan-900:
 	$(MAKE) --no-print-directory GRADE=900 $(patsubst %-900,%,$@)
-
-# ECO 2 (release 1.5): on the patched copies, the bench of the product's ECO
-# configuration, the bus port bench and the decode's mutants in it, and the
-# answer-reset bench with its mutant; the lock, design and bench checks of the
-# grade's ECO configuration.
-.PHONY: bench-900-eco2
-
-bench-900-eco2:
-	$(MAKE) --no-print-directory GRADE=900 eco-sources
-	$(SIGNOFF) run -j $(THREADS) signoff/$(TOP)_900_eco2.toml --only lock,design,bench $(call signoff_out,bench-900-eco2)
 
 ci-steps:
 	@echo $(CI_STEPS)

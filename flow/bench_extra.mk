@@ -115,3 +115,35 @@ bench-answer-mutant:
 	    END { print (runs == 2 * $(ANSWER_SEEDS) && broken == 0 && caught > 0) ? "PASS" : "FAIL" }' $(ANSWER_MUTANT_DIR)/counts.txt); \
 	    if [ "$$verdict" = "PASS" ]; then echo "bench-answer-mutant: PASS, the bench fails on mutant 111"; \
 	    else echo "bench-answer-mutant: FAIL, the bench did not fail cleanly on mutant 111"; exit 1; fi
+
+# MUTANTS OF THE UNMAPPED-OFFSET DECODE
+# Each mutant in the table is one text replacement in a copy of rtl/
+# (scripts/make_mutant.py), run through the bus port bench for DECODE_MUTANT_SEEDS
+# seeds. A mutant is caught when the bench builds and at least one seed fails; one
+# that the bench does not catch, or that does not build, fails the target. Mutants
+# named equivalent-* change nothing on the bus and are left out unless named in
+# DECODE_MUTANTS, where they are expected to make the target fail.
+DECODE_MUTANT_TABLE := tests/cases/decode_mutants.tsv
+DECODE_MUTANT_DIR   ?= $(BUILD)/decode_mutants
+DECODE_MUTANT_SEEDS ?= 40
+DECODE_MUTANTS      ?= $(filter-out equivalent-%,$(shell $(PYTHON) scripts/make_mutant.py --table $(DECODE_MUTANT_TABLE) --list 2>/dev/null))
+
+.PHONY: decode-mutants
+decode-mutants:
+	@test -n "$(DECODE_MUTANTS)" || { echo "decode-mutants: FAIL, no mutant listed in $(DECODE_MUTANT_TABLE)"; exit 1; }
+	@rm -rf $(DECODE_MUTANT_DIR)
+	@mkdir -p $(DECODE_MUTANT_DIR)
+	@missed=""; \
+	for name in $(DECODE_MUTANTS); do \
+	    $(PYTHON) scripts/make_mutant.py --table $(DECODE_MUTANT_TABLE) --name $$name \
+	        --rtl rtl --out $(DECODE_MUTANT_DIR)/$$name/rtl || { missed="$$missed $$name(not-made)"; continue; }; \
+	    $(MAKE) --no-print-directory bench-bus BUS_BENCH_RTL=$(DECODE_MUTANT_DIR)/$$name/rtl \
+	        BUS_BENCH_DIR=$(DECODE_MUTANT_DIR)/$$name/bench_bus BUS_BENCH_SEEDS=$(DECODE_MUTANT_SEEDS) \
+	        > $(DECODE_MUTANT_DIR)/$$name/bench_bus.log 2>&1; \
+	    failed=$$(sed -n 's/^bench-bus: \([0-9][0-9]*\) of $(DECODE_MUTANT_SEEDS) seeds failed$$/\1/p' $(DECODE_MUTANT_DIR)/$$name/bench_bus.log); \
+	    if [ -z "$$failed" ]; then echo "decode-mutants: $$name: the bench did not build or gave no count"; missed="$$missed $$name(no-result)"; \
+	    elif [ "$$failed" -eq 0 ]; then echo "decode-mutants: $$name: survived, 0 of $(DECODE_MUTANT_SEEDS) seeds failed"; missed="$$missed $$name"; \
+	    else echo "decode-mutants: $$name: caught in $$failed of $(DECODE_MUTANT_SEEDS) seeds"; fi; \
+	done; \
+	if [ -n "$$missed" ]; then echo "decode-mutants: FAIL, not caught:$$missed"; exit 1; fi; \
+	echo "decode-mutants: PASS, the bus port bench caught each of $(words $(DECODE_MUTANTS)) mutants"

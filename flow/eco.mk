@@ -3,10 +3,10 @@
 # scripts stay as they are; the RTL and testbench changes are patches in eco/,
 # applied to copies in the build folder, and the ECO has a sign-off configuration
 # of its own, signoff/$(SIGNOFF_NAME)_$(ECO).toml, whose [frozen] table starts from
-# the release's final DEF. ECO 2 (release 1.5) is made in metal alone on the spare
-# cells of release 1.4, and its new nets are named after it. Release 1.1 (ECO 1,
-# commit 2a25be4) placed new cells instead, with the scripts of that commit.
-ECO         ?= eco2
+# the release's final DEF. An ECO is made in metal alone on the spare cells, and its
+# new nets are named after it. ECO 2 (release 1.5, commit 1f3d1b3) was made so on
+# release 1.4; release 1.1 (ECO 1, commit 2a25be4) placed new cells instead.
+ECO         ?= eco3
 ECO_ADDED_INPUTS ?=
 export ECO_NAME := $(ECO)
 ECO_DIR     := $(BUILD)/$(ECO)
@@ -79,38 +79,6 @@ eco-bench-answer eco-bench-answer-mutant: $(ECO_DESIGN)
 
 eco-bench-lanes3: $(ECO_DESIGN)
 	@$(MAKE) --no-print-directory bench-lanes3 DESIGN_JSON=$(ECO_DESIGN) LANES3_DIR=$(ECO_DIR)/bench_lanes3
-
-# MUTANTS OF THE CHANGE
-# Each mutant in eco/$(ECO)_mutants.tsv is one text replacement in the patched RTL
-# (scripts/make_mutant.py), run through the bus port bench on the patched bench
-# for ECO_MUTANT_SEEDS seeds. A mutant is caught when the bench builds and at least
-# one seed fails; one that the bench does not catch, or that does not build, fails
-# the target. Mutants named equivalent-* change nothing on the bus and are left
-# out unless named in ECO_MUTANTS, where they are expected to make the target fail.
-ECO_MUTANT_TABLE := eco/$(ECO)_mutants.tsv
-ECO_MUTANT_DIR   := $(ECO_DIR)/mutants
-ECO_MUTANT_SEEDS ?= 40
-ECO_MUTANTS      ?= $(filter-out equivalent-%,$(shell $(PYTHON) scripts/make_mutant.py --table $(ECO_MUTANT_TABLE) --list 2>/dev/null))
-
-.PHONY: eco-mutants
-eco-mutants: $(ECO_DESIGN)
-	@test -n "$(ECO_MUTANTS)" || { echo "eco-mutants: FAIL, no mutant listed in $(ECO_MUTANT_TABLE)"; exit 1; }
-	@rm -rf $(ECO_MUTANT_DIR)
-	@mkdir -p $(ECO_MUTANT_DIR)
-	@missed=""; \
-	for name in $(ECO_MUTANTS); do \
-	    $(PYTHON) scripts/make_mutant.py --table $(ECO_MUTANT_TABLE) --name $$name \
-	        --rtl $(ECO_DIR)/rtl --out $(ECO_MUTANT_DIR)/$$name/rtl || { missed="$$missed $$name(not-made)"; continue; }; \
-	    $(MAKE) --no-print-directory bench-bus BUS_BENCH_RTL=$(ECO_MUTANT_DIR)/$$name/rtl BUS_BENCH_TB=$(ECO_DIR)/tb \
-	        BUS_BENCH_DIR=$(ECO_MUTANT_DIR)/$$name/bench_bus BUS_BENCH_SEEDS=$(ECO_MUTANT_SEEDS) \
-	        > $(ECO_MUTANT_DIR)/$$name/bench_bus.log 2>&1; \
-	    failed=$$(sed -n 's/^bench-bus: \([0-9][0-9]*\) of $(ECO_MUTANT_SEEDS) seeds failed$$/\1/p' $(ECO_MUTANT_DIR)/$$name/bench_bus.log); \
-	    if [ -z "$$failed" ]; then echo "eco-mutants: $$name: the bench did not build or gave no count"; missed="$$missed $$name(no-result)"; \
-	    elif [ "$$failed" -eq 0 ]; then echo "eco-mutants: $$name: survived, 0 of $(ECO_MUTANT_SEEDS) seeds failed"; missed="$$missed $$name"; \
-	    else echo "eco-mutants: $$name: caught in $$failed of $(ECO_MUTANT_SEEDS) seeds"; fi; \
-	done; \
-	if [ -n "$$missed" ]; then echo "eco-mutants: FAIL, not caught:$$missed"; exit 1; fi; \
-	echo "eco-mutants: PASS, the bus port bench caught each of $(words $(ECO_MUTANTS)) mutants"
 
 # METAL-ONLY CHANGE
 # The change's gates, flow/$(ECO)_gates.tcl, are mapped onto the free spare cells

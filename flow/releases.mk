@@ -100,3 +100,39 @@ model-diff:
 
 pin-freeze: $(RELEASE_1_1_FINAL)
 	$(PYTHON) scripts/pin_freeze.py $(RELEASE_1_1_FINAL) --release 1.1 --out $(PIN_PLACEMENT)
+
+# RELEASE 1.4
+# Release 1.6 replaces release 1.4 in the chip, so its hand-off models are compared
+# with 1.4's, and the analysis of the SRAMs' clock power reads 1.4's routed product.
+# make release-1.4 builds the product's final database from 1.4's release commit, as
+# make release-1.2 does for 1.2; make release-1.4-views writes both grades' views.
+RELEASE_1_4_COMMIT  := d389797b4fc11b4792fa1f90b6883b770e217c14
+RELEASE_1_4_DIR     := build/release-1.4
+RELEASE_1_4_FINAL   := $(RELEASE_1_4_DIR)/build/layout/6_final.def
+RELEASE_1_4_THREADS := 8
+
+.PHONY: release-1.4 release-1.4-views
+
+release-1.4: $(RELEASE_1_4_FINAL)
+
+build/stamps/release-1.4: FORCE
+	$(call content_stamp,$(RELEASE_1_4_COMMIT) $(RELEASE_1_4_THREADS))
+
+$(RELEASE_1_4_FINAL): build/stamps/release-1.4
+	@git cat-file -e $(RELEASE_1_4_COMMIT)^{commit} 2>/dev/null || \
+	    { echo "release-1.4: commit $(RELEASE_1_4_COMMIT) is not in this clone's history"; exit 1; }
+	rm -rf $(RELEASE_1_4_DIR)
+	mkdir -p $(RELEASE_1_4_DIR)
+	git archive --format=tar $(RELEASE_1_4_COMMIT) | tar -x -C $(RELEASE_1_4_DIR)
+	cd $(RELEASE_1_4_DIR) && env $(addprefix -u ,$(RELEASE_UNSET)) $(MAKE) --no-print-directory layout \
+	    THREADS=$(RELEASE_1_4_THREADS) > make.log 2>&1 || { tail -30 make.log; echo "release-1.4: the build failed"; exit 1; }
+	@test -f $@ || { echo "release-1.4: $@ was not written"; exit 1; }
+	@sha256sum $@
+
+release-1.4-views: $(RELEASE_1_4_FINAL)
+	for grade in 800 900; do \
+	    cd $(CURDIR)/$(RELEASE_1_4_DIR) && env $(addprefix -u ,$(RELEASE_UNSET)) $(MAKE) --no-print-directory handoff GRADE=$$grade \
+	        THREADS=$(RELEASE_1_4_THREADS) > handoff_$$grade.log 2>&1 || \
+	        { tail -30 handoff_$$grade.log; echo "release-1.4-views: the views of grade $$grade failed"; exit 1; }; \
+	done
+	@ls $(RELEASE_1_4_DIR)/build/handoff/$(TOP)_*.lib $(RELEASE_1_4_DIR)/build/grade-900/handoff/$(TOP)_*.lib

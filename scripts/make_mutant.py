@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
-"""Write one mutant of a patched RTL copy from a table of text replacements.
+"""Write one mutant of an RTL copy from a table of text replacements.
 
-The table (eco/eco2_mutants.tsv) has one mutant a line: name, file, original
+The table (tests/cases/decode_mutants.tsv) has one mutant a line: name, file, original
 text, mutated text, separated by tabs; '#' starts a comment line. The mutant
 is the RTL folder copied with that one replacement made. The original text
 must occur exactly once in the file, so that a table that no longer matches

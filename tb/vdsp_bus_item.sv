@@ -16,6 +16,9 @@ class vdsp_bus_item;
   int          other_wait;            // wait states of the other slave
   bit          cancel_on_error;       // turn the address phase to IDLE in an ERROR's second cycle
   bit          cancelled;
+  bit          reach_check;           // a later OKAY read must show that the write reached the core
+  bit          reached;
+  bit          reset_before_read;     // a reset came before any later OKAY read
 
   expect_t     expect_resp;
   bit          resp_error;
@@ -40,6 +43,9 @@ class vdsp_bus_item;
     other_wait = 0;
     cancel_on_error = 0;
     cancelled = 0;
+    reach_check = 0;
+    reached = 0;
+    reset_before_read = 0;
     expect_resp = EITHER;
     resp_error = 0;
     error_first = 0;
@@ -51,8 +57,13 @@ class vdsp_bus_item;
     tag = "";
   endfunction
 
-  // Only an aligned word is served.
+  // Only an aligned word at a mapped offset is served.
   function bit refused();
-    return (kind == WRITE || kind == READ) && (size != 2 || addr[1:0] != 2'b00);
+    return (kind == WRITE || kind == READ) && (size != 2 || addr[1:0] != 2'b00 || unmapped());
+  endfunction
+
+  // Offsets 0x010 to 0x3FC of every 2 kB window
+  function bit unmapped();
+    return !addr[10] && addr[9:4] != 6'd0;
   endfunction
 endclass

@@ -86,7 +86,8 @@ module vdsp_tb;
   int        beats_total;
   int        bus_transfers;
   int        bus_errors;
-  int        bus_refused;              // transfers that were not aligned words
+  int        bus_refused;              // transfers that were not aligned words or were unmapped
+  int        unmapped_refused;         // refused transfers at unmapped offsets
   int        core_resets;
   int        bus_resets;
   int        buffer_entries;           // edges at which a bank write entered the write buffer
@@ -119,8 +120,9 @@ module vdsp_tb;
   endfunction
 
   function automatic void finish_run();
-    $display("bundles %0d, input beats %0d, output beats %0d, bus transfers %0d with %0d ERROR (%0d refused), core resets %0d, bus resets %0d",
-             model.accepted, beats_total, out_beats, bus_transfers, bus_errors, bus_refused, core_resets, bus_resets);
+    $display("bundles %0d, input beats %0d, output beats %0d, bus transfers %0d with %0d ERROR (%0d refused, %0d of them unmapped), core resets %0d, bus resets %0d",
+             model.accepted, beats_total, out_beats, bus_transfers, bus_errors, bus_refused, unmapped_refused, core_resets,
+             bus_resets);
     if (!model.lanes3)
       $display("cycles after a VMUL or VMULC with bundle_ready due high: %0d", multiply_followers);
     if (errors == 0) begin
@@ -298,6 +300,8 @@ module vdsp_tb;
   bit           bus_probe_in_reset;   // offer a write to CONFIG while hresetn is low
   bit           hrdata_cleared;       // a refused read set hrdata to zero and no read has ended since
   bit           stream_stop;
+  vdsp_bus_item stream_fillers[$];
+  vdsp_bus_item reach_pending[$];     // OKAY writes that no later OKAY read has followed yet
   logic [31:0]  config_expect;
   logic [31:0]  frame_expect;
 
@@ -382,6 +386,7 @@ module vdsp_tb;
       core_fall_time = $realtime;
       core_rise_time = -1.0;
       core_resets++;
+      cut_pending();
     end else begin
       core_rise_time = $realtime;
     end
@@ -879,6 +884,52 @@ module vdsp_tb;
     return (rand_below(2) == 0) ? vdsp_bus_item::READ : vdsp_bus_item::WRITE;
   endfunction
 
+  // Random word at an unmapped offset, with random alias bits 31:11
+  function automatic logic [31:0] unmapped_address();
+    logic [31:0] addr = rand_word() & 32'hFFFF_F80C;
+    addr[9:4] = 6'(1 + rand_below(63));
+    return addr;
+  endfunction
+
+  function automatic vdsp_bus_item bus_unmapped(vdsp_bus_item::kind_t kind, logic [31:0] addr, logic [31:0] data = 0,
+                                                int size = 2);
+    vdsp_bus_item item = bus_put(kind, addr, data, size);
+    if (!item.unmapped())
+      fail($sformatf("bench: %h is not an unmapped offset", addr));
+    return item;
+  endfunction
+
+  // A write of 0 to STATUS changes nothing, because its flags clear only on 1, but it is
+  // queued for the core like any other write. Bus order then shows it: once a later read
+  // ends with OKAY and no reset came between, the write has reached the core.
+  function automatic vdsp_bus_item bus_filler();
+    vdsp_bus_item item = bus_write(REG_STATUS, 32'h0);
+    item.reach_check = 1;
+    return item;
+  endfunction
+
+  function automatic void cut_pending();
+    foreach (reach_pending[k])
+      reach_pending[k].reset_before_read = 1;
+    reach_pending.delete();
+  endfunction
+
+  // A STATUS write that ended with OKAY outside a core reset's window must be shown at the
+  // core unless a reset came first, and every case must show at least one.
+  function automatic void check_reached(vdsp_bus_item fillers[$], string where);
+    int shown = 0;
+    foreach (fillers[k]) begin
+      if (fillers[k].reached)
+        shown++;
+      else if (fillers[k].done && !fillers[k].aborted && fillers[k].expect_resp == vdsp_bus_item::OKAY_ONLY
+               && !fillers[k].reset_before_read)
+        fail($sformatf("%s: STATUS write %0d of %0d ended with %s and no later read shows it at the core", where, k,
+                       fillers.size(), fillers[k].resp_error ? "ERROR" : "OKAY"));
+    end
+    if (shown == 0)
+      fail($sformatf("%s: none of %0d STATUS writes was shown to reach the core", where, fillers.size()));
+  endfunction
+
   task automatic bus_wait(vdsp_bus_item item);
     while (!item.done)
       @(posedge hclk);
@@ -935,6 +986,7 @@ module vdsp_tb;
     // refused transfer, in or out of core reset
     if (item.refused()) begin
       bus_refused++;
+      unmapped_refused += item.unmapped();
       item.expect_resp = vdsp_bus_item::ERROR_ONLY;
       if (!item.resp_error)
         fail($sformatf("refused %s at %h (hsize %0d) got OKAY", item.kind.name(), item.addr, item.size));
@@ -967,6 +1019,16 @@ module vdsp_tb;
         && (item.data & item.mask) !== (item.expect_data & item.mask))
       fail($sformatf("bus read %s%h: got %h, expected %h (mask %h)", item.tag, item.addr, item.data,
                      item.expect_data, item.mask));
+
+    // an OKAY read shows the OKAY writes before it at the core
+    if (item.kind == vdsp_bus_item::WRITE && item.reach_check && !item.resp_error
+        && item.expect_resp == vdsp_bus_item::OKAY_ONLY)
+      reach_pending.push_back(item);
+    if (item.kind == vdsp_bus_item::READ && !item.resp_error) begin
+      foreach (reach_pending[k])
+        reach_pending[k].reached = 1;
+      reach_pending.delete();
+    end
   endfunction
 
   task automatic bus_sample();
@@ -975,6 +1037,7 @@ module vdsp_tb;
         fail($sformatf("bus outputs in reset: hreadyout %b, hresp %b, hrdata %h", hreadyout, hresp, hrdata));
       bus_low_samples++;
       hrdata_cleared = 0;
+      cut_pending();
       if (bus_address != null) begin
         bus_address.aborted = 1;
         bus_address.done = 1;
@@ -1350,6 +1413,14 @@ module vdsp_tb;
     while (fft_running || cycle <= fft_end_edge + 2)
       @(posedge clk);
     fft_dense = 0;
+  endtask
+
+  // fft_count keeps the last transform's count until the next one starts.
+  task automatic wait_butterflies(int count);
+    while (!fft_running)
+      @(posedge clk);
+    while (fft_running && fft_count < count)
+      @(posedge clk);
   endtask
 
   task automatic run_transform(int gaps);
@@ -2534,7 +2605,7 @@ module vdsp_tb;
   // fill the write queue and a table read waits. Each table write rewrites the word that the
   // table holds, so the transform sees the same table either way. In the first stages the
   // twiddle banks have idle cycles, so the later rounds give the long waits.
-  task automatic refused_behind_waits();
+  task automatic refused_behind_waits(bit unmapped = 0);
     int           rows[10];
     logic [31:0]  frames[2];
     vdsp_bus_item last_write;
@@ -2544,9 +2615,9 @@ module vdsp_tb;
 
     load_twiddle();
     queue_transform(0);
+    wait_butterflies(0);
     for (int round = 0; round < 4; round++) begin
-      while (fft_count < 60 + 512 * round)
-        @(posedge clk);
+      wait_butterflies(60 + 512 * round);
       foreach (rows[k])
         rows[k] = rand_below(256);
       frames[0] = rand_word();
@@ -2556,9 +2627,15 @@ module vdsp_tb;
       void'(bus_write(REG_FRAME, frames[0]));
       void'(bus_write(REG_TWIDDLE + 4 * rows[8], model.table_word[rows[8]]));
       last_write = bus_write(REG_FRAME, frames[1]);
-      void'(bus_refuse(read_or_write(), REG_FRAME, ~frames[1]));
+      if (unmapped)
+        void'(bus_unmapped(read_or_write(), unmapped_address(), ~frames[1]));
+      else
+        void'(bus_refuse(read_or_write(), REG_FRAME, ~frames[1]));
       table_read = bus_check(REG_TWIDDLE + 4 * rows[9], model.table_word[rows[9]]);
-      void'(bus_refuse(read_or_write(), REG_TWIDDLE + 4 * rows[9], ~model.table_word[rows[9]]));
+      if (unmapped)
+        void'(bus_unmapped(read_or_write(), unmapped_address(), ~model.table_word[rows[9]]));
+      else
+        void'(bus_refuse(read_or_write(), REG_TWIDDLE + 4 * rows[9], ~model.table_word[rows[9]]));
       void'(bus_check(REG_FRAME, frames[1], 32'h1FF));
       void'(bus_check(REG_TWIDDLE + 4 * rows[9], model.table_word[rows[9]]));
       bus_sync();
@@ -2566,11 +2643,11 @@ module vdsp_tb;
       longest_read = (table_read.wait_cycles > longest_read) ? table_read.wait_cycles : longest_read;
     end
     if (full_seen == 0)
-      fail("no write before a refused transfer found the write queue full");
+      fail($sformatf("no write before %s transfer found the write queue full", unmapped ? "an unmapped" : "a refused"));
     if (longest_read < 16)
       fail($sformatf("the longest table read in a transform waited %0d cycles, no longer than outside one", longest_read));
-    $display("refused transfers: %0d of 4 behind a write that waited for a full queue, longest table read before one %0d cycles",
-             full_seen, longest_read);
+    $display("%s transfers: %0d of 4 behind a write that waited for a full queue, longest table read before one %0d cycles",
+             unmapped ? "unmapped" : "refused", full_seen, longest_read);
     wait_transform();
     void'(bus_write(REG_FRAME, 511));
     bus_sync();
@@ -2587,6 +2664,156 @@ module vdsp_tb;
     $display("registers: %0d refused transfers", bus_refused - refused_before);
   endtask
 
+  // UNMAPPED OFFSETS
+  // An ID read first leaves hrdata non-zero. The unmapped transfers meet a posted write and a
+  // read that waits for the core, and the reads after them must return their own words.
+  task automatic unmapped_case(logic [31:0] addr, bit read_first);
+    logic [31:0]  value = rand_word() & 32'h7;
+    vdsp_bus_item item;
+
+    void'(bus_check(REG_ID, ID_VALUE));
+    item = bus_write(REG_CONFIG, value);
+    item.no_wait = 1;
+    void'(bus_unmapped(read_first ? vdsp_bus_item::READ : vdsp_bus_item::WRITE, addr, ~value));
+    void'(bus_unmapped(read_first ? vdsp_bus_item::WRITE : vdsp_bus_item::READ, addr, ~value));
+    void'(bus_check(REG_CONFIG, value, 32'h7));
+    void'(bus_check(REG_ID, ID_VALUE));
+    void'(bus_unmapped(vdsp_bus_item::READ, addr));
+    void'(bus_check(REG_ID, ID_VALUE));
+  endtask
+
+  task automatic unmapped_offsets();
+    logic [31:0] offsets[9] = '{32'h010, 32'h020, 32'h040, 32'h080, 32'h100, 32'h200, 32'h3FC, 32'h014, 32'h3F0};
+
+    // every bit of haddr[9:4] alone, both ends of the range, then aliases and random words
+    foreach (offsets[k])
+      unmapped_case(offsets[k], k % 2);
+    foreach (offsets[k])
+      unmapped_case(offsets[k] | (rand_word() & 32'hFFFF_F800), (k + 1) % 2);
+    for (int k = 0; k < 8; k++)
+      unmapped_case(unmapped_address(), k % 2);
+    void'(bus_write(REG_CONFIG, 0));
+    bus_sync();
+  endtask
+
+  task automatic mapped_neighbours();
+    logic [31:0] frame_value = rand_word();
+    logic [31:0] words[2];
+
+    // 0x00C and 0x400 border the unmapped range, 0x7FC ends the window
+    void'(bus_write(REG_FRAME, frame_value));
+    void'(bus_check(REG_FRAME, frame_value, 32'h1FF));
+    words = '{rand_word(), rand_word()};
+    void'(bus_write(REG_TWIDDLE, words[0]));
+    void'(bus_write(REG_TWIDDLE + 4 * 255, words[1]));
+    void'(bus_check(REG_TWIDDLE, words[0]));
+    void'(bus_check(REG_TWIDDLE + 4 * 255, words[1]));
+
+    // aliases above 0x7FF
+    void'(bus_check(32'hFFFF_F80C, frame_value, 32'h1FF));
+    void'(bus_check(32'h8000_0C00, words[0]));
+    void'(bus_write(32'h2468_0FFC, ~words[1]));
+    void'(bus_check(REG_TWIDDLE + 4 * 255, ~words[1]));
+    void'(bus_unmapped(vdsp_bus_item::READ, 32'hFFFF_F810));
+    void'(bus_unmapped(vdsp_bus_item::WRITE, 32'h8000_0BFC, ~frame_value));
+    void'(bus_unmapped(vdsp_bus_item::READ, 32'h1357_9A00));
+    void'(bus_unmapped(vdsp_bus_item::WRITE, 32'hFFFF_F810, ~frame_value));
+    void'(bus_check(REG_FRAME, frame_value, 32'h1FF));
+    void'(bus_check(32'h8000_0C00, words[0]));
+    void'(bus_write(REG_TWIDDLE, model.table_word[0]));
+    void'(bus_write(REG_TWIDDLE + 4 * 255, model.table_word[255]));
+    void'(bus_write(REG_FRAME, 511));
+    bus_sync();
+  endtask
+
+  // One ERROR response for a transfer that is both unmapped and not an aligned word
+  task automatic unmapped_shapes();
+    void'(bus_check(REG_ID, ID_VALUE));
+    void'(bus_unmapped(vdsp_bus_item::READ, 32'h011));
+    void'(bus_unmapped(vdsp_bus_item::WRITE, 32'h212, 32'hFFFF_FFFF, 1));
+    void'(bus_unmapped(vdsp_bus_item::READ, 32'h3FF, 0, 0));
+    void'(bus_unmapped(vdsp_bus_item::WRITE, 32'h010, 32'hFFFF_FFFF, 3));
+    void'(bus_check(REG_ID, ID_VALUE));
+    void'(bus_unmapped(vdsp_bus_item::READ, 32'h200, 0, 1));
+    for (int k = 0; k < 12; k++)
+      void'(bus_refuse(read_or_write(), unmapped_address(), rand_word()));
+    void'(bus_check(REG_CONFIG, config_expect, 32'h7));
+    void'(bus_check(REG_FRAME, frame_expect, 32'h1FF));
+    bus_sync();
+  endtask
+
+  // After the first butterflies of stage 5 every butterfly reads a twiddle bank, so a table
+  // write waits at the core until the transform ends. With one more write held at the core
+  // interface, the crossing and the hold register take a fixed number of writes with no wait
+  // state. STATUS writes of 0 among them must take the same places as FRAME writes, and
+  // unmapped writes between them must take none.
+  localparam int PLACES_FRAME = 0;
+  localparam int PLACES_STATUS = 1;
+  localparam int PLACES_UNMAPPED = 2;
+
+  task automatic queue_places(int mix, output int places);
+    vdsp_bus_item writes[$];
+    vdsp_bus_item shown[$];
+    logic [31:0]  last_frame;
+    int           row = rand_below(256);
+
+    queue_transform(0);
+    wait_butterflies(60 + 512 * 5);
+    void'(bus_write(REG_TWIDDLE + 4 * row, model.table_word[row]));
+    repeat (16)
+      @(posedge hclk);
+    writes.push_back((mix == PLACES_STATUS) ? bus_filler() : bus_write(REG_FRAME, rand_word()));
+    repeat (16)
+      @(posedge hclk);
+    for (int k = 0; k < 8; k++) begin
+      last_frame = rand_word();
+      writes.push_back((mix == PLACES_STATUS && k < 3) ? bus_filler() : bus_write(REG_FRAME, last_frame));
+      if (mix == PLACES_UNMAPPED && k < 3)
+        void'(bus_unmapped(vdsp_bus_item::WRITE, unmapped_address(), rand_word()));
+    end
+    void'(bus_check(REG_FRAME, last_frame, 32'h1FF));
+    bus_sync();
+    places = 8;
+    for (int k = 8; k >= 1; k--)
+      if (writes[k].wait_cycles > 0)
+        places = k - 1;
+    if (mix == PLACES_STATUS) begin
+      shown = writes[0:3];
+      check_reached(shown, "STATUS writes behind a held table write");
+    end
+    wait_transform();
+  endtask
+
+  task automatic filler_places();
+    int places[3];
+    foreach (places[mix])
+      queue_places(mix, places[mix]);
+    if (places[PLACES_FRAME] >= 8)
+      fail("no FRAME write behind a table write held by a transform waited for room in the queue");
+    if (places[PLACES_STATUS] != places[PLACES_FRAME])
+      fail($sformatf("behind a held table write %0d writes were taken with no wait state with STATUS writes among them, %0d with FRAME writes alone",
+                     places[PLACES_STATUS], places[PLACES_FRAME]));
+    if (places[PLACES_UNMAPPED] != places[PLACES_FRAME])
+      fail($sformatf("behind a held table write %0d FRAME writes were taken with no wait state with unmapped writes between them, %0d without",
+                     places[PLACES_UNMAPPED], places[PLACES_FRAME]));
+    $display("registers: behind a held table write %0d writes taken with no wait state, %0d with three STATUS writes among them, %0d with three unmapped writes between them",
+             places[PLACES_FRAME], places[PLACES_STATUS], places[PLACES_UNMAPPED]);
+    void'(bus_write(REG_FRAME, 511));
+    bus_sync();
+  endtask
+
+  task automatic unmapped_transfers();
+    int unmapped_before = unmapped_refused;
+    unmapped_offsets();
+    mapped_neighbours();
+    unmapped_shapes();
+    filler_places();
+    refused_behind_waits(1);
+    void'(bus_write(REG_CONFIG, 0));
+    bus_sync();
+    $display("registers: %0d unmapped transfers", unmapped_refused - unmapped_before);
+  endtask
+
   task automatic test_registers();
     logic [31:0]  words[256];
     vdsp_bus_item item;
@@ -2596,10 +2823,10 @@ module vdsp_tb;
     void'(bus_check(REG_CONFIG, 0, 32'h7));
     void'(bus_check(REG_STATUS, 0, 32'hFFF));
     void'(bus_check(REG_FRAME, 511, 32'h1FF));
-    void'(bus_check(32'h010, 0));
-    void'(bus_check(32'h014, 0));
-    void'(bus_check(32'h100, 0));
-    void'(bus_check(32'h3FC, 0));
+    void'(bus_unmapped(vdsp_bus_item::READ, 32'h010));
+    void'(bus_unmapped(vdsp_bus_item::READ, 32'h014));
+    void'(bus_unmapped(vdsp_bus_item::READ, 32'h100));
+    void'(bus_unmapped(vdsp_bus_item::READ, 32'h3FC));
     void'(bus_write(REG_CONFIG, 7));
     void'(bus_check(REG_CONFIG, 7, 32'h7));
     void'(bus_write(REG_CONFIG, 32'hFFFF_FFF8));
@@ -2616,10 +2843,10 @@ module vdsp_tb;
     void'(bus_check(32'hFFFF_F800, ID_VALUE));
     void'(bus_write(32'hFFFF_F80C, 32'h1FF));
     void'(bus_check(REG_FRAME, 32'h1FF, 32'h1FF));
-    void'(bus_write(32'h010, 32'hFFFF_FFFF));
-    void'(bus_write(32'h3FC, 32'hFFFF_FFFF));
-    void'(bus_check(32'h010, 0));
-    void'(bus_check(32'h3FC, 0));
+    void'(bus_unmapped(vdsp_bus_item::WRITE, 32'h010, 32'hFFFF_FFFF));
+    void'(bus_unmapped(vdsp_bus_item::WRITE, 32'h3FC, 32'hFFFF_FFFF));
+    void'(bus_unmapped(vdsp_bus_item::READ, 32'h010));
+    void'(bus_unmapped(vdsp_bus_item::READ, 32'h3FC));
     void'(bus_check(REG_CONFIG, 3, 32'h7));
     void'(bus_check(REG_FRAME, 32'h1FF, 32'h1FF));
     bus_sync();
@@ -2698,6 +2925,9 @@ module vdsp_tb;
 
     refused_transfers();
     check_status("registers after refused transfers");
+
+    unmapped_transfers();
+    check_status("registers after unmapped transfers");
   endtask
 
   task automatic test_ready();
@@ -2863,16 +3093,25 @@ module vdsp_tb;
                      write.data, write.resp_error ? "ERROR" : "OKAY", write.expect_resp.name(), old_value));
   endfunction
 
+  // The STATUS writes end with ERROR while the core is in reset. One more after the window
+  // must reach the core.
   task automatic bus_traffic_during_reset();
     vdsp_bus_item item;
+    vdsp_bus_item fillers[$];
     while (rst_n) @(posedge hclk);
     repeat (3) @(posedge hclk);
     while (!rst_n) begin
-      item = bus_put(vdsp_bus_item::WRITE, 32'h010, 5);
+      fillers.push_back(bus_filler());
       item = bus_put(vdsp_bus_item::READ, REG_ID);
       item = bus_refuse(read_or_write(), REG_CONFIG, 32'h0000_0007);
+      item = bus_unmapped(read_or_write(), unmapped_address(), 32'h0000_0007);
       bus_wait(item);
     end
+    wait_release_window();
+    fillers.push_back(bus_filler());
+    item = bus_check(REG_ID, ID_VALUE);
+    bus_wait(item);
+    check_reached(fillers, "traffic in a core reset");
   endtask
 
   function automatic void random_traffic(int count);
@@ -2933,14 +3172,23 @@ module vdsp_tb;
     wait_quiet();
   endtask
 
-  // Bus traffic until stream_stop
-  task automatic refused_stream(bit mixed);
+  // Bus traffic until stream_stop: refused transfers alone, or with STATUS writes and ID reads,
+  // and the same with unmapped transfers in place of the refused ones
+  task automatic refused_stream(bit mixed, bit unmapped = 0);
     vdsp_bus_item item;
     while (!stream_stop) begin
       if (bus_queue.size() < 2) begin
         case (mixed ? rand_below(4) : 0)
-          0, 1: item = bus_refuse(read_or_write(), (rand_below(2) == 0) ? REG_CONFIG : REG_FRAME, 32'h0000_0006);
-          2: item = bus_put(vdsp_bus_item::WRITE, 32'h010, rand_word());
+          0, 1: begin
+            if (unmapped)
+              item = bus_unmapped(read_or_write(), unmapped_address(), 32'h0000_0006);
+            else
+              item = bus_refuse(read_or_write(), (rand_below(2) == 0) ? REG_CONFIG : REG_FRAME, 32'h0000_0006);
+          end
+          2: begin
+            item = bus_filler();
+            stream_fillers.push_back(item);
+          end
           default: item = bus_check(REG_ID, ID_VALUE);
         endcase
         item.idle_before = (rand_below(4) == 0) ? 1 : 0;
@@ -2959,55 +3207,76 @@ module vdsp_tb;
     logic [31:0]  row_value;
     vdsp_bus_item item;
     vdsp_bus_item first;
+    vdsp_bus_item fillers[$];
     realtime      released;
     int           row = 10 + rand_below(80);
     int           refused_before = bus_refused;
+    int           unmapped_before = unmapped_refused;
 
     init_memory(64);
     row_value = rand_word();
     void'(bus_write(REG_TWIDDLE + 4 * row, row_value));
     bus_sync();
 
-    // hresetn in a refused transfer's response
-    for (int rep = 0; rep < 8; rep++) begin
+    // hresetn in a refused transfer's response, unmapped transfers from the ninth pulse on
+    for (int rep = 0; rep < 12; rep++) begin
+      bit unmapped = (rep >= 8);
       value = rand_word() & 32'h7;
       void'(bus_write(REG_CONFIG, value));
       bus_sync();
       random_traffic(40);
+      fillers.delete();
       for (int k = 0; k < 4; k++) begin
-        void'(bus_refuse(read_or_write(), REG_CONFIG, ~value));
-        void'(bus_put(vdsp_bus_item::WRITE, 32'h010, rand_word()));
+        if (unmapped)
+          void'(bus_unmapped(read_or_write(), unmapped_address(), ~value));
+        else
+          void'(bus_refuse(read_or_write(), REG_CONFIG, ~value));
+        fillers.push_back(bus_filler());
         void'(bus_check(REG_ID, ID_VALUE));
       end
-      item = bus_refuse(read_or_write(), REG_TWIDDLE + 4 * row, ~row_value);
+      if (unmapped)
+        item = bus_unmapped(read_or_write(), unmapped_address(), ~row_value);
+      else
+        item = bus_refuse(read_or_write(), REG_TWIDDLE + 4 * row, ~row_value);
       wait_data_phase(item);
+      check_reached(fillers, "STATUS writes before a bus reset");
       repeat (rep % 2)
         @(posedge hclk);
       bus_probe_in_reset = 1;
       bus_reset_pulse(1 + rand_below(3), 1, 1);
       released = $realtime;
       bus_queue.delete();
-      first = bus_refuse((rep % 4 < 2) ? vdsp_bus_item::READ : vdsp_bus_item::WRITE, REG_CONFIG, ~value);
+      if (unmapped)
+        first = bus_unmapped((rep % 4 < 2) ? vdsp_bus_item::READ : vdsp_bus_item::WRITE, unmapped_address(), ~value);
+      else
+        first = bus_refuse((rep % 4 < 2) ? vdsp_bus_item::READ : vdsp_bus_item::WRITE, REG_CONFIG, ~value);
       void'(bus_check(REG_CONFIG, value, 32'h7));
       void'(bus_check(REG_TWIDDLE + 4 * row, row_value));
       bus_probe_in_reset = 0;
       bus_sync();
       if (!first.done || first.aborted || first.address_time - released > hperiod)
-        fail("refused transfer not taken in the first cycle after hresetn rose");
+        fail($sformatf("%s transfer not taken in the first cycle after hresetn rose", unmapped ? "unmapped" : "refused"));
       wait_quiet();
     end
 
-    // rst_n in a refused transfer's response, traffic across the release
-    for (int rep = 0; rep < 8; rep++) begin
+    // rst_n in a refused transfer's response, traffic across the release. From the ninth
+    // pulse on the transfers are unmapped, alone in two pulses and mixed in two.
+    for (int rep = 0; rep < 12; rep++) begin
+      bit unmapped = (rep >= 8);
+      bit mixed = (rep >= 4 && rep < 8) || rep >= 10;
       random_traffic(60);
       wait_cycles(10 + rand_below(20));
-      item = bus_refuse(read_or_write(), REG_TWIDDLE + 4 * row, ~row_value);
+      if (unmapped)
+        item = bus_unmapped(read_or_write(), unmapped_address(), ~row_value);
+      else
+        item = bus_refuse(read_or_write(), REG_TWIDDLE + 4 * row, ~row_value);
       wait_data_phase(item);
       repeat (rep % 2)
         @(posedge hclk);
       stream_stop = 0;
+      stream_fillers.delete();
       fork
-        refused_stream(rep >= 4);
+        refused_stream(mixed, unmapped);
       join_none
       core_reset_assert();
       flush_bundles();
@@ -3020,14 +3289,19 @@ module vdsp_tb;
         @(posedge hclk);
       stream_stop = 1;
       bus_sync();
+      if (mixed)
+        stream_fillers.push_back(bus_filler());
       void'(bus_check(REG_CONFIG, 0, 32'h7));
       void'(bus_check(REG_FRAME, 511, 32'h1FF));
       void'(bus_check(REG_TWIDDLE + 4 * row, row_value));
       bus_sync();
+      if (mixed)
+        check_reached(stream_fillers, "STATUS writes across a core reset");
       wait_quiet();
       in_queue_position = in_position;
     end
-    $display("resets: %0d refused transfers around resets", bus_refused - refused_before);
+    $display("resets: %0d refused transfers around resets, %0d of them unmapped", bus_refused - refused_before,
+             unmapped_refused - unmapped_before);
   endtask
 
   task automatic test_resets();
@@ -3783,6 +4057,8 @@ module vdsp_tb;
       "fft_cases":    return 40000;
       "fft_gaps":     return 45000;
       "idle_streams": return 20000;
+      "resets":       return 25000;
+      "registers":    return 40000;
       "reset_tables": return 30000;
       default:        return 20000;
     endcase
@@ -3934,6 +4210,7 @@ module vdsp_tb;
     bus_transfers = 0;
     bus_errors = 0;
     bus_refused = 0;
+    unmapped_refused = 0;
     core_resets = 0;
     bus_resets = 0;
     buffer_entries = 0;
@@ -3983,6 +4260,8 @@ module vdsp_tb;
     bus_probe_in_reset = 0;
     hrdata_cleared = 0;
     stream_stop = 0;
+    stream_fillers.delete();
+    reach_pending.delete();
     reference_name = "";
     rst_n = 0;
     hresetn = 0;

@@ -6,7 +6,7 @@ import pytest
 
 ROOT = Path(__file__).resolve().parents[1]
 SCRIPT = ROOT / "scripts" / "make_mutant.py"
-TABLE = ROOT / "eco" / "eco2_mutants.tsv"
+TABLE = ROOT / "tests" / "cases" / "decode_mutants.tsv"
 
 
 def run(*args):

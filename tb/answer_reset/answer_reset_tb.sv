@@ -16,7 +16,7 @@ module answer_reset_tb;
     localparam int WORD_CONFIG = 1;
     localparam int WORD_STATUS = 2;
     localparam int WORD_FRAME = 3;
-    localparam int WORD_UNMAPPED = 4;
+    localparam int WORD_UNMAPPED = 4;      // words 4 to 255 end with ERROR
     localparam int WORD_TABLE = 256;
     localparam logic [31:0] ID_VALUE = 32'h5644_5350;
 
@@ -270,6 +270,18 @@ module answer_reset_tb;
         if (item.outcome == ERROR && !error_first_seen) begin
             fail($sformatf("transfer %0d ended with ERROR without the first cycle of the response", index));
         end
+
+        // Interface, section Unmapped offsets: ERROR whether the core is in reset or not
+        if (item.word >= WORD_UNMAPPED && item.word < WORD_TABLE) begin
+            if (item.outcome != ERROR) begin
+                fail($sformatf("transfer %0d (%s of unmapped word %0d) taken at %0t ended with OKAY",
+                               index, item.write ? "write" : "read", item.word, item.taken));
+            end
+            if (!item.write && data !== 32'd0) begin
+                fail($sformatf("read %0d of unmapped word %0d ended with hrdata %h", index, item.word, data));
+            end
+            return;
+        end
         if (item.outcome == OKAY && core_in_reset_at(item.taken)) begin
             fail($sformatf("transfer %0d (%s word %0d) taken at %0t, while the core was in reset, ended with OKAY",
                            index, item.write ? "write" : "read", item.word, item.taken));
@@ -380,9 +392,6 @@ module answer_reset_tb;
         possible[WORD_CONFIG] = '{32'd0};
         possible[WORD_STATUS] = '{32'd0};
         possible[WORD_FRAME] = '{32'd511};
-        for (int w = WORD_UNMAPPED; w < WORD_TABLE; w++) begin
-            possible[w] = '{32'd0};
-        end
         for (int r = 0; r < 4; r++) begin
             possible[WORD_TABLE + r * 61] = '{};
         end
@@ -438,10 +447,14 @@ module answer_reset_tb;
                 end
             end
 
-            // Bus release, with the first address phase in the first cycle after it
+            // Bus release, with the first address phase in the first cycle after it, to an
+            // unmapped word for half of the seeds of each mode
             if (bus_release_due && !hresetn) begin
                 hresetn <= 1'b1;
                 new_transfer();
+                if ((seed / 4) % 2 == 1) begin
+                    transfers[address_item].word = WORD_UNMAPPED + seed % (WORD_TABLE - WORD_UNMAPPED);
+                end
             end else if (hresetn && address_item < 0 && !done) begin
                 if (taken_after_window >= wanted_after_window) begin
                     done = 1'b1;

@@ -82,7 +82,8 @@ module bus_flush_tb;
     // RECORDS
     typedef struct {
         bit     write;
-        bit     refused;     // not an aligned word, at word 8 to 15
+        bit     refused;     // not an aligned word at words 260 to 267, or an unmapped word
+        bit     unmapped;    // an aligned word at words 4 to 255
         int     size;
         int     offset;
         int     addr;
@@ -180,7 +181,7 @@ module bus_flush_tb;
             end
         end else begin
             in_episode = 1'b0;
-            if (req_valid && req_ready && req_addr >= 8) begin
+            if (req_valid && req_ready && refused_word(req_addr)) begin
                 fail($sformatf("a refused transfer reached the core (word %0d, write %b)", req_addr, req_write));
             end
             if (req_valid && req_ready) begin
@@ -235,23 +236,41 @@ module bus_flush_tb;
     int   refused_behind_read = 0;
     int   refused_after_bus_reset = 0;
     int   refused_after_core_release = 0;
+    int   unmapped_after_bus_reset = 0;
+    int   unmapped_after_core_release = 0;
     int   cancelled = 0;
 
-    // Refused transfers use words 8 to 15, so that one reaching the core is seen there.
+    // Word transfers use words 0 to 3 and the last four table words, 508 to 511. Refused
+    // transfers use the unmapped words 4 to 255, half of them with one bit of haddr[9:4]
+    // alone, or table words 260 to 267 with a size other than a word or an offset, so that
+    // one reaching the core is seen there.
+    function automatic bit refused_word(int word);
+        return (word >= 4 && word <= 255) || (word >= 260 && word <= 267);
+    endfunction
+
     task automatic new_transfer(bit write, bit refused);
+        int        kind;
+        int        word;
         transfer_t item;
+        kind = refused ? $urandom_range(0, 2) : 3;
         item.write = write;
         item.refused = refused;
+        item.unmapped = (kind == 2);
         item.size = 2;
         item.offset = 0;
-        if (refused && $urandom_range(1) == 0) begin
+        if (kind == 0) begin
             item.size = $urandom_range(0, 6);
             item.size += (item.size >= 2);
             item.offset = $urandom_range(0, 3);
-        end else if (refused) begin
+        end else if (kind == 1) begin
             item.offset = $urandom_range(1, 3);
         end
-        item.addr = refused ? $urandom_range(8, 15) : $urandom_range(0, 7);
+        word = $urandom_range(0, 7);
+        case (kind)
+            0, 1: item.addr = 260 + word;
+            2: item.addr = ($urandom_range(1) == 0) ? $urandom_range(4, 255) : (4 << $urandom_range(0, 5)) + word % 4;
+            default: item.addr = (word < 4) ? word : 504 + word;
+        endcase
         item.tag = write ? next_tag : 0;
         item.taken = -1;
         item.ended = -1;
@@ -404,9 +423,11 @@ module bus_flush_tb;
         end
         if (reset_sampled_before) begin
             refused_after_bus_reset++;
+            unmapped_after_bus_reset += transfers[address_item].unmapped;
         end
         if (core_up_rose) begin
             refused_after_core_release++;
+            unmapped_after_core_release += transfers[address_item].unmapped;
         end
     endtask
 
@@ -495,6 +516,7 @@ module bus_flush_tb;
         int     lost = 0;
         int     refused_count = 0;
         int     refused_in_core_reset = 0;
+        int     unmapped_count = 0;
         int     short_episodes = 0;
         int     flush_episodes = 0;
         int     last_tag = 0;
@@ -547,10 +569,12 @@ module bus_flush_tb;
             end
             if (item.refused) begin
                 if (item.outcome == OKAY) begin
-                    fail($sformatf("refused transfer %0d (hsize %0d, offset %0d) ended with OKAY", t, item.size, item.offset));
+                    fail($sformatf("refused transfer %0d (word %0d, hsize %0d, offset %0d) ended with OKAY", t, item.addr,
+                                   item.size, item.offset));
                 end
                 if (item.outcome == ERROR) begin
                     refused_count++;
+                    unmapped_count += item.unmapped;
                     refused_in_core_reset += core_reset_between(item.taken, item.taken + 1);
                 end
                 continue;
@@ -657,6 +681,8 @@ module bus_flush_tb;
         $display("REFUSED total=%0d in_core_reset=%0d behind_full_queue=%0d behind_read=%0d first_after_bus_reset=%0d first_after_core_release=%0d cancelled_after_error=%0d",
                  refused_count, refused_in_core_reset, refused_behind_full, refused_behind_read,
                  refused_after_bus_reset, refused_after_core_release, cancelled);
+        $display("UNMAPPED total=%0d first_after_bus_reset=%0d first_after_core_release=%0d",
+                 unmapped_count, unmapped_after_bus_reset, unmapped_after_core_release);
     endtask
 
 endmodule
