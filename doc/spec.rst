@@ -534,6 +534,47 @@ bus port also covers the fabric's 2.5 ns. The derivations below count clock
 edges, so their bounds in cycles hold at the grade too, and the nanosecond
 figures shrink with the periods.
 
+SRAM clocks
+~~~~~~~~~~~
+
+From release 1.6 on, each SRAM has a gated clock of its own. The kit's model
+of the 256 x 32 macro draws 1.345 pJ on each edge of its clock pin, whether
+its chip enable is high or not, which is 2.15 mW a macro at 800 MHz. So the
+wrapper ``sram_256x32`` passes ``clk`` to the macro through a ``clock_gate``
+only in a cycle that reads or writes it.
+
+.. list-table:: Gated SRAM clocks
+   :header-rows: 1
+
+   * - Macro clock
+     - Gate
+     - Enable
+   * - eight sample banks, ``g_bank[0..7].u_bank.u_sram.u_ram/clk``
+     - ``g_bank[i].u_bank.u_sram.u_gate``
+     - the bank's port register ``ce_q``, AND NOT ``scan_en``
+   * - three twiddle banks, ``u_twiddle.g_bank[0..2].u_ram.u_ram/clk``
+     - ``u_twiddle.g_bank[k].u_ram.u_gate``
+     - the twiddle unit's register ``ram_ce[k]``, AND NOT ``scan_en``
+
+The enable is the chip enable that the macro itself samples, so the macro
+sees an edge exactly when it reads or writes, and its data, address and write
+enable keep the timing that they had with a free-running clock. The gate's
+latch is transparent while ``clk`` is low and closes at its rising edge, so
+the enable, which leaves a register one clock-to-output delay after an edge,
+must settle before the next rising edge at the gate. That edge comes earlier
+than the edge at the macro by the gate and the buffer after it. The timer
+checks it as the gate's clock-gating setup, in both modes, with about 0.8 ns
+of slack. The macro's output holds its last word while the clock is stopped,
+where a free-running macro without chip enable drives an unknown word, and no
+unit reads a bank's output in a cycle after which the bank did not read.
+
+The test enable of each macro gate is tied low, and ``scan_en`` forces its
+enable low, so the macro clocks stop while the chains shift. A gate with its
+test enable on ``scan_en``, like the slots' gates, would pass every shift edge,
+and one that followed the chip enable alone would pass the edges on which the
+chain happens to hold a one in ``ce_q``. The macro was idle in shift before,
+with its chip enable held low, and it stays idle.
+
 Each domain has an active-low reset.
 
 - ``rst_n`` is asynchronous. ``reset_sync`` samples it with a chain of four
@@ -639,7 +680,8 @@ The modes are ``func`` and ``shift``. ``scan_en`` is 0 by case analysis in
 - Each slot has a ``clock_gate`` (an ICG with its test enable on
   ``scan_en``), so gated flops shift.
 - SRAM chip enables are held off while ``scan_en`` is high, so shifting
-  cannot write a bank.
+  cannot write a bank, and from release 1.6 on the SRAM clocks are stopped
+  (`SRAM clocks`_).
 - The five ``reset_sync`` flops are plain DFFHQNx1 flops like those of
   ``sync_cell``, so they are swapped for scan flops and shift on the chains
   like any other flop. Their first flop, like the first flop of every

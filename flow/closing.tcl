@@ -131,11 +131,13 @@ proc hold_scan_enable_tree {} {
 }
 
 # SCAN-INPUT HOLD
-# The hold repairs before routing leave the scan inputs to the repair on
-# extracted wires. On release 1.2's and release 1.3's final databases 1,579 of
-# 1,755 and 1,436 of 1,597 of the hold cells on scan inputs were not needed at
-# sign-off: the paths from a flop to its chain neighbour are short, and the
-# estimate before routing misjudges them both ways.
+# Every hold repair before routing, on the placement estimate and on global
+# routes, leaves the scan inputs to the repair on extracted wires, which adds a
+# cell only where the routed design misses hold. The paths from a flop to its
+# chain neighbour are short, and the estimates before routing misjudge them
+# both ways: on release 1.4's final database 1,224 of the product's and 1,440 of
+# the grade's scan-input hold cells came from the repair on global routes,
+# where sign-off needed 122 and 336 of them.
 proc leave_scan_input_hold {} {
     set pins [get_pins -quiet */SI]
     if {[llength $pins] == 0} {

@@ -4,15 +4,22 @@ read_corner_stage 3_place
 read_constraints
 setup_layout_session
 
-# SRAM CLOCK PINS
-# The tree builder would give the SRAMs a macro tree of their own, clocked well
-# before the registers around them. Their clock pins are taken off the clock
-# while the tree is built and hung on the register tree afterwards.
-set sram_clocks {}
+# SRAM CLOCK GATES
+# Each SRAM is clocked through the gate of its wrapper. The tree builder would
+# give the gates a macro tree of their own, clocked well before the registers
+# around them, so their clock pins are taken off the clock while the tree is
+# built and hung on the register tree afterwards.
+set sram_gates {}
 foreach sram [macros_of $sram_master *] {
-    set iterm [$sram findITerm $sram_clock_pin]
-    lappend sram_clocks $sram [$iterm getNet]
-    $iterm disconnect
+    set gate_net [[$sram findITerm $sram_clock_pin] getNet]
+    set driver [$gate_net getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        fail "the clock pin of [$sram getName] is not driven by a clock gate"
+    }
+    set gate [$driver getInst]
+    set gate_clock [$gate findITerm CLK]
+    lappend sram_gates $sram $gate [$gate_clock getNet]
+    $gate_clock disconnect
 }
 
 # CLOCK TREES
@@ -62,12 +69,14 @@ proc register_leaves {root} {
     return $leaves
 }
 
-# Each SRAM gets a buffer of its own beside the nearest leaf driver of its
-# clock that is not inverted, fed from the same net. The SRAM is then clocked
-# at the depth of the registers around it without loading their leaf.
+# Each gate is fed from a net above the nearest leaf driver of its clock that
+# is not inverted, so that the gate and a buffer after it take the place of
+# the tree levels below that net. Gate and buffer stand beside the SRAM's clock pin, so the
+# buffer drives only the pin, within the slew bound that the gate alone would
+# miss.
 set leaves_of [dict create]
 set count 0
-foreach {sram net} $sram_clocks {
+foreach {sram gate net} $sram_gates {
     set net_name [$net getName]
     if {![dict exists $leaves_of $net_name]} {
         dict set leaves_of $net_name [register_leaves $net]
@@ -92,24 +101,43 @@ foreach {sram net} $sram_clocks {
     if {$best eq ""} {
         fail "no register leaf of $net_name for [$sram getName]"
     }
-    set driver [[$best getFirstOutput] getInst]
-    set buffer [odb::dbInst_create [block] [$driver getMaster] sram_clock_buffer_$count]
-    set macro_box [$sram getBBox]
-    if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
-        set x [expr {[$macro_box xMin] - [[$driver getMaster] getWidth] - [dbu 1.0]}]
-    } else {
-        set x [expr {[$macro_box xMax] + [dbu 1.0]}]
+    set feed $best
+    for {set level 0} {$level < $sram_gate_level} {incr level} {
+        set driver [[$feed getFirstOutput] getInst]
+        if {![is_tree_cell [[$driver getMaster] getName]]} {
+            fail "the tree has fewer than $sram_gate_level levels above $net_name for [$sram getName]"
+        }
+        set feed [[$driver findITerm A] getNet]
     }
-    $buffer setLocation $x [expr {min($pin_y, [$macro_box yMax])}]
-    $buffer setPlacementStatus PLACED
+    [$gate findITerm CLK] connect $feed
+
+    set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+    set buffer [odb::dbInst_create [block] $buffer_master sram_clock_buffer_$count]
     set leaf [odb::dbNet_create [block] sram_clock_$count]
     $leaf setSigType CLOCK
-    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm A] connect [$iterm getNet]
     [$buffer findITerm Y] connect $leaf
     $iterm connect $leaf
+
+    set macro_box [$sram getBBox]
+    set gate_width [[$gate getMaster] getWidth]
+    set buffer_width [$buffer_master getWidth]
+    set gap [dbu 1.0]
+    if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+        set buffer_x [expr {[$macro_box xMin] - $buffer_width - $gap}]
+        set gate_x [expr {$buffer_x - $gate_width - $gap}]
+    } else {
+        set buffer_x [expr {[$macro_box xMax] + $gap}]
+        set gate_x [expr {$buffer_x + $buffer_width + $gap}]
+    }
+    set y [expr {min($pin_y, [$macro_box yMax])}]
+    $buffer setLocation $buffer_x $y
+    $buffer setPlacementStatus PLACED
+    $gate setLocation $gate_x $y
+    $gate setPlacementStatus PLACED
     incr count
-    puts [format "sram clock: %s on %s beside %s, %.1f um away" [$sram getName] [$buffer getName] \
-        [$driver getName] [microns $best_distance]]
+    puts [format "sram clock: %s through %s and %s, fed from %s, %.1f um from leaf %s" [$sram getName] [$gate getName] \
+        [$buffer getName] [$feed getName] [microns $best_distance] [$best getName]]
 }
 connect_supplies
 

@@ -21,6 +21,7 @@ report_stage "5_1_grt before repair"
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+leave_scan_input_hold
 repair_timing -hold -hold_margin $hold_margin
 legalize
 global_route -end_incremental -congestion_report_file [file join $layout_dir 5_1_grt_congestion.rpt]

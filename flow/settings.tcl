@@ -137,6 +137,8 @@ set clock_root_buffer  BUFx16f_ASAP7_75t_L
 set clock_max_skew     40                 ;# ps, half the limit, the rest for routing
 set clock_max_slew     45                 ;# ps; an aim of 65 read 72 ps at typical after routing, against 60
 set sram_clock_pin     clk
+set sram_gate_level    2                  ;# tree levels above the register leaves that feed each SRAM clock gate
+set sram_clock_buffer  BUFx12f_ASAP7_75t_L  ;# after each SRAM clock gate; a BUFx4 gave 84 ps of slew at SS and 56 ps of delay into the pin
 set clock_ports        {clk hclk}
 set trunk_access_margin 0.2               ;# um around a cell where pin-access metal below M6 may lie
 set trunk_detour_margin 0.15              ;# um of M2 to M5 blocked around a trunk detour while it is routed again

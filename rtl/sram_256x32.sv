@@ -11,13 +11,25 @@ module sram_256x32 (
 
     logic chip_enable;
     logic write_enable;
+    logic macro_clock;
 
     // The macro is not on a scan chain, so it is kept idle while the chains shift.
     assign chip_enable  = ce & ~scan_en;
     assign write_enable = we & ~scan_en;
 
-    fakeram7_256x32 u_ram (
+    // MACRO CLOCK GATE
+    // The macro draws clock power on every edge of its clock pin, enabled or not, so
+    // its clock runs only in a cycle that reads or writes it. The test enable is tied
+    // low, so that the clock also stays stopped while the chains shift.
+    clock_gate u_gate (
         .clk     (clk),
+        .en      (chip_enable),
+        .test_en (1'b0),
+        .gclk    (macro_clock)
+    );
+
+    fakeram7_256x32 u_ram (
+        .clk     (macro_clock),
         .ce_in   (chip_enable),
         .we_in   (write_enable),
         .addr_in (addr),
