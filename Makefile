@@ -120,6 +120,7 @@ export PLATFORM_DIR
 -include flow/releases.mk
 -include flow/grade.mk
 -include flow/spares.mk
+-include flow/sram_clock.mk
 
 PLACED_STAGE ?= 3_place
 PLACED_DEF   ?= $(LAYOUT_DIR)/$(PLACED_STAGE).def

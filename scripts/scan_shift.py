@@ -17,6 +17,13 @@ BUFFER_DEPTH = 16
 CLOCK_DEPTH = 64
 PRIMITIVE = re.compile(r"^\s*primitive\s+(\w+).*?^\s*endprimitive\b", re.S | re.M)
 CHAIN_LINE = re.compile(r"^chain (\d+) length (\d+) inverted (\d) compared (\d+) mismatches (\d+) unknown (\d+) first_miss (-?\d+)$")
+MACRO_LINE = re.compile(r"^macro_clock (\S+) edges (\d+) not_low (\d+)$")
+MACRO_SUMMARY = re.compile(r"^macro clocks: (\d+) macros, (\d+) rising edges and (\d+) cycles not low while scan_en is high$")
+MODULE = re.compile(r"^\s*module\s+(\w+)", re.M)
+
+# The testbench binds a counter (instance u_shift_clock) into every macro of the
+# netlist instance dut of scan_dut, and the counter prints its own path.
+MACRO_PATH = re.compile(r"^scan_shift_tb\.dut\.dut\.(.+)\.u_shift_clock$")
 
 # The kit ships behavioural models for its RVT cells only. LVT and SLVT cells have
 # the same function, so the simulated copy of the netlist takes the RVT model.
@@ -202,7 +209,57 @@ def run_simulation(args, chains, folder):
         match = CHAIN_LINE.match(line.strip())
         if match:
             results[int(match.group(1))] = [int(v) for v in match.groups()[1:]]
-    return status, results
+    return status, results, lines
+
+
+# MACRO CLOCKS
+def macro_instances(netlist, model_paths):
+    """Instances of the modules that the macro models define."""
+    modules = set()
+    for path in model_paths:
+        modules.update(MODULE.findall(open(path).read()))
+    return sorted(name for name, instance in netlist.instances.items() if instance.master in modules)
+
+
+def macro_clock_counts(lines, macros):
+    """Clock edges and shift cycles with the clock pin not low of each macro while scan_en
+    is high, and the faults of the count lines."""
+    counts, faults = {}, []
+    summary = None
+    for line in (line.strip() for line in lines):
+        if line.startswith("macro_clock"):
+            match = MACRO_LINE.match(line)
+            path = MACRO_PATH.match(match.group(1)) if match else None
+            if path is None:
+                faults.append(f"unparsed macro clock line: {line}")
+            elif path.group(1) not in macros:
+                faults.append(f"macro clock line for {path.group(1)}, which is not a macro of the netlist")
+            elif path.group(1) in counts:
+                faults.append(f"two macro clock lines for {path.group(1)}")
+            else:
+                counts[path.group(1)] = (int(match.group(2)), int(match.group(3)))
+        elif line.startswith("macro clocks"):
+            match = MACRO_SUMMARY.match(line)
+            if match is None or summary is not None:
+                faults.append(f"unparsed macro clock line: {line}")
+            else:
+                summary = tuple(int(value) for value in match.groups())
+    missing = [name for name in macros if name not in counts]
+    if missing:
+        faults.append(f"{len(missing)} of {len(macros)} macros have no clock count (first: {missing[0]})")
+    if summary is None:
+        faults.append("the simulation log has no macro clock summary")
+    edges = sum(count[0] for count in counts.values())
+    not_low = sum(count[1] for count in counts.values())
+    if summary is not None and summary != (len(macros), edges, not_low) and not missing:
+        faults.append(f"the macro clock summary ({summary[0]} macros, {summary[1]} edges, {summary[2]} cycles not low) "
+                      f"differs from the macro lines ({len(macros)} macros, {edges} edges, {not_low} cycles not low)")
+    clocked = [name for name in macros if name in counts and counts[name] != (0, 0)]
+    if clocked:
+        worst = max(clocked, key=lambda name: counts[name])
+        faults.append(f"{len(clocked)} of {len(macros)} SRAM macros clocked while scan_en is high, "
+                      f"{edges} edges and {not_low} cycles not low in all, at most {counts[worst][0]} edges ({worst})")
+    return counts, faults
 
 
 def main():
@@ -231,10 +288,11 @@ def main():
     except NetlistError as error:
         print(f"scan shift: FAIL, the netlist cannot be read: {error}")
         return 1
-    for port in ("scan_in", "scan_out"):
+    for port in ("scan_in", "scan_out", "scan_en"):
         if port not in netlist.ports:
             print(f"scan shift: FAIL, the netlist has no port {port}")
             return 1
+    macros = macro_instances(netlist, args.macro_models)
 
     # CHAINS
     outputs = {bit for bit in netlist.port_bits("output") if bit.startswith("scan_out[")}
@@ -261,12 +319,15 @@ def main():
     folder = os.path.abspath(args.out)
     write_dut(netlist, os.path.join(folder, "scan_dut.sv"), args.clocks, args.high, args.chains)
     results = {}
+    macro_counts = {}
     if not any(chain.fault for chain in chains):
         try:
-            status, results = run_simulation(args, chains, folder)
+            status, results, lines = run_simulation(args, chains, folder)
         except simulation.SimulationError as error:
             faults.append(str(error))
         else:
+            macro_counts, macro_faults = macro_clock_counts(lines, macros)
+            faults += macro_faults
             if status != 0:
                 faults.append(f"the simulation exited with status {status} (see {os.path.join(args.out, 'simulation.log')})")
             for chain in chains:
@@ -291,12 +352,19 @@ def main():
               f"{deviation:>8} {simulated:>10}  {' '.join(sorted(chain.roots))}")
     print(f"scan flops: {len(scan_flops)}, chained {len(chained) - sum(len(c.latches) for c in chains)}, "
           f"balance {100 * spread:.2f}% (limit {100 * args.tolerance:.0f}%)")
+    if macros:
+        width = max(len(name) for name in macros)
+        print(f"{'macro':<{width}} {'clock edges':>11} {'cycles not low':>14}  (while scan_en is high)")
+        for name in macros:
+            edges, not_low = macro_counts.get(name, ("-", "-"))
+            print(f"{name:<{width}} {edges:>11} {not_low:>14}")
     for fault in faults:
         print(f"  {fault}")
     if faults:
         print(f"scan shift: FAIL ({len(faults)} faults)")
         return 1
-    print(f"scan shift: PASS, {args.chains} chains of {min(lengths)} to {max(lengths)} flops shifted")
+    print(f"scan shift: PASS, {args.chains} chains of {min(lengths)} to {max(lengths)} flops shifted, "
+          f"{len(macros)} SRAM macros with no clock edge")
     return 0
 
 

@@ -20,6 +20,9 @@ module scan_shift_tb;
     int   first_miss [CHAINS];
     int   cycles;
     int   failed;
+    int   macros = 0;                 // SRAM macros with a clock counter bound in
+    int   macro_edges = 0;            // their clock edges while scan_en is high
+    int   macro_not_low = 0;          // shift cycles with a macro clock pin not low
 
     // DESIGN
     // scan_dut is written by the check: it holds the netlist with scan_en high, both
@@ -124,7 +127,51 @@ module scan_shift_tb;
         end else begin
             $display("scan shift: all %0d chains shifted their pattern", CHAINS);
         end
+
+        // MACRO CLOCKS
+        $display("macro clocks: %0d macros, %0d rising edges and %0d cycles not low while scan_en is high",
+                 macros, macro_edges, macro_not_low);
+        if (macro_edges != 0 || macro_not_low != 0) begin
+            $error("scan shift: the SRAM macro clocks were not held low while the chains shifted");
+        end
         $finish;
     end
 
 endmodule
+
+// MACRO CLOCK COUNTER
+// The macros are on no chain, and their clock gates must hold their clock pins low
+// while the chains shift. Each counter prints its own line when the run ends.
+module scan_macro_clock (
+    input wire clk
+);
+
+    int edges = 0;
+    int not_low = 0;
+
+    initial scan_shift_tb.macros++;
+
+    always @(posedge clk) begin
+        if (scan_shift_tb.dut.dut.scan_en === 1'b1) begin
+            edges++;
+            scan_shift_tb.macro_edges++;
+        end
+    end
+
+    // A pin that stays unknown has no edge to count, so the pin is also sampled in
+    // the high phase of every shift cycle.
+    always @(posedge scan_shift_tb.clock) begin
+        #(scan_shift_tb.PERIOD / 4);
+        if (scan_shift_tb.dut.dut.scan_en === 1'b1 && clk !== 1'b0) begin
+            not_low++;
+            scan_shift_tb.macro_not_low++;
+        end
+    end
+
+    final $display("macro_clock %m edges %0d not_low %0d", edges, not_low);
+
+endmodule
+
+bind fakeram7_256x32 scan_macro_clock u_shift_clock (
+    .clk (clk)
+);

@@ -123,3 +123,89 @@ def test_simulator_missing_fails(tmp_path):
     result = subprocess.run(command, capture_output=True, text=True, cwd=ROOT)
     assert result.returncode == 1
     assert "the simulator did not start" in result.stdout
+
+
+# SRAM MACRO CLOCK
+SRAM_MODEL = str(Path(ROOT) / "tb" / "cells" / "fakeram7_256x32.sv")
+
+
+def with_macro(text, clock):
+    """The small netlist with one SRAM macro, its clock pin behind a clock gate whose
+    enable is low while scan_en is high, as in the cluster's SRAM wrapper.
+
+    clock = "gated" keeps that gate, "test_enable" puts its test enable on scan_en,
+    "open" wires the pin to clk and "floating" leaves the pin's net undriven.
+    """
+    wires = [" wire scan_en_low;", " wire ram_enable;", " wire ram_clk;"]
+    cells = [" INVx1_ASAP7_75t_R ram_scan_invert (.A(scan_en), .Y(scan_en_low));",
+             " AND2x2_ASAP7_75t_R ram_enable_gate (.A(data), .B(scan_en_low), .Y(ram_enable));"]
+    if clock in ("gated", "test_enable"):
+        test_enable = "scan_en" if clock == "test_enable" else "data"
+        cells.append(f" ICGx1_ASAP7_75t_R ram_gate (.CLK(clk), .ENA(ram_enable), .SE({test_enable}), .GCLK(ram_clk));")
+    pin = "clk" if clock == "open" else "ram_clk"
+    cells.append(f" fakeram7_256x32 ram (.clk({pin}), .ce_in(ram_enable), .we_in(ram_enable), "
+                 ".addr_in(), .wd_in(), .rd_out());")
+    return text.replace("endmodule\n", "\n".join(wires + cells) + "\nendmodule\n")
+
+
+def test_gated_macro_passes(tmp_path):
+    result = run_check(tmp_path, with_macro(small_netlist(), "gated"), ["--macro-models", SRAM_MODEL])
+    assert result.returncode == 0, result.stdout
+    assert "8 chains of 4 to 4 flops shifted, 1 SRAM macros with no clock edge" in result.stdout
+    log = (tmp_path / "out" / "simulation.log").read_text()
+    assert "macro_clock scan_shift_tb.dut.dut.ram.u_shift_clock edges 0 not_low 0" in log
+
+
+@pytest.mark.parametrize("clock, symptom", [
+    ("open", "1 of 1 SRAM macros clocked while scan_en is high, 260 edges and 260 cycles not low"),
+    ("test_enable", "1 of 1 SRAM macros clocked while scan_en is high, 260 edges and 260 cycles not low"),
+    ("floating", "1 of 1 SRAM macros clocked while scan_en is high, 0 edges and 260 cycles not low"),
+])
+def test_clocked_macro_fails(tmp_path, clock, symptom):
+    result = run_check(tmp_path, with_macro(small_netlist(), clock), ["--macro-models", SRAM_MODEL])
+    assert result.returncode == 1, result.stdout
+    assert "scan shift: FAIL" in result.stdout
+    assert symptom in result.stdout
+    assert "the simulation exited with status 1" in result.stdout
+
+
+def test_macro_without_count_fails(tmp_path):
+    # A macro model whose module the testbench binds no counter into.
+    model = tmp_path / "other_ram.sv"
+    model.write_text(open(SRAM_MODEL).read().replace("module fakeram7_256x32", "module other_ram"))
+    netlist = with_macro(small_netlist(), "gated").replace("fakeram7_256x32 ram", "other_ram ram")
+    result = run_check(tmp_path, netlist, ["--macro-models", str(model)])
+    assert result.returncode == 1, result.stdout
+    assert "1 of 1 macros have no clock count (first: ram)" in result.stdout
+
+
+def macro_clock_counts(lines, macros):
+    sys.path.insert(0, str(Path(ROOT) / "scripts"))
+    try:
+        import scan_shift
+    finally:
+        sys.path.pop(0)
+    return scan_shift.macro_clock_counts(lines, macros)
+
+
+MACRO_COUNT = "macro_clock scan_shift_tb.dut.dut.ram.u_shift_clock edges 0 not_low 0"
+MACRO_SUMMARY = "macro clocks: 1 macros, 0 rising edges and 0 cycles not low while scan_en is high"
+
+
+def test_macro_count_lines_read():
+    assert macro_clock_counts([MACRO_COUNT, MACRO_SUMMARY], ["ram"]) == ({"ram": (0, 0)}, [])
+
+
+@pytest.mark.parametrize("lines, symptom", [
+    (["macro_clock scan_shift_tb.dut.dut.ram.u_shift_clock edges 0", MACRO_SUMMARY], "unparsed macro clock line"),
+    (["macro_clock scan_shift_tb.dut.ram.u_shift_clock edges 0 not_low 0", MACRO_SUMMARY], "unparsed macro clock line"),
+    (["macro_clock scan_shift_tb.dut.dut.rom.u_shift_clock edges 0 not_low 0", MACRO_SUMMARY], "rom, which is not a macro"),
+    ([MACRO_COUNT, MACRO_COUNT, MACRO_SUMMARY], "two macro clock lines for ram"),
+    ([MACRO_COUNT, "macro clocks: 1 macros, 0 rising edges while scan_en is high"], "unparsed macro clock line"),
+    ([MACRO_COUNT, MACRO_SUMMARY.replace("1 macros", "2 macros")], "differs from the macro lines"),
+    ([MACRO_COUNT], "the simulation log has no macro clock summary"),
+    ([MACRO_SUMMARY], "1 of 1 macros have no clock count (first: ram)"),
+])
+def test_macro_count_line_faults(lines, symptom):
+    _, faults = macro_clock_counts(lines, ["ram"])
+    assert any(symptom in fault for fault in faults), faults
