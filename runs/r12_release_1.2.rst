@@ -17,7 +17,8 @@ fixes that run 11 (``runs/r11_hold_analysis.rst``) supports, all in one run:
 The RTL, the constraints, the bench and the rest of the flow are release
 1.1's. The sign-off configuration gained the ``[frozen]`` table against 1.1's
 final database (rebuilt by ``make release-1.1``) and the goals of release
-1.2.
+1.2: at most 65,500 placed cells, 10,300 um2 of cell area and 57.77 mW, and
+``bench_fft_cycles`` of exactly 3,116.
 
 Run 12: the first run, pins placed anew
 ---------------------------------------
@@ -472,6 +473,9 @@ Findings
 - Port arcs changed with the new placement, within the port budgets (see
   *Grundyism-VDSP cluster integration notes*, Release 1.2).
 - The power changed little: the hold cells drew 0.41 mW in release 1.1.
+- Every slot keeps its clock gate. The final database holds 38 clock gates
+  (``ICGx1``) from the RTL's ``clock_gate`` wrappers, as release 1.1 does,
+  and the sign-off command's equivalence checks take them as enables.
 
 Runs 14 and 15: the release
 ---------------------------

@@ -207,6 +207,9 @@ SRAM paths rest on the typical-only SRAM views and are estimates.
    * - Port buffers, scan-enable tree
      - 469, 546
      - 466, 546
+   * - Clock gates
+     - 38
+     - 38
    * - Hold-repair cells (``make cell-growth``)
      - 3,236
      - 3,332
@@ -389,3 +392,12 @@ product's configuration now takes its common part from
     PASS  goals        8 of 8 items passed, 0 s
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS vdsp_cluster: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+CI with the grade
+-----------------
+
+The grade's CI steps are the lock, design and bench checks of its
+configuration, its flow through placement, its early run and its floorplan
+check. In a run of ``.ci/run`` on a clean clone of ``775df73`` they took six
+of its 21 minutes, most of it the grade's early run. Without them, CI took
+15.5 minutes on release 1.2's landing.

@@ -51,8 +51,9 @@ checks, the same on both databases but for the figures shown:
     hold repair: 2,772 cells added, at most 3,500: PASS      (the grade)
     checks: PASS
 
-The reach rows, largest distance from a functional cell to a spare of each
-kind, in um (the target check on each final database):
+On the grade's database the spare area share reads 0.74%. The reach rows,
+largest distance from a functional cell to a spare of each kind, in um (the
+target check on each final database):
 
 .. list-table:: Spare reach, run 25
    :header-rows: 1
@@ -140,6 +141,11 @@ paths rest on the typical-only SRAM views and are estimates.
      - 466, 546
      - 466, 546
      - 468, 546
+   * - Clock gates
+     - 38
+     - 38
+     - 38
+     - 38
    * - Hold-repair cells (``make cell-growth``)
      - 3,236
      - 3,046 (limit 3,400)

@@ -9,9 +9,11 @@ database with the spare cells alone, in the metal layers.
 RTL and bench
 -------------
 
-``eco/rtl.patch`` decodes ``unmapped = ~haddr[10] & (haddr[9:4] != 0)`` at
-the address phase and ORs it into the bus port's refusal term, so every
-outcome of a refused transfer follows unchanged. ``eco/tb.patch`` widens the
+The changes are patches in ``eco/``, which ``make`` applied to copies under
+``build/eco2`` and ``build/grade-900/eco2``. ``eco/rtl.patch`` decodes
+``unmapped = ~haddr[10] & (haddr[9:4] != 0)`` at the address phase and ORs
+it into the bus port's refusal term, so every outcome of a refused transfer
+follows unchanged. ``eco/tb.patch`` widens the
 bus item's prediction, turns the locked bench's unmapped checks into ERROR
 checks, moves its filler writes (a write to 0x010 that a refused-transfer or
 reset case meets) to a write of 0 to ``STATUS``, and adds the directed cases
@@ -291,3 +293,15 @@ the checkout at that commit, ``signoff run signoff/vdsp_cluster_eco2.toml
 Release 1.5 still wanted ``make signoff`` of all four configurations from one
 clean checkout, after which its ``--release`` runs were made again: runs 32,
 34 and 35 (``runs/r32_release_1.5.rst``).
+
+After the release
+-----------------
+
+After release 1.5 the RTL and bench patches were folded into ``rtl/`` and
+``tb/``, and the patches, ``flow/eco2_gates.tcl`` and both ECO configurations
+left the main line (release 1.5 is built from ``1f3d1b3``). ``make
+decode-mutants`` now makes the nine decode mutants of
+``tests/cases/decode_mutants.tsv`` on copies of ``rtl/`` and runs the bus
+port bench on each, as a CI step in place of ``make eco-mutants``. The
+bench in ``tb/`` is release 1.5's, so the weaknesses listed above apply to
+it.

@@ -97,3 +97,16 @@ On ``1f3d1b3``:
 
 Not run on this commit: ``--release`` of the release 1.4 configurations,
 which runs 26 and 27 passed on ``d389797`` with the same databases.
+
+CI on release 1.5's commits
+---------------------------
+
+On a clean clone of ``998f2b5`` with an empty ``HOME``, ``.ci/run`` passed
+(``make ci``: 23 passed, 0 failed; 25 steps with the package steps) in 40
+minutes, beside a build of the grade's layout and run 35 on the same
+machine. On a clean clone of ``0ac4073`` (documents only since ``998f2b5``),
+with nothing else running, it passed the same 23 steps in 43 minutes. In the
+clone of ``998f2b5`` the sign-off command found no locked copy of the limits
+beside the checkout and reported the lock check not applicable. The lock
+outcome of the second clone was not recorded. Run 35 compared the lock and
+passed (``lock``, 2 of 2 items).
