@@ -320,6 +320,16 @@ power-groups:
 	$(PYTHON) scripts/power_groups.py $(POWER_RUN) --limits signoff/$(SIGNOFF_NAME).limits.toml --out $(POWER_RUN)/power_groups.rst
 	@cat $(POWER_RUN)/power_groups.rst
 
+# SRAM POWER
+# A sign-off run's SRAM power by instance, split into the clock pin's internal
+# power and the rest, with what the clock pin would draw if it ran only in the
+# cycles with the chip enable high. POWER_RUN names the run's folder.
+.PHONY: sram-power
+
+sram-power:
+	$(PYTHON) scripts/sram_power.py $(POWER_RUN) --liberty $(NLDM)/fakeram7_256x32.lib \
+	    --limits signoff/$(SIGNOFF_NAME).limits.toml --out $(POWER_RUN)/sram_power.rst
+
 # TIMING-REPAIR BUFFER TRIAL
 # Takes the timing-repair buffers out of a final database in a session of its
 # own and counts what the design and setup repairs put back (nothing is written).
