@@ -77,9 +77,12 @@ check-floorplan-final:
 	$(PYTHON) scripts/check_floorplan.py --final --platform $(PLATFORM_DIR) --settings flow/settings.tcl $(LAYOUT_DIR)/$(FINAL_STAGE).def
 
 # HOLD-REPAIR CELLS
-# Release 1.4's bounds on the cells that the hold repair adds, as make cell-growth
-# counts them, for each grade. Release 1.2's was 4,100, half of release 1.1's 8,265.
-HOLD_REPAIR_LIMIT := $(if $(filter 900,$(GRADE)),3500,3400)
+# Release 1.6's goals for the cells that the hold repair adds, as make cell-growth
+# counts them, for each grade: release 1.4's 3,046 and 2,772 less the scan-input
+# cells of the repair on global routes that sign-off did not need, with room for
+# the spread of the SRAM-pin cells between two layouts (354 on the grade from
+# release 1.3 to 1.4). Release 1.4's bounds were 3,400 and 3,500.
+HOLD_REPAIR_LIMIT := $(if $(filter 900,$(GRADE)),2300,2400)
 
 check-cell-growth:
 	@test -f $(LAYOUT_DIR)/$(FINAL_STAGE).def || { echo "cell growth: FAIL, no final database at $(LAYOUT_DIR)/$(FINAL_STAGE).def"; exit 1; }

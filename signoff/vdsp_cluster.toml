@@ -20,28 +20,28 @@ vars = { SPEED_GRADE = "800" }
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# RELEASE 1.4
-# A drop-in replacement for release 1.2 in every copy at the chip level: the chip
-# sees the block's ports, pin shapes and order, outline, and its M8 and M9 straps,
-# where the chip's grid meets them. make release-1.2 builds 1.2's final database
-# from its release commit.
+# RELEASE 1.6
+# A drop-in replacement for releases 1.2 to 1.5 in every copy at the chip level:
+# the chip sees the block's ports, pin shapes and order, outline, and its M8 and
+# M9 straps, where the chip's grid meets them. make release-1.2 builds 1.2's final
+# database from its release commit.
 [frozen]
 start = "$previous.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["M8", "M9"]
-reason = "release 1.4 places spare-cell groups in the base layers before the functional cells, so its placement and clock tree (which balances the spare flops in) are new and are not kept; the chip meets only what is kept here"
+reason = "release 1.6 gates each SRAM clock and holds release 1.5's function in its RTL, on the spare-cell groups of release 1.4, so its placement and clock tree are new and are not kept; the chip meets only what is kept here"
 
 [[goal]]
 figure = "placed_cells"
-max = 66500
+max = 64800
 
 [[goal]]
 figure = "cell_area_um2"
-max = 10450
+max = 10200
 
 [[goal]]
 figure = "power_mw"
-max = 57.77
+max = 49.0
 
 [[goal]]
 figure = "ir_drop_pct"

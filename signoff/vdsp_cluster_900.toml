@@ -21,27 +21,28 @@ vars = { SPEED_GRADE = "900" }
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# RELEASE 1.4
-# The 900 MHz grade goes into the chip in place of release 1.2, in any copy, so the
-# chip must see the same ports, pin shapes and order, outline, and M8 and M9 straps.
+# RELEASE 1.6
+# The 900 MHz grade goes into the chip in place of releases 1.2 to 1.5, in any copy,
+# so the chip must see the same ports, pin shapes and order, outline, and M8 and M9
+# straps.
 # make release-1.2 builds 1.2's final database from its release commit.
 [frozen]
 start = "$previous.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["M8", "M9"]
-reason = "the 900 MHz grade of release 1.4 is a new implementation of release 1.2's RTL at a shorter core period, with spare-cell groups placed in the base layers before the functional cells, so its placement and clock tree (which balances the spare flops in) are new and are not kept; the chip meets only what is kept here"
+reason = "the 900 MHz grade of release 1.6 is a new implementation at a shorter core period that gates each SRAM clock and holds release 1.5's function in its RTL, on the spare-cell groups of release 1.4, so its placement and clock tree are new and are not kept; the chip meets only what is kept here"
 
 [[goal]]
 figure = "placed_cells"
-max = 67300
+max = 65500
 
 [[goal]]
 figure = "cell_area_um2"
-max = 10550
+max = 10280
 
 [[goal]]
 figure = "power_mw"
-max = 66.0
+max = 55.0
 
 [[goal]]
 figure = "bench_fft_cycles"
