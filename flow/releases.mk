@@ -78,11 +78,11 @@ release-1.1-views: $(RELEASE_1_1_FINAL)
 
 # MODELS AGAINST THE RELEASE REPLACED
 # Each corner's timing model of the hand-off against the release that the build
-# replaces in the chip, arc by arc: release 1.1's for the product, release 1.2's for
-# the 900 MHz grade.
-MODEL_BASE_VIEWS := $(if $(filter 800,$(GRADE)),$(RELEASE_1_1_VIEWS),$(RELEASE_1_2_VIEWS))
-MODEL_BASE_LABEL := $(if $(filter 800,$(GRADE)),1.1 to 1.2,1.2 to the 900 MHz grade)
-MODEL_BASE_RULE  := $(if $(filter 800,$(GRADE)),release-1.1-views,release-1.2-views)
+# replaces in the chip, arc by arc: release 1.4's views of the same grade.
+RELEASE_1_4_VIEWS  = $(RELEASE_1_4_DIR)/$(if $(filter 800,$(GRADE)),build,build/grade-900)/handoff
+MODEL_BASE_VIEWS   = $(RELEASE_1_4_VIEWS)
+MODEL_BASE_LABEL  := 1.4 to 1.6, grade $(GRADE)
+MODEL_BASE_RULE   := release-1.4-views
 
 .PHONY: model-diff
 
