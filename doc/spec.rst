@@ -1092,6 +1092,16 @@ they feed, so a bank and its registers see the same arrival. The clock gates
 of the slots sit below the trunk levels, and the tree is balanced across the
 gated branches.
 
+From release 1.6 on, each SRAM clock passes its gate (`SRAM clocks`_) and a
+BUFx12f after it, both placed beside the macro's clock pin, because the gate
+alone would drive the pin (25 fF) with about 246 ps of slew at typical. The
+tree is built without the gates, and each gate is then fed from the net two
+buffer levels above the nearest register leaf, so that the gate and its
+buffer stand in for the two levels that they replace. Fed one level above the
+leaf, the macro pins arrived about 40 ps after the median flop at placement.
+The net from a gate to its buffer drives no register, so it is a trunk and
+routes on M6 and M7.
+
 The first estimate of the insertion delay was 330 to 350 ps, close to the
 limit of 350 ps. The four-lane tree measures 264.1 ps at SS with its wires and
 31.5 ps of skew (run 07, the project's target check). ``hclk`` has a small

@@ -154,7 +154,11 @@ set setup_margin       10                 ;# ps
 # cells' paths that sign-off passes without them.
 set hold_margin        5                  ;# ps, before routing; the few ends that the estimate flatters more are left to the routed repair
 set crossing_hold_margin 0                ;# ps more on shift-mode hclk-to-clk paths; the routed repair times their trees as routed
-set routed_hold_margin 2                  ;# ps, on extracted wires, the 95th percentile of the extraction's residual
+# The routed repair pads only the ends under its margin. At 2 ps, sign-off read
+# two scan inputs of release 1.6's product 0.3 and 0.8 ps short at FF: on
+# paths that leave and reach the tree through different slot gates it reads
+# up to 2.9 ps less than the layout's own extraction.
+set routed_hold_margin 5                  ;# ps, on extracted wires
 set slvt_pattern       *_ASAP7_75t_SL
 set slvt_share_limit   0.28
 
