@@ -283,9 +283,36 @@ tests:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests
 
 # CI
-# Steps in order; the first failure ends the run, and steps after it count as failed.
-CI_STEPS := check-tools tests bench bench-bus bench-lanes3 bench-answer bench-answer-mutant flow lec early check-floorplan check-scan check-reset \
-            bench-900 flow-900 early-900 check-floorplan-900 decode-mutants
+# Each step is a make call of its own, logged to CI_LOGS/STEP.log. A step starts once
+# the steps that it needs have passed and its threads fit within CI_THREADS; a step
+# whose prerequisite failed is not run and counts as failed. Ready steps start in the
+# order of CI_STEPS, so the two grades' layout chains, the longest path, come first.
+CI_THREADS := 15
+CI_LOGS    := build/ci
+CI_FIRST   := check-tools
+CI_STEPS   := check-tools flow flow-900 early early-900 lec check-floorplan check-floorplan-900 check-scan \
+              bench check-sram-clock check-sram-clock-open bench-lanes3 decode-mutants bench-900 \
+              tests bench-bus bench-answer bench-answer-mutant check-reset
+
+# Threads of each step
+# The thread count is part of the layout stamps, so the steps that reach a grade's
+# placement through make run at the count that placed it, or they place it again.
+# CI places at four threads, as it always has, so that both grades' chains fit in
+# the budget side by side. The SRAM clock benches build with SRAM_CLOCK_THREADS,
+# four, whatever THREADS is.
+CI_STEP_THREADS := flow=4 lec=4 early=4 check-floorplan=4 check-scan=2 \
+                   flow-900=4 early-900=4 check-floorplan-900=4 \
+                   bench=5 bench-900=3 bench-lanes3=3 decode-mutants=3 check-sram-clock=4 check-sram-clock-open=4 \
+                   tests=2 bench-bus=2 bench-answer=2 bench-answer-mutant=2 check-reset=2
+
+# Needs beyond CI_FIRST
+CI_STEP_NEEDS := lec=flow early=flow check-floorplan=flow check-scan=flow \
+                 early-900=flow-900 check-floorplan-900=flow-900
+
+# Steps that never run together
+# lec, early and check-floorplan each remake the content stamps of the same layout, and
+# two makes of one stamp race on its temporary file.
+CI_APART := lec,early,check-floorplan early-900,check-floorplan-900
 
 # The 900 MHz grade: the lock, design and bench checks of its configuration, and its
 # flow through placement with the same checks as the product's.
@@ -301,18 +328,9 @@ ci-steps:
 	@echo $(CI_STEPS)
 
 ci:
-	@passed=0; failed=0; stopped=""; \
-	for step in $(CI_STEPS); do \
-	    if [ -n "$$stopped" ]; then echo "ci step $$step: not run"; failed=$$((failed + 1)); continue; fi; \
-	    echo "ci step $$step: start"; \
-	    if $(MAKE) --no-print-directory $$step; then \
-	        echo "ci step $$step: passed"; passed=$$((passed + 1)); \
-	    else \
-	        echo "ci step $$step: failed"; failed=$$((failed + 1)); stopped=$$step; \
-	    fi; \
-	done; \
-	echo "make ci: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@$(PYTHON) scripts/ci_steps.py --make "$(MAKE)" --budget $(CI_THREADS) --logs $(CI_LOGS) --first $(CI_FIRST) \
+	    $(addprefix --threads ,$(CI_STEP_THREADS)) $(addprefix --needs ,$(CI_STEP_NEEDS)) \
+	    $(addprefix --apart ,$(CI_APART)) $(CI_STEPS)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/lec $(BUILD)/stamps $(BUILD)/$(ECO)
