@@ -7,7 +7,8 @@ the macro's Liberty model charges on each edge of its clock pin, and the
 [power] macro_mw of the limits, which the table leaves out. For each SRAM
 instance it gives the instance's power, the clock pin's part (energy times the
 pin's edge rate), the rest, the duty of the chip enable, and the clock pin's
-part if the macro were clocked only in the cycles with its chip enable high.
+part if the macro were clocked only in the cycles with its chip enable high,
+counted from the clock port's rate.
 """
 import argparse
 import csv
@@ -67,6 +68,7 @@ def main():
     parser.add_argument("--master", default="fakeram7_256x32")
     parser.add_argument("--clock-pin", default="clk")
     parser.add_argument("--enable-pin", default="ce_in")
+    parser.add_argument("--clock-port", default="clk", help="the port whose rate counts the cycles")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -86,7 +88,9 @@ def main():
     for name, _ in instances:
         escaped = name.replace("[", "\\[").replace("]", "\\]")
         pins[name] = (f"{escaped}.{args.clock_pin}", f"{escaped}.{args.enable_pin}")
-    activity = read_activity(run / "activity" / "activity.tcl", [pin for pair in pins.values() for pin in pair])
+    wanted = [pin for pair in pins.values() for pin in pair] + [args.clock_port]
+    activity = read_activity(run / "activity" / "activity.tcl", wanted)
+    cycle_rate = activity[args.clock_port][0] / 2
 
     rows = []
     for name, total_mw in sorted(instances):
@@ -94,7 +98,7 @@ def main():
         _, enable_duty = activity[pins[name][1]]
         # Each cycle of the clock pin has one rising and one falling edge.
         clock_mw = clock_rate / 2 * (rise + fall) * 1e-12 * 1e3
-        gated_mw = clock_mw * enable_duty
+        gated_mw = cycle_rate * enable_duty * (rise + fall) * 1e-12 * 1e3
         rows.append((name, total_mw, clock_mw, total_mw - clock_mw, clock_rate / 2 / 1e6, enable_duty, gated_mw))
 
     lines = [
@@ -110,7 +114,7 @@ def main():
         "     - Rest (mW)",
         "     - Clock pin (MHz)",
         "     - Chip enable high",
-        "     - Clock pin if gated by the chip enable (mW)",
+        "     - Clock pin if clocked only with the chip enable high (mW)",
     ]
     for name, total_mw, clock_mw, rest_mw, clock_mhz, duty, gated_mw in rows:
         lines += [f"   * - ``{name}``", f"     - {total_mw:.3f}", f"     - {clock_mw:.3f}", f"     - {rest_mw:.3f}",
@@ -120,7 +124,7 @@ def main():
     gated = sum(row[6] for row in rows)
     lines += ["   * - All", f"     - {total:.3f}", f"     - {clock:.3f}", f"     - {total - clock:.3f}", "     -", "     -",
               f"     - {gated:.3f}", "",
-              f"Saving if each clock pin ran only with its chip enable high: {clock - gated:.3f} mW.", ""]
+              f"Clock pins over what they would draw if clocked only with the chip enable high: {clock - gated:.3f} mW.", ""]
     Path(args.out).write_text("\n".join(lines))
     print("\n".join(lines))
 

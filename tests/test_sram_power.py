@@ -34,7 +34,7 @@ def make_run(tmp_path, enable_line=True):
         "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\n"
         "g_bank[0].u_ram\tfakeram7_256x32\t0.00216\t0.0\t0.00013\t0.00229\n"
         "u_other\tBUFx2_ASAP7_75t_R\t1e-6\t1e-6\t0.0\t2e-6\n")
-    lines = ['set "::so::activity(g_bank\\[0\\].u_ram.clk)" {1.6e+09 0.5}']
+    lines = ['set "::so::activity(clk)" {1.6e+09 0.5}', 'set "::so::activity(g_bank\\[0\\].u_ram.clk)" {1.6e+09 0.5}']
     if enable_line:
         lines.append('set "::so::activity(g_bank\\[0\\].u_ram.ce_in)" {7e+07 0.25}')
     (run / "activity" / "activity.tcl").write_text("\n".join(lines) + "\n")
@@ -56,7 +56,7 @@ def test_split_and_saving(tmp_path):
     # 800 MHz of clock at 2.69 pJ a cycle is 2.152 mW; a quarter of it if gated.
     assert "     - 2.152" in text
     assert "     - 0.538" in text
-    assert "Saving if each clock pin ran only with its chip enable high: 1.614 mW." in text
+    assert "Clock pins over what they would draw if clocked only with the chip enable high: 1.614 mW." in text
 
 
 def test_missing_enable_activity_fails(tmp_path):
@@ -71,3 +71,15 @@ def test_slew_dependent_energy_fails(tmp_path):
     result = run_script(tmp_path, run)
     assert result.returncode != 0
     assert "depends on the slew" in result.stderr
+
+
+def test_gated_pin_counts_cycles_of_the_port(tmp_path):
+    run = make_run(tmp_path)
+    activity = run / "activity" / "activity.tcl"
+    activity.write_text(activity.read_text().replace("u_ram.clk)\" {1.6e+09 0.5}", "u_ram.clk)\" {4e+08 0.125}"))
+    result = run_script(tmp_path, run)
+    assert result.returncode == 0, result.stderr
+    text = (tmp_path / "out.rst").read_text()
+    # A pin already clocked on a quarter of the cycles draws what the gating would leave.
+    assert "     - 0.538" in text
+    assert "chip enable high: 0.000 mW." in text
