@@ -136,3 +136,15 @@ release-1.4-views: $(RELEASE_1_4_FINAL)
 	        { tail -30 handoff_$$grade.log; echo "release-1.4-views: the views of grade $$grade failed"; exit 1; }; \
 	done
 	@ls $(RELEASE_1_4_DIR)/build/handoff/$(TOP)_*.lib $(RELEASE_1_4_DIR)/build/grade-900/handoff/$(TOP)_*.lib
+
+# ABSTRACT AGAINST RELEASE 1.2'S
+# Every release since 1.2 goes into the chip in place of 1.2, so the outline, the
+# pins and the obstructions that the chip sees must equal 1.2's abstract.
+RELEASE_1_2_ABSTRACT := $(RELEASE_1_2_VIEWS)/$(TOP).lef
+
+.PHONY: abstract-compare
+
+abstract-compare:
+	@for file in $(RELEASE_1_2_ABSTRACT) $(HANDOFF_DIR)/$(TOP).lef; do \
+	    test -f $$file || { echo "abstract-compare: $$file is missing (make release-1.2-views handoff)"; exit 1; }; done
+	$(PYTHON) scripts/abstract_compare.py $(RELEASE_1_2_ABSTRACT) $(HANDOFF_DIR)/$(TOP).lef --top $(TOP)
