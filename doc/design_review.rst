@@ -592,3 +592,78 @@ findings below, and the last column names the runs that cover them.
        mix. The grade keeps its goal of 66.0 mW.
      - The target check's share row (0.75% on the product, run 25) and the
        grade's ``power_mw`` goal (run 25).
+
+Review of the clock gating of the SRAMs
+---------------------------------------
+
+Release 1.6 gives each SRAM a clock gate, leaves the scan inputs out of the
+hold repair on global routes, and takes release 1.5's function into the RTL.
+The plan was reviewed once, by reading, the kit's Liberty tables and small
+calculations. No flow was run in the review. The plan was changed for each of
+the four findings below before work started, and the last column names the
+runs and checks that cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 30 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - PR-1
+     - serious
+     - The cell of the ``clock_gate`` wrapper, ``ICGx1``, drives the macro's
+       clock pin (25 fF, about 28 fF with its wire) with about 246 ps of
+       rising slew at typical, 399 ps at SS and 167 ps at FF, where the
+       ``clocks`` check allows 60 ps at typical and the macro's Liberty
+       227 ps. The clock-tree stage hung each macro on a copy of the nearest
+       register-leaf driver and would find none on a gated net. A gate in
+       place of the macro's buffer, after a leaf, delays the macro pin by 115
+       to 158 ps at SS, which breaks the 350 ps insertion and 80 ps skew
+       limits and costs one or two hold cells on each of the 462 macro input
+       pins at FF.
+     - Each gate drives a clock buffer, and gate and buffer stand beside the
+       macro's clock pin. The tree is built without the gates, and the
+       clock-tree stage feeds each gate from a net above the register leaves
+       so that gate and buffer take the place of tree levels. The net from
+       gate to buffer is a trunk under the clock rule.
+     - At placement the macro pins arrived 37 to 49 ps after the median flop
+       when fed one level above the leaves, and within the flops' spread when
+       fed two levels above, which the flow does (run 37). Skew and insertion
+       delay of the target check over flops and macro pins, the ``clocks``
+       and ``electrical`` checks, the rule report's trunk count and the
+       hold-cell goals on both grades (run 38).
+   * - PR-2
+     - minor
+     - The first draft counted 3,072 reads of each twiddle bank in the
+       transform, but a twiddle bank is read only when its exponent is off an
+       octant border, so its power goal (51.0 mW) would pass a gating that
+       stayed open on a third of the idle cycles.
+     - The accesses are counted from the specification's exponents, and the
+       goals are 49.0 mW for the product and 55.0 mW for the grade.
+     - The analysis of release 1.4's product (run 36) measured 2,476, 1,624
+       and 2,474 accesses of the twiddle banks and a saving of 10.42 mW. The
+       ``power_mw`` goals (run 38). ``make check-sram-clock`` counts each
+       macro's edges against its accesses in CI, and ``make
+       check-sram-clock-open`` shows it failing with a gate held open.
+   * - PR-3
+     - minor
+     - A macro gate with its test enable on ``scan_en``, like the slots'
+       gates, passes every shift edge. One with only a tied test enable
+       follows the bank's chip-enable register, which carries chain data in
+       shift, so it opens on about half of the shift edges.
+     - The gate's enable is the registered chip enable with ``scan_en`` off,
+       and its test enable is tied low.
+     - The scan-shift simulation counts the macro clock edges while
+       ``scan_en`` is high: none on release 1.6's databases, 1,722 on each
+       macro of release 1.4's (``make check-scan``, run 38).
+   * - PR-4
+     - minor
+     - The grade's first hold-cell goal, 2,000, left less room than the
+       spread of the SRAM-pin hold cells between two layouts of the same RTL,
+       which was 354 cells from release 1.3 to 1.4.
+     - The goals are 2,400 cells for the product and 2,300 for the grade.
+     - The project's hold-cell check, ``make hold-analysis`` and ``make
+       hold-loads`` on both databases (run 38).

@@ -1012,7 +1012,7 @@ Making a metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A change is written as a list of gates in ``flow/<eco>_gates.tcl`` (ECO 2's
-is ``flow/eco2_gates.tcl``) with two commands:
+was ``flow/eco2_gates.tcl`` at commit ``1f3d1b3``) with two commands:
 
 - ``eco_gate NAME KIND INPUTS [LOADS]`` takes a free spare of the kind, puts
   the nets or ports of ``INPUTS`` on its inputs in pin order, and drives a new

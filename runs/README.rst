@@ -404,3 +404,25 @@ Figures that rest on the typical-only SRAM model are estimates.
      - 65,749
      - 10,244 um2 of cells (sign-off)
      - r32_release_1.5.rst
+   * - 36
+     - ``d389797``
+     - analysis: release 1.4's product rebuilt, the sign-off command's power check alone, ``make sram-power`` and ``make check-sram-clock`` on 1.4's RTL
+     - as run 25
+     - as run 25
+     - as run 25
+     - as run 25
+     - as run 25
+     - 65,138
+     - SRAM instances 25.23 mW, 23.67 mW of it at their clock pins; 10.42 mW to save (estimates)
+     - r36_sram_clock_analysis.rst
+   * - 37
+     - ``7c79145`` and ``88611dd``
+     - release 1.6, product: GDS and a whole sign-off run, SIGNOFF FAIL (hold at FF on two scan inputs, -0.8 ps; record)
+     - +13.4 (sign-off)
+     - 0.0
+     - -0.8 func and shift FF
+     - 0 (router)
+     - 0 (router)
+     - 64,051
+     - 10,125 um2 of cells (sign-off), 1,721 hold-repair cells
+     - r37_release_1.6_first_layout.rst
