@@ -1044,3 +1044,112 @@ both grades, and routed 21 nets again (runs 28 and 29). Its ``[frozen]`` table f
 its sign-off on any change to the outline, the pins, the M8 and M9 straps or
 the clock tree of release 1.4, so a release 1.5 that passes its sign-off
 meets the chip at these points as release 1.4 does.
+
+Release 1.6
+-----------
+
+Release 1.6 is a new layout of both grades, the 800 MHz product and the
+900 MHz grade, and goes into the chip in place of releases 1.4 and 1.5 in any
+copy. Each SRAM's clock runs only in the cycles that read or write it
+(*Grundyism-VDSP cluster design specification*, section "SRAM clocks"), and
+the unmapped bus offsets get ERROR as in release 1.5 (*Grundyism-VDSP cluster
+interface*, section "Unmapped offsets"). ``make handoff`` writes both grades'
+views, in ``build/handoff`` and ``build/grade-900/handoff``. The figures
+below come from run 38, the clean ``make signoff`` of release 1.6.
+
+Release 1.6 outline, pins and abstract
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off configurations hold ports, pins, pin order, outline and the M8
+and M9 straps to release 1.2's final DEF (``[frozen]``) and found 0 changes
+in each, on both grades. ``make abstract-compare`` found each grade's
+abstract equal to release 1.2's in its outline, its 592 pins, shape for
+shape, and its obstructions on M1 and M6 to M9. So copy origins,
+orientations, the reserved tracks and the chip's grid stay as above. The
+obstructions on M2 to M5 and on the implant layers follow the new placement.
+
+Release 1.6 timing models
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make model-diff`` compares each grade's models with release 1.4's of the
+same grade (``make release-1.4-views``), at an input transition of 20 ps and
+a load of 5 fF. All 590 pins and their arcs are in both. The largest changes:
+
+.. list-table:: Largest changes of the timing models, release 1.4 to 1.6, SS (make model-diff)
+   :header-rows: 1
+
+   * - Kind
+     - 800 MHz product
+     - 900 MHz grade
+   * - clock to output
+     - +184.4 ps, ``m_axis_tdata[78]``
+     - -144.2 ps, ``m_axis_tdata[93]``
+   * - output transition
+     - +22.7 ps, ``m_axis_tdata[9]``
+     - +9.4 ps, ``m_axis_tdata[118]``
+   * - setup
+     - +404.6 ps, ``haddr[9]``
+     - +305.0 ps, ``haddr[9]``
+   * - hold
+     - +177.9 ps, ``s_axis_tdata[94]``
+     - -161.5 ps, ``s_axis_tdata[106]``
+   * - pin capacitance
+     - -16.0 fF, ``s_axis_tdata[104]``
+     - -13.8 fF, ``s_axis_tdata[63]``
+
+The setup of ``haddr[4]`` to ``haddr[9]`` grows most, because the decode of
+the unmapped offsets, which release 1.5 made in spare cells, now stands in the
+address-phase logic of the bus port. The sign-off command timed every port
+against the budgets of *Grundyism-VDSP cluster interface* with the
+constraints' driver and found them met. The stream ports move with the new
+placement, as from every release to the next. Release 1.4 loaded two of the
+product's stream inputs and three of the grade's with 5 to 17 fF, where the
+repair had buffered the port net away from its pin. Release 1.6 has no such
+input on the product (the largest data input load is 5.8 fF,
+``s_axis_tdata[106]``) and one on the grade (10.0 fF, ``s_axis_tdata[83]``).
+A chip timed with release 1.4's models is timed again with release 1.6's.
+
+Release 1.6 power
+~~~~~~~~~~~~~~~~~
+
+.. list-table:: Power at the sign-off workload, mW (estimates, typical-only SRAM views)
+   :header-rows: 1
+
+   * - Figure
+     - Product, 1.4
+     - Product, 1.6
+     - Grade, 1.4
+     - Grade, 1.6
+   * - ``power_mw``
+     - 57.62
+     - 47.24
+     - 64.97
+     - 53.04
+   * - SRAMs, with the limits' 1.5 mW a macro (1.6875 mW at 900 MHz)
+     - 41.73
+     - 31.30
+     - 46.75
+     - 35.01
+   * - of it, the macros' clock pins
+     - 23.67
+     - 13.25
+     - 26.63 (every cycle)
+     - 14.90
+
+Each macro now draws clock power only in the cycles that read or write it,
+which the workload does on 62.6% of the cycles for a sample bank and 28.4% to
+43.3% for a twiddle bank. The static IR drop is 0.60% on the product and
+0.76% on the grade (estimates), within the block's share of the 3% that
+the block and the chip's grid divide (section `Power`_).
+
+Release 1.6 scan chains
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The chains are stitched anew on each database. On both grades the eight
+chains hold 1,465 or 1,466 flops (chains 0 to 2: 1,466; chains 3 to 7:
+1,465, chain 7 with the lockup latch before its ``clk`` part), balanced
+within 0.07%. Each ``SDFHx1`` inverts, so a bit leaves the ``scan_out`` of an
+odd chain inverted: chains 3 to 7 invert and chains 0 to 2 do not, as in
+release 1.4. The SRAM clocks are stopped while ``scan_en`` is high, and the
+macros stay idle, as before. Test patterns are generated again from release
+1.6's netlist of the grade in use.

@@ -762,8 +762,8 @@ The RTL was first frozen at commit ``104b573`` with ``CMUL_LANES`` = 3, and
 the outline was sized from that netlist (195.696 x 156.600 um, later rounded
 to whole reserved-track pitches as 195.840 x 156.800 um for design review
 finding DR-18). An RTL change after the freeze needs a reason from a report,
-a review or a failing test, given in its commit message. The RTL has changed
-twice since:
+a review or a failing test, given in its commit message. Two changes came
+before the outline was fixed:
 
 - for finding DR-17 (commit ``87de0d8``), the core reset is synchronized at
   both edges and the bus crossing's flush carries a phase bit;
@@ -772,6 +772,17 @@ twice since:
   holds repair buffers and the scan-enable tree that the estimate never
   counted, while the first synthesis with four lanes was only 0.3% over the
   estimate.
+
+Later changes of function or clocking kept the outline, the pins and the
+straps (section `Pins`_):
+
+- release 1.1 (ECO 1), which gives ERROR to a transfer that is not an aligned
+  word, folded into the RTL after the release;
+- release 1.5 (ECO 2), which gives ERROR to the unmapped offsets, folded into
+  the RTL for release 1.6;
+- release 1.6, which gates each SRAM clock in its wrapper (`SRAM clocks`_),
+  because the macros' clock pins drew 23.7 mW of the product's 57.6 mW on
+  every cycle, used or not (run 36).
 
 The four-lane RTL of commit ``34f4ea9``, which also holds the reset change of
 DR-17, synthesizes to 55,321 standard cells (11,664 registers, 0.6% over the

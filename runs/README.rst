@@ -426,3 +426,14 @@ Figures that rest on the typical-only SRAM model are estimates.
      - 64,051
      - 10,125 um2 of cells (sign-off), 1,721 hold-repair cells
      - r37_release_1.6_first_layout.rst
+   * - 38
+     - ``de7caba``
+     - release 1.6, both grades: ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a clean checkout, SIGNOFF PASS for both configurations (29 checks each), project checks passed
+     - +13.4 / +29.2 (sign-off, product / grade)
+     - 0.0
+     - +2.7 / +3.4 func and shift FF
+     - 0 (router)
+     - 0 (router)
+     - 64,183 / 64,871
+     - 10,135 / 10,192 um2 of cells (sign-off); 1,853 / 1,897 hold-repair cells; 47.24 / 53.04 mW (estimates)
+     - r38_release_1.6.rst
