@@ -563,8 +563,9 @@ latch is transparent while ``clk`` is low and closes at its rising edge, so
 the enable, which leaves a register one clock-to-output delay after an edge,
 must settle before the next rising edge at the gate. That edge comes earlier
 than the edge at the macro by the gate and the buffer after it. The timer
-checks it as the gate's clock-gating setup, in both modes, with about 0.8 ns
-of slack. The macro's output holds its last word while the clock is stopped,
+checks it as the gate's clock-gating setup, in both modes. At SS the worst
+of the eleven has 750 ps of slack on the product and 659 ps on the grade
+(run 38). The macro's output holds its last word while the clock is stopped,
 where a free-running macro without chip enable drives an unknown word, and no
 unit reads a bank's output in a cycle after which the bank did not read.
 
