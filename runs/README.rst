@@ -437,3 +437,25 @@ Figures that rest on the typical-only SRAM model are estimates.
      - 64,183 / 64,871
      - 10,135 / 10,192 um2 of cells (sign-off); 1,853 / 1,897 hold-repair cells; 47.24 / 53.04 mW (estimates)
      - r38_release_1.6.rst
+   * - 39
+     - ``ba05581``
+     - release 1.6, product: ``signoff run signoff/vdsp_cluster.toml --release`` on run 38's build, SIGNOFF PASS (30 checks, record compared)
+     - +13.4 (sign-off)
+     - 0.0
+     - +2.7 func and shift FF
+     - as run 38
+     - 0 (router)
+     - 64,183
+     - 10,135 um2 of cells (sign-off)
+     - r38_release_1.6.rst
+   * - 40
+     - ``ba05581``
+     - release 1.6, grade: ``signoff run signoff/vdsp_cluster_900.toml --release`` on run 38's build, SIGNOFF PASS (30 checks, record compared)
+     - +29.2 (sign-off)
+     - 0.0
+     - +3.4 func and shift FF
+     - as run 38
+     - 0 (router)
+     - 64,871
+     - 10,192 um2 of cells (sign-off)
+     - r38_release_1.6.rst

@@ -267,3 +267,26 @@ Not run or not checked
 - The hazards table comes from sessions of the layout tool on the sign-off
   parasitics, not from the sign-off command, which passed its own timing,
   ``clocks`` and ``electrical`` checks on both databases.
+
+Runs 39 and 40: the release runs
+--------------------------------
+
+The record of run 38 is commit ``ba05581``. On that commit, in run 38's
+checkout and build, ``signoff run signoff/vdsp_cluster.toml --release`` (run
+39) and ``signoff run signoff/vdsp_cluster_900.toml --release`` (run 40) each
+compared the lock, the frozen drop-in and the record:
+
+::
+
+    run 39:
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  frozen       6 of 6 items passed, 547 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS vdsp_cluster: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    run 40:
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  frozen       6 of 6 items passed, 502 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS vdsp_cluster_900: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both release runs passed.
