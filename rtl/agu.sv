@@ -298,7 +298,8 @@ module agu
         history_half_q <= {history_half_q[6:1], half};
         first_q <= {first_q[1], first};
         restart_q <= {restart_q[1], first && (stage_now == 3'd0)};
-        end_q <= {end_q[8:1], last && (stage_now == 3'd5)};
+        // A transform replaced by fft_start does not end.
+        end_q <= start ? '0 : {end_q[8:1], last && (stage_now == 3'd5)};
       end
     end
 

@@ -20,6 +20,7 @@ module slot_pipe
   input  logic [10:0]      exp1,
   input  logic [10:0]      exp2,
   input  logic [10:0]      exp3,
+  input  logic [1:0]       stage_shift,  // transform shift, loaded at E3 of a stage's first butterfly
 
   // slot clocks for the datapath registers
   output logic             gclk_perm,
@@ -55,7 +56,6 @@ module slot_pipe
   // butterfly slot
   output logic [2:0]       bfy_op_s6,
   output logic [1:0]       bfy_shift_s6,
-  output logic             bfy_fft_s6,
   output logic             bfy_wen_s8,
   output logic [4:0]       bfy_dst_s8,
 
@@ -330,11 +330,23 @@ module slot_pipe
 
   assign chain_slip = chain_v[5] && chain_s5.second_pass;
 
+  // A transform butterfly takes the shift of its stage at E4, the value that
+  // stood after its E3, and carries it to the butterfly unit, so a later
+  // fft_start can't change it.
+  chain_t chain_s3_shift;
+
+  always_comb begin
+    chain_s3_shift = chain_s3;
+    if (chain_s3.fft) begin
+      chain_s3_shift.shift = stage_shift;
+    end
+  end
+
   always_ff @(posedge gclk_mul) begin
     chain_s1 <= chain_s0;
     chain_s2 <= chain_s1;
     chain_s3 <= chain_s2;
-    chain_s4 <= chain_s3;
+    chain_s4 <= chain_s3_shift;
     chain_s5 <= chain_s4;
     chain_slip_q <= chain_s5;
   end
@@ -361,7 +373,6 @@ module slot_pipe
   // BUTTERFLY SLOT
   assign bfy_op_s6 = chain_s6.unit_op;
   assign bfy_shift_s6 = chain_s6.shift;
-  assign bfy_fft_s6 = chain_s6.fft;
   assign bfy_wen_s8 = chain_v[8] && chain_s8.bfy_wen;
   assign bfy_dst_s8 = chain_s8.bfy_dst;
 

@@ -202,7 +202,6 @@ module vdsp_cluster
   logic [4:0]       bfy_r_s5;
   logic [2:0]       bfy_op_s6;
   logic [1:0]       bfy_shift_s6;
-  logic             bfy_fft_s6;
   logic             bfy_wen_s8;
   logic [4:0]       bfy_dst_s8;
   logic             st_s7;
@@ -229,6 +228,7 @@ module vdsp_cluster
     .exp1           (exp1),
     .exp2           (exp2),
     .exp3           (exp3),
+    .stage_shift    (stage_shift),
     .gclk_perm      (gclk_perm),
     .gclk_mul       (gclk_mul),
     .gclk_bfy       (gclk_bfy),
@@ -256,7 +256,6 @@ module vdsp_cluster
     .bfy_r_s5       (bfy_r_s5),
     .bfy_op_s6      (bfy_op_s6),
     .bfy_shift_s6   (bfy_shift_s6),
-    .bfy_fft_s6     (bfy_fft_s6),
     .bfy_wen_s8     (bfy_wen_s8),
     .bfy_dst_s8     (bfy_dst_s8),
     .st_s7          (st_s7),
@@ -519,7 +518,6 @@ module vdsp_cluster
 
   // BUTTERFLY SLOT
   logic [127:0] bfy_r_q;
-  logic [1:0]   bfy_shift;
 
   if (LANES == 4) begin : g_r_four
     always_ff @(posedge gclk_bfy) begin
@@ -540,14 +538,12 @@ module vdsp_cluster
     end
   end
 
-  assign bfy_shift = bfy_fft_s6 ? stage_shift : bfy_shift_s6;
-
   bfy_unit u_bfy (
     .clk    (gclk_bfy),
     .y      (products),
     .r      (bfy_r_q),
     .op     (bfy_op_s6),
-    .shift  (bfy_shift),
+    .shift  (bfy_shift_s6),
     .result (bfy_result)
   );
 
