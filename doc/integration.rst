@@ -155,10 +155,10 @@ Every signal pin is a rectangle on the die edge, on M5 along the north edge and
 on M4 along the west and east edges. The south edge has no pin, and no pin uses
 M6 or M7. Every input that the block reads enters one buffer or inverter, and
 every output leaves from a buffer, so the pin capacitance and the drive are
-those of the timing model. The 122 inputs that the block does not read (the
-reserved bundle bits and the AHB-Lite fields that it does not decode) connect
-to nothing inside, and the chip may drive them with any value. The tables are
-generated from the abstract and carry their own source.
+those of the timing model. The 117 inputs that the block does not read (the 88
+reserved bundle bits, ``haddr[31:11]``, ``hburst``, ``hprot`` and
+``htrans[0]``) connect to nothing inside, and the chip may drive them with any
+value. The tables are generated from the abstract and carry their own source.
 
 .. include:: integration_pins.rst
 
@@ -199,9 +199,10 @@ Clocks
 ------
 
 ``clk`` is the core clock (800 MHz) and ``hclk`` the AHB-Lite clock (400 MHz),
-asynchronous to ``clk``. Both enter on the north edge, at the positions in the
-pin table, and each has its own tree inside the block. The chip only delivers
-the two clocks to the pins.
+asynchronous to ``clk``. The period of ``hclk`` must be 2 to 2.5 ``clk``
+periods. Both enter on the north edge, at the positions in the pin table, and
+each has its own tree inside the block. The chip only delivers the two clocks
+to the pins.
 
 The timing model states the insertion delay of each clock as its minimum and
 maximum clock tree path, which are tables over the input transition at the
@@ -307,14 +308,15 @@ the second when the change falls within the flop's setup and hold window).
        high while the tester shifts
      - the interface gives none outside power-up. As a synchronous input it
        acts at each rising ``hclk`` edge at which it is low
-     - a transfer may start in the first cycle after the release
+     - the first transfer is taken at the first ``hclk`` edge that samples
+       ``hresetn`` high
 
 When ``rst_n`` falls, ``bundle_ready``, ``s_axis_tready`` and
 ``m_axis_tvalid`` are low after edge 3, and the core is in reset from edge 4.
 While ``hresetn`` is low, ``hreadyout`` is high, ``hresp`` low and ``hrdata``
-zero. At power-up both resets must be low together for at least 20 ns (eight
-``hclk`` cycles) with both clocks running before either is released, so that
-the bus crossing reaches a known state.
+zero. At power-up both resets must be low together for at least 20 ns and
+eight ``hclk`` cycles with both clocks running before either is released, so
+that the bus crossing reaches a known state.
 
 Scan
 ----

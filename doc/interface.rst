@@ -69,7 +69,8 @@ Ports
      - in
      - 1
      -
-     - AHB-Lite clock, 400 MHz, asynchronous to ``clk``
+     - AHB-Lite clock, 400 MHz, asynchronous to ``clk``, with a period of 2 to
+       2.5 ``clk`` periods (see Resets)
    * - ``hresetn``
      - in
      - 1
@@ -106,10 +107,11 @@ A bundle is accepted at a rising edge of ``clk`` at which ``bundle_valid`` and
 following edges E1, E2 and so on. ``bundle_ready`` is a registered output with no
 combinational path from any input: the decision to take a bundle is made one
 cycle ahead, from the cluster's registered state and the fields of the bundle
-accepted at that edge. An accepted bundle always does
-its work at the edges in the table below, whatever bundles follow it (the
-three-lane build option moves the chain of a vector multiply, see Multiply
-slot).
+accepted at that edge. The bundle may change while ``bundle_ready`` is low, and
+the bundle on the port at the accepting edge is taken. An accepted bundle
+always does its work at the edges in the table below, whatever bundles follow
+it (the three-lane build option moves the chain of a vector multiply, see
+Multiply slot).
 
 .. list-table:: Fixed edges of an accepted bundle
    :header-rows: 1
@@ -175,12 +177,15 @@ The minimum distances in accepted bundles are therefore:
    * - ``ST``, ``WB`` or ``SIN``
      - ``LD``, ``SOUT`` or ``FFT`` read of the same address
      - 8
+   * - ``ST``, ``WB`` or ``SIN``
+     - ``fft_start``, for the words to count in stage 0's shift
+     - 7
 
 Distances are counted in edges between acceptances, so gaps in
 ``bundle_valid`` count too. In the three-lane build option a ``VMUL`` or
 ``VMULC`` bundle's chain is one edge later (see Multiply slot), so its results
-need one more bundle of distance in each chain row (7, 5 and 3, and 9 to a
-bank read).
+need one more bundle of distance in each chain row (7, 5 and 3, 9 to a bank
+read, and 8 to ``fft_start``).
 
 When ``bundle_ready`` is low
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -210,7 +215,7 @@ vector multiplies is accepted at every edge.
 Bundle field map
 ----------------
 
-Bits that are not listed are reserved. They must be zero and are ignored.
+Bits that are not listed are reserved. They are ignored and may carry any value.
 
 .. list-table::
    :header-rows: 1
@@ -370,10 +375,12 @@ Read slot
 The same lanes are operand A of the multiply slot when ``mul_asrc`` is 0.
 
 ``SOUT`` reads a quad, permutes it and pushes it to the output FIFO at E5 as
-one beat, lane ``i`` in ``m_axis_tdata[32*i+31 : 32*i]``. If the output FIFO
-is full at that edge, the beat is dropped and ``STATUS.overrun`` is set. This
-can only happen when the bundle before the ``SOUT`` did not set
-``sout_next``.
+one beat, lane ``i`` in ``m_axis_tdata[32*i+31 : 32*i]``. When the output FIFO
+was empty, the beat is offered on the port from E5. If the FIFO is full before
+that edge, the beat is dropped, does not count in the output frame, and
+``STATUS.overrun`` is set. A beat that the receiver takes at the same edge does
+not make room. This can only happen when the bundle before the ``SOUT`` did not
+set ``sout_next``.
 
 ``FFT`` issues the next butterfly of the running transform (see Transform).
 Its lanes are the butterfly's inputs. ``perm_sel`` must be 0 in such a bundle.
@@ -383,8 +390,9 @@ Write slot
 
 ``ST`` writes quarter ``ls1_src`` to the quad at the write slot's address.
 ``SIN`` writes the beat taken from the input FIFO at E8 (sample ``i`` from
-``s_axis_tdata[32*i+31 : 32*i]``). If the FIFO is empty at that edge, zeros
-are written and ``STATUS.underrun`` is set. This can only happen when the
+``s_axis_tdata[32*i+31 : 32*i]``). If the FIFO is empty before that edge,
+zeros are written and ``STATUS.underrun`` is set, and a beat that arrives at
+the same edge is not taken. This can only happen when the
 bundle before the ``SIN`` did not set ``sin_next``. ``WB`` writes the chain
 result to the write slot's own address, like ``ST``. In a bundle whose read slot carries ``FFT``, ``WB`` writes the
 butterfly's outputs back to the addresses that it read, and writes nothing
@@ -471,7 +479,12 @@ place. The input sample ``n`` must be at address ``rev(n)`` (``SIN`` with
 ``FFT``, ``ls1_op`` = ``WB`` and ``perm_sel`` = 0, the first with
 ``fft_start`` set. ``fft_start`` clears the transform state, takes the stage-0
 shift from the detector and starts stage 0 at once, so that bundle carries the
-first butterfly. An ``FFT`` bundle after the last butterfly issues nothing.
+first butterfly. It may come while a transform runs, and replaces it. The
+butterflies already accepted finish with the shift of their own stage, and the
+halves of their writebacks still in flight are kept, so the new transform's
+first butterflies avoid those halves. ``fft_start`` and ``bfy_op`` = ``FFT``
+are used only in bundles whose read slot carries ``FFT``. An ``FFT`` bundle
+after the last butterfly issues nothing.
 
 Stages 0 to 4 are radix-4 and stage 5 is radix-2. Each stage has 512 bundles,
 256 in each half. In the notation below, ``i`` runs from 0 to 255 in each half
@@ -509,7 +522,8 @@ Stage barrier. The first butterfly of stage ``s + 1`` is accepted no earlier
 than eight edges after the last butterfly of stage ``s`` (its read then comes
 after the last writeback of stage ``s``), and ``bundle_ready`` is low in
 between. The transform ends with the last writeback of stage 5, and
-``STATUS.busy`` falls then.
+``STATUS.busy`` falls then. A transform replaced by ``fft_start`` does not end,
+and its last writeback clears neither ``busy`` nor the detector.
 
 Block scaling. Every sample word written to the banks (``SIN``, ``ST`` and
 ``WB``) passes a detector that keeps the largest class of any real or
@@ -533,10 +547,15 @@ The detector counts a word at the edge at which the word is written to its
 bank (E10 of its bundle, or its own edge counted as above when it waits in the
 write buffer). The shift of a stage is the detector's class at E3 of the
 stage's first butterfly, that is from the writes that the stage's reads can
-see, and the detector is cleared at that edge. Stage ``s + 1`` therefore takes
-the class of stage ``s``'s outputs, and stage 0 the class of whatever was
-written since the last transform ended (the symbol, with ``SIN``). The
-detector is also cleared at the end of a transform and by a core reset.
+see, and the detector is cleared at that edge. A word written at that edge
+counts for the stage. Stage ``s + 1`` therefore takes the class of stage
+``s``'s outputs. The detector is also cleared at the end of a transform and by
+a core reset, so stage 0 takes the class of the words written since the last
+transform ended or the last core reset, up to E3 of the ``fft_start`` bundle
+(the symbol, loaded with ``SIN`` at the distance of the table in Bundle
+handshake and timing). Stage 0 counts only these words. A symbol kept through a
+core reset, or a transform's own results, must be written again or transformed
+with ``CONFIG.fixed`` set.
 ``CONFIG`` must not be written while a transform runs; it is read at the first
 butterfly of every stage. With
 ``CONFIG.fixed`` set, every stage uses ``CONFIG.shift`` instead. The sum of
@@ -559,13 +578,16 @@ Streams
 
 Each stream moves four samples a beat, sample ``i`` in bits
 ``32*i+31 : 32*i``, the earliest sample in lane 0. A frame is ``FRAME.beats +
-1`` beats (512 after reset, one symbol).
+1`` beats (512 after reset, one symbol). ``FRAME`` must be written only while
+both streams are between frames.
 
-The input FIFO holds 8 beats. ``s_axis_tready`` is high while it has room and
-the core is out of reset. ``s_axis_tlast`` is expected on the last beat of each
-frame. A beat with ``tlast`` in another place, or the last beat without it,
-sets ``STATUS.tlast_err``, and the frame count restarts after a beat with
-``tlast``.
+The input FIFO holds 8 beats. ``s_axis_tready`` is high in a cycle that starts
+with fewer than 8 beats in the FIFO and the core out of reset. A beat that a
+``SIN`` takes at the end of the cycle does not make room. ``s_axis_tlast`` is
+expected on the last beat of each frame. A beat with ``tlast`` in another
+place, or the last beat without it, sets ``STATUS.tlast_err``. The frame count
+restarts only after a beat with ``tlast``. After a last beat without
+``tlast`` the count runs on, so the next frame's ``tlast`` sets the error too.
 
 The output FIFO holds 8 beats. ``m_axis_tlast`` is set on the last beat of
 each output frame. ``m_axis_tvalid`` and ``m_axis_tdata`` hold until
@@ -625,7 +647,11 @@ response below. Aligned word transfers are served as in release 1.0.
      - kept
      - table word ``r`` = (offset - 0x400) / 4, real part in bits 31:16
 
-Offsets 0x010 to 0x3FC are unmapped (see Unmapped offsets).
+Offsets 0x010 to 0x3FC are unmapped (see Unmapped offsets). Bits that are not
+listed read as 0 and ignore writes, and a write to ``ID`` ends with OKAY and
+changes nothing. ``STATUS.stage`` and ``blk_exp`` keep their values after a
+transform ends. From ``fft_start`` until E3 of its bundle, ``blk_exp`` keeps
+the previous sum.
 
 Writes are posted: the slave takes a write with no wait state while its write
 queue has room, and holds ``hreadyout`` low while the queue is full. The queue
@@ -787,9 +813,10 @@ from there.
        usual. The core is in reset from edge 4: bundles, stream beats and
        transforms in flight, the write buffer and the FIFOs are lost, and the
        pointers, ``CONFIG``, ``STATUS`` and ``FRAME`` return to their reset
-       values. The sample banks, twiddle banks and register file keep their
-       contents, except that a bank or register-file write of a bundle in
-       flight may or may not be made.
+       values, and the stream hints of the last accepted bundle are cleared.
+       The sample banks, twiddle banks and register file keep their contents,
+       except that a bank or register-file write of a bundle in flight may or
+       may not be made.
    * - ``rst_n`` rises
      - the core takes its reset for the last time at edge 5. The handshake
        outputs can be high after edge 6, so the first bundle or stream beat can
@@ -803,14 +830,15 @@ from there.
        ``rst_n`` must stay low for at least one ``clk`` period plus the flop's
        setup and hold time to be sure of a reset.
    * - power-up
-     - ``rst_n`` and ``hresetn`` must be low together for at least 20 ns
-       (eight ``hclk`` cycles), with both clocks running, before either is
+     - ``rst_n`` and ``hresetn`` must be low together for at least 20 ns and
+       eight ``hclk`` cycles, with both clocks running, before either is
        released, so that the bus crossing reaches a known state
    * - ``hresetn`` low
      - ``hreadyout`` is high, ``hresp`` low, ``hrdata`` zero; writes queued for
        the core that have not taken effect are discarded
    * - ``hresetn`` rises
-     - a transfer may start in the first cycle after the release
+     - the first transfer is taken at the first ``hclk`` edge that samples
+       ``hresetn`` high
    * - core reset with bus writes queued
      - the queued writes are discarded; none is applied after the core leaves
        reset
@@ -823,6 +851,10 @@ from there.
 ``hresetn`` is synchronous to ``hclk`` in both directions, as the bus system
 drives it from an ``hclk`` flop, and it is timed like the other bus inputs.
 
+The bus port and the windows of the table hold for an ``hclk`` period of 2 to
+2.5 ``clk`` periods. ``hclk`` is timed at two ``clk`` periods, and a bus clock
+slower than three ``clk`` periods could miss a short core reset.
+
 A bus write that got an OKAY response has been applied exactly once unless a
 reset of either domain discarded it before it took effect.
 
@@ -831,4 +863,8 @@ Scan
 
 ``scan_en`` is 0 in functional mode. In scan shift both clocks are driven in
 phase at 100 MHz. The RTL leaves ``scan_in`` unread and ``scan_out`` at 0; the
-layout stitches eight chains between them.
+layout stitches eight chains between them. SRAM chip enables are held off
+while ``scan_en`` is high. Whatever the shift leaves in the flops acts on the
+first functional edges and can write the banks, so after scan shift the block
+is started with the power-up reset, and the sample banks and the twiddle table
+must be written again.

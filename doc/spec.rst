@@ -376,9 +376,20 @@ advanced into the next stage while the other half still owes the current one.
 
 The block-exponent detector is read and cleared at the read edge (E3) of the
 first butterfly of each stage. At that point it has seen every word of the
-previous stage, and all butterflies of a stage use the same shift. For stage
-0 it is read at E3 of the ``fft_start`` bundle, and so covers exactly the
-writes that the first read of the transform sees.
+previous stage, and all butterflies of a stage use the same shift. Each
+butterfly takes the shift into its pipeline at E4, so a later ``fft_start``,
+which loads the shift at E3 of its own bundle, can't change the shift of a
+butterfly in flight. For stage 0 the detector is read at E3 of the
+``fft_start`` bundle. It covers the words written since the end of the last
+transform or the last core reset, up to that edge, which is the symbol when
+the last ``SIN`` comes 7 edges or more before ``fft_start``. A word written
+later, or kept from before, is not counted, although stage 0 may read it. The
+interface gives the distance and the rule for kept words.
+
+A transform ends with a pulse that follows its last butterfly to E10 and
+clears ``busy`` and the detector there. ``fft_start`` cancels the pulse of a
+transform that it replaces, so the old end can't clear the state of the new
+transform.
 
 Streams
 -------
@@ -401,10 +412,14 @@ interface specification gives the outcome (``STATUS.underrun``,
 ``STATUS.overrun``).
 
 Note that an unbroken run of ``SIN`` bundles keeps eight of them in flight,
-so it needs nine beats of credit to go on at one a cycle. With 8 beats of
-input FIFO the credit holds the run for one cycle in nine, and a symbol load
-takes about 576 cycles even when the stream delivers a beat every cycle. The
-output side, whose beats enter at E5, keeps full rate with 8 entries.
+so it needs nine beats of credit to go on at one a cycle, and the FIFO holds
+8. ``s_axis_tready`` is low in a cycle that starts with 8 beats, even when a
+``SIN`` takes one at its end, so each time the FIFO fills, the stream loses a
+cycle and the credit falls to zero. With the FIFO full at the start and a beat
+offered every cycle, the run goes in groups of eight ``SIN`` bundles, each
+followed by two held cycles, and 512 ``SIN`` bundles are accepted over 638
+cycles (64 groups of ten, less the hold after the last). The output side,
+whose beats enter at E5, keeps full rate with 8 entries.
 
 Twiddles
 --------
@@ -496,9 +511,10 @@ of the stage's inputs. A twiddle product grows a part by at most
 is at most 1 + 3 sqrt(2) = 5.24 times the input bound. Even if all four lanes
 were twiddled, the growth would be at most 4 sqrt(2) = 5.66. After a shift of
 c bits an output part is therefore at most 5.66 x 4,096 = 23,170 for any
-class, below 32,767, so a transform stage cannot saturate. A radix-2 stage
-grows a part by at most 1 + sqrt(2) = 2.41. The sum of the shifts is the
-block exponent in ``STATUS.blk_exp``.
+class, below 32,767, so a transform stage cannot saturate when stage 0's shift
+counts every word that it reads. A radix-2 stage grows a part by at most
+1 + sqrt(2) = 2.41. The sum of the shifts is the block exponent in
+``STATUS.blk_exp``.
 
 Clocks, resets and modes
 ------------------------
@@ -632,6 +648,16 @@ at most four ``hclk`` edges after the first edge of the core reset. Its last
 edge comes at least two ``clk`` periods (2.5 ns) later, so these address phases
 all fall within the four cycles after the core leaves reset.
 
+These bounds hold for an ``hclk`` period from 2 to 2.5 core periods, which the
+interface states. Two core periods is the period at which ``hclk`` is timed.
+The fall needs three core periods plus three ``hclk`` periods, two windows and
+a clock-to-output delay within six ``hclk`` periods, which holds for any
+``hclk`` period a little over one core period. The release needs one
+``hclk`` period longer than a clock-to-output delay and a window. The core
+reset of three edges is seen as long as one ``hclk`` period plus a window is
+shorter than it, and 2.5 core periods leave half a core period to spare. A
+bus clock slower than three core periods can miss a short core reset.
+
 The crossing between ``hclk`` and ``clk`` is a four-entry FIFO with
 Gray-coded pointers, and it never clears a pointer on one side alone. A reset
 of either side raises a flush. Each side, on its own reset or on the flush
@@ -666,8 +692,10 @@ the handshake to a fixed state, because at power-up the handshake flops hold no
 value. The write side is forced once it sees the core reset, and the read side
 once it sees the forced request. That takes up to 3.75 ns for the core reset,
 7.5 ns for its view on ``hclk``, one ``hclk`` edge (2.5 ns) and 5 ns back on
-``clk``, 18.75 ns in all. ``rst_n`` and ``hresetn`` must therefore be low
-together for at least 20 ns (eight ``hclk`` cycles) at power-up.
+``clk``, 18.75 ns in all, or seven core periods and four ``hclk`` periods.
+``rst_n`` and ``hresetn`` must therefore be low together for at least 20 ns
+and eight ``hclk`` cycles at power-up. Eight ``hclk`` cycles cover the time
+for any ``hclk`` period of 1.75 core periods or more.
 
 The modes are ``func`` and ``shift``. ``scan_en`` is 0 by case analysis in
 ``func`` and is timed as an input in ``shift``.
@@ -1242,9 +1270,9 @@ of the first acceptance as 0:
    * - ``fft_cycles``
      - 3,116
 
-This is 184 cycles (5.6%) under the limit of 3,300. Every cycle in which the
-sequencer offers no bundle during a transform adds at least one cycle. The
-figure is derived, and the workload run will measure it.
+This is 184 cycles (5.6%) under the limit of 3,300. Every cycle in which
+``bundle_ready`` is high and no butterfly is offered adds at least one cycle.
+The figure is derived, and the workload run will measure it.
 
 Latency and other targets
 ~~~~~~~~~~~~~~~~~~~~~~~~~
