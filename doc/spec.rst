@@ -195,7 +195,7 @@ the cycle before it.
    * - E4
      - SRAM access (218 ps typical), forwarding from the write buffer, read
        crossbar into lane order, octant fold, operand selection
-     - lanes, multiplier operands
+     - lanes, multiplier operands, the stage shift of a transform butterfly
    * - E5
      - first multiply stage (Booth encoding and compression)
      - partial products, ``LD`` result in the register file, ``SOUT`` beat
