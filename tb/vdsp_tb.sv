@@ -467,8 +467,10 @@ module vdsp_tb;
     return issue_active && (t < issue_barrier_end || (!half_open(0, t) && !half_open(1, t)));
   endfunction
 
-  function automatic void issue_butterfly(int t, bit writeback);
+  function automatic void issue_butterfly(int t, vdsp_flight fl);
     int h;
+    bit first;
+    bit writeback = (fl.f.ls1_op == LS1_WB);
     if (half_open(0, t) && half_open(1, t))
       h = (issue_count[1] < issue_count[0]) ? 1 : 0;
     else if (half_open(0, t))
@@ -477,6 +479,9 @@ module vdsp_tb;
       h = 1;
     else
       h = (issue_count[0] >= 256) ? 1 : 0;
+    first = (issue_count[0] == 0 && issue_count[1] == 0);
+    model.issue(fl, issue_stage, h, issue_count[h], first,
+                issue_stage == 5 && issue_count[h] == 255 && issue_count[1 - h] == 256);
     issue_count[h]++;
     if (writeback)
       issue_half[t] = h;
@@ -495,8 +500,6 @@ module vdsp_tb;
 
   function automatic void core_reset_seen();
     model.reset_core();
-    if (fft_running || cycle <= fft_end_edge)
-      model.forget_memory();
     fft_running = 0;
     fft_end_edge = -100;
     issue_active = 0;
@@ -733,7 +736,7 @@ module vdsp_tb;
         issue_barrier_end = t;
       end
       if (issue_active)
-        issue_butterfly(t, fl.f.ls1_op == LS1_WB);
+        issue_butterfly(t, fl);
       if (fft_running) begin
         if (fft_count > 0 && fft_count % 512 == 0 && t - fft_previous_edge < 8)
           fail($sformatf("stage %0d started %0d edges after the last butterfly of stage %0d",
