@@ -292,7 +292,7 @@ CI_LOGS    := build/ci
 CI_FIRST   := check-tools
 CI_STEPS   := check-tools flow flow-900 early early-900 lec check-floorplan check-floorplan-900 check-scan \
               bench check-sram-clock check-sram-clock-open bench-lanes3 decode-mutants bench-900 \
-              tests bench-bus bench-answer bench-answer-mutant check-reset
+              bench-back-to-back back-to-back-mutants tests bench-bus bench-answer bench-answer-mutant check-reset
 
 # Threads of each step
 # The thread count is part of the layout stamps, so the steps that reach a grade's
@@ -303,6 +303,7 @@ CI_STEPS   := check-tools flow flow-900 early early-900 lec check-floorplan chec
 CI_STEP_THREADS := flow=4 lec=4 early=4 check-floorplan=4 check-scan=2 \
                    flow-900=4 early-900=4 check-floorplan-900=4 \
                    bench=5 bench-900=3 bench-lanes3=3 decode-mutants=3 check-sram-clock=4 check-sram-clock-open=4 \
+                   bench-back-to-back=3 back-to-back-mutants=3 \
                    tests=2 bench-bus=2 bench-answer=2 bench-answer-mutant=2 check-reset=2
 
 # Needs beyond CI_FIRST

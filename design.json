@@ -79,7 +79,7 @@
       "+test=resets",
       "+test=resets +seed=4",
       "+test=registers,reset_tables",
-      "+test=ready,bank_stress,back_to_back"
+      "+test=ready,bank_stress"
     ]
   },
   "spec": "doc/spec.rst",

@@ -147,3 +147,99 @@ decode-mutants:
 	done; \
 	if [ -n "$$missed" ]; then echo "decode-mutants: FAIL, not caught:$$missed"; exit 1; fi; \
 	echo "decode-mutants: PASS, the bus port bench caught each of $(words $(DECODE_MUTANTS)) mutants"
+
+# BACK-TO-BACK TRANSFORMS
+# The cluster bench's own files are locked, so its back_to_back run is a patch to a
+# copy of them. tb/back_to_back/bench.patch adds the run, which starts a transform 1 to
+# 9 edges after the last butterfly of another and restarts one in flight, and steps
+# the model's transform butterfly by butterfly. bench-back-to-back runs it with four
+# lanes at each grade's period, after every bench line of the design description on
+# the same patched copy, and alone with three lanes. back-to-back-mutants runs it on each mutant of
+# B2B_MUTANT_TABLE and passes only if the bench fails on every one with mismatches and
+# its own stop; a mutant whose bench does not build, that ends without that result, or
+# with another simulator error, counts as not caught.
+.PHONY: bench-back-to-back back-to-back-mutants
+
+B2B_DIR          ?= $(BUILD)/bench_back_to_back
+B2B_RTL          ?= rtl
+B2B_PATCH        := tb/back_to_back/bench.patch
+B2B_TIMEOUT      ?= 120
+B2B_MUTANT_TABLE := tests/cases/back_to_back_mutants.tsv
+B2B_MUTANT_DIR   ?= $(BUILD)/back_to_back_mutants
+B2B_GRADE_DESIGNS := $(filter-out $(DESIGN_JSON),design.json design_900.json)
+B2B_PERIOD       = +period_ns=$(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(DESIGN_JSON))
+
+# $(1) folder, $(2) RTL folder, $(3) extra options. Builds $(1)/obj/bench from a patched
+# copy of tb/.
+define b2b_build
+	@rm -rf $(1)
+	@mkdir -p $(1)
+	@cp -r tb $(1)/tb
+	@patch -p1 -F0 -N -s -d $(1) < $(B2B_PATCH) || { echo "$@: FAIL, $(B2B_PATCH) does not apply to tb/"; exit 1; }
+	@verilator --binary --timing -j $(THREADS) --build-jobs $(THREADS) -Wno-fatal -Wno-lint -Wno-style $(3) \
+	    --top-module vdsp_tb -Mdir $(1)/obj -o bench \
+	    $(addprefix $(1)/,$(call bench_field,files)) $(patsubst rtl/%,$(2)/%,$(RTL_FILES)) tb/cells/*.sv \
+	    > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; echo "$@: FAIL, the bench did not build"; exit 1; }
+endef
+
+# $(1) folder with runs.txt (number and arguments a line). Runs each with the time-out.
+define b2b_runs
+	@xargs -P $(THREADS) -L 1 sh -c 'timeout $(B2B_TIMEOUT) $(1)/obj/bench "$$@" \
+	    > $(1)/run_$$0.log 2>&1; echo "exit $$?" >> $(1)/run_$$0.log' < $(1)/runs.txt
+endef
+
+bench-back-to-back:
+	$(call b2b_build,$(B2B_DIR)/lanes4,$(B2B_RTL),)
+	$(call b2b_build,$(B2B_DIR)/lanes3,$(B2B_RTL),+define+VDSP_CMUL_LANES=3)
+	@$(PYTHON) -c 'import json, sys; designs = [json.load(open(name)) for name in sys.argv[1:]]; \
+	    period = lambda design: "+period_ns=%s" % design["clocks"][0]["period_ns"]; \
+	    runs = [line + " " + period(designs[0]) for line in designs[0]["bench"]["plusargs"]]; \
+	    runs += ["+test=back_to_back " + period(design) for design in designs]; \
+	    [print(n, line) for n, line in enumerate(runs, 1)]' \
+	    $(DESIGN_JSON) $(B2B_GRADE_DESIGNS) > $(B2B_DIR)/lanes4/runs.txt
+	@echo "1 +test=back_to_back $(B2B_PERIOD)" > $(B2B_DIR)/lanes3/runs.txt
+	$(call b2b_runs,$(B2B_DIR)/lanes4)
+	$(call b2b_runs,$(B2B_DIR)/lanes3)
+	@failed=0; total=0; \
+	    for lanes in lanes4 lanes3; do \
+	        while read -r number arguments; do \
+	            total=$$((total + 1)); log=$(B2B_DIR)/$$lanes/run_$$number.log; \
+	            if grep -qx "BENCH PASS" $$log && grep -qx "exit 0" $$log && ! grep -q -e "BENCH FAIL" -e "^%Error" $$log; then \
+	                echo "bench-back-to-back: $$lanes run $$number ($$arguments) passed"; \
+	            else \
+	                failed=$$((failed + 1)); \
+	                echo "bench-back-to-back: $$lanes run $$number ($$arguments) failed: $$(grep -m1 -E 'MISMATCH|BENCH FAIL|%Error|^exit [1-9]' $$log || echo 'no result line')"; \
+	            fi; \
+	        done < $(B2B_DIR)/$$lanes/runs.txt; \
+	    done; \
+	    echo "bench-back-to-back: $$failed of $$total runs failed"; test $$failed -eq 0
+
+back-to-back-mutants:
+	@rm -rf $(B2B_MUTANT_DIR)
+	@mkdir -p $(B2B_MUTANT_DIR)
+	@names=$$($(PYTHON) scripts/make_mutant.py --table $(B2B_MUTANT_TABLE) --list) || exit 1; \
+	    test -n "$$names" || { echo "back-to-back-mutants: FAIL, no mutant listed in $(B2B_MUTANT_TABLE)"; exit 1; }; \
+	    missed=""; \
+	    for name in $$names; do \
+	        dir=$(B2B_MUTANT_DIR)/$$name; \
+	        $(PYTHON) scripts/make_mutant.py --table $(B2B_MUTANT_TABLE) --name $$name --rtl rtl --out $$dir/rtl \
+	            || { missed="$$missed $$name(not-made)"; continue; }; \
+	        $(MAKE) --no-print-directory b2b-mutant-build B2B_MUTANT_NAME=$$name > $$dir/build.txt 2>&1 \
+	            || { echo "back-to-back-mutants: $$name: the bench did not build"; missed="$$missed $$name(no-build)"; continue; }; \
+	        timeout $(B2B_TIMEOUT) $$dir/bench/obj/bench +test=back_to_back $(B2B_PERIOD) > $$dir/run.log 2>&1; \
+	        echo "exit $$?" >> $$dir/run.log; \
+	        if grep -q "^BENCH FAIL: [0-9]* mismatches" $$dir/run.log && grep -qx "exit 1" $$dir/run.log && \
+	            ! grep "%Error" $$dir/run.log | grep -v -e "finish_run: bench failed" -e "Verilog \$$stop" | grep -q .; then \
+	            echo "back-to-back-mutants: $$name: caught, $$(grep -m1 '^MISMATCH' $$dir/run.log | cut -c1-160)"; \
+	        elif grep -qx "BENCH PASS" $$dir/run.log; then \
+	            echo "back-to-back-mutants: $$name: survived"; missed="$$missed $$name"; \
+	        else \
+	            echo "back-to-back-mutants: $$name: no result line ($$(grep -m1 -E '%Error|^exit' $$dir/run.log))"; missed="$$missed $$name(no-result)"; \
+	        fi; \
+	    done; \
+	    if [ -n "$$missed" ]; then echo "back-to-back-mutants: FAIL, not caught:$$missed"; exit 1; fi; \
+	    echo "back-to-back-mutants: PASS, the back_to_back run caught each of $$(echo $$names | wc -w) mutants"
+
+.PHONY: b2b-mutant-build
+b2b-mutant-build:
+	$(call b2b_build,$(B2B_MUTANT_DIR)/$(B2B_MUTANT_NAME)/bench,$(B2B_MUTANT_DIR)/$(B2B_MUTANT_NAME)/rtl,)

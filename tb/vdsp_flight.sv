@@ -14,14 +14,6 @@ class vdsp_flight;
   bit          sin_hinted;            // the bundle before set sin_next
   bit          sout_hinted;           // the bundle before set sout_next
 
-  // transform butterfly issued by an FFT bundle
-  bit          butterfly;
-  int          transform;             // serial of the transform that issued it
-  int          stage;
-  bit          stage_first;           // takes the stage shift at its read edge
-  bit          transform_last;        // last butterfly of stage 5
-  int          exponent[4];
-
   logic [31:0] rd[4];                 // read lanes after the permutation
   bit          rd_known[4];
   logic [31:0] rd_choice[4][4];       // values an unknown lane may hold after a reset

@@ -19,14 +19,11 @@ class vdsp_model;
   bit detector_known;
   int blk_exp;
   bit blk_exp_known;
-  bit busy;
-  int stage_shift[int];               // shift of each stage, keyed by transform * 8 + stage
-  bit stage_shift_known[int];
   bit underrun;
   bit overrun;
   int accepted;
   int sout_pushed;
-  int transforms;                     // transforms started, the last one is the current one
+  int transforms;
   int hinted_misses;                  // SIN underruns and SOUT overruns after a hint
 
   vdsp_flight        flights[$];
@@ -72,6 +69,8 @@ class vdsp_model;
       if (fl.f.bfy_wen)
         for (int i = 0; i < 4; i++)
           rf_known[fl.f.bfy_dst][i] = 0;
+      if (fl.f.ls0_op == vdsp_tb_pkg::LS0_FFT)
+        forget_memory();
     end
     flights.delete();
     in_fifo.delete();
@@ -89,9 +88,16 @@ class vdsp_model;
     detector_known = 1;
     blk_exp = 0;
     blk_exp_known = 1;
-    busy = 0;
     underrun = 0;
     overrun = 0;
+  endfunction
+
+  function void forget_memory();
+    for (int n = 0; n < 2048; n++) begin
+      mem_known[n] = 0;
+      mem_choices[n] = 0;
+    end
+    detector_known = 0;
   endfunction
 
   // CUT WRITES
@@ -227,10 +233,8 @@ class vdsp_model;
         write_banks[fl.wb_edge] |= 8'(1 << vdsp_tb_pkg::bank_of(fl.wr_addr[i]));
     end
 
-    if (fl.f.ls0_op == vdsp_tb_pkg::LS0_FFT && fl.f.fft_start) begin
-      transforms++;
-      busy = 1;
-    end
+    if (fl.f.ls0_op == vdsp_tb_pkg::LS0_FFT && fl.f.fft_start)
+      transform();
 
     flights.push_back(fl);
     return fl;
@@ -369,8 +373,6 @@ class vdsp_model;
             fl.op_a[i] = fl.rd[i];
             fl.op_a_known[i] = fl.rd_known[i];
           end
-        if (fl.butterfly && fl.stage_first)
-          take_stage_shift(fl);
       end
       if (t == fl.e0 + (fl.vmul_two_pass ? 6 : 5))
         compute_chain(fl);
@@ -447,17 +449,6 @@ class vdsp_model;
         end
     end
 
-    // A transform ends with the last writeback of stage 5. One that a later fft_start
-    // replaced does not end, so its last writeback leaves busy and the detector alone.
-    foreach (flights[k]) begin
-      vdsp_flight fl = flights[k];
-      if (fl.butterfly && fl.transform_last && t == fl.e0 + 10 && fl.transform == transforms) begin
-        busy = 0;
-        detector = 0;
-        detector_known = 1;
-      end
-    end
-
     // BANK WRITE BUFFERS
     // First in, first out per bank: a write waits when the bank is read at its edge or
     // when earlier writes still wait, and one waiting write lands at each unread edge.
@@ -498,11 +489,6 @@ class vdsp_model;
     int zi[4];
     bit yk[4];
     bit zk[4];
-
-    if (fl.butterfly) begin
-      butterfly_chain(fl);
-      return;
-    end
 
     for (int i = 0; i < 4; i++) begin
       int ar = vdsp_tb_pkg::re16(fl.op_a[i]);
@@ -556,40 +542,55 @@ class vdsp_model;
   endfunction
 
   // TRANSFORM
-  // The bench keeps the issue schedule and names the butterfly that each FFT bundle carries.
-  function void issue(vdsp_flight fl, int stage, int half, int index, bit first, bit last);
-    int addr[4];
-    int e[4];
-    if (stage < 5) begin
-      int span = 1 << (2 * stage);
-      int base = ((index >> (2 * stage)) << (2 * stage + 2)) | (index & (span - 1));
-      for (int j = 0; j < 4; j++) begin
-        addr[j] = 1024 * half + base + j * span;
-        e[j] = j * (base & (span - 1)) * (1 << (9 - 2 * stage));
-      end
-    end else begin
-      int a = digit_fill(index, 2 * half);
-      int b = digit_fill(index, 2 * half + 1);
-      addr = '{a, a + 1024, b, b + 1024};
-      e = '{0, a, 0, b};
+  // Butterflies of one stage touch disjoint addresses, so the issue order does not matter here.
+  function void transform();
+    int shift;
+    int stage_class;
+    bit known;
+
+    known = table_known && detector_known;
+    for (int n = 0; n < 2048; n++)
+      known &= mem_known[n];
+    blk_exp = 0;
+    transforms++;
+
+    for (int stage = 0; stage < 6; stage++) begin
+      if (config_fixed)
+        shift = config_shift;
+      else if (stage == 0)
+        shift = detector;
+      else
+        shift = stage_class;
+      blk_exp += shift;
+      stage_class = 0;
+      for (int h = 0; h < 2; h++)
+        for (int i = 0; i < 256; i++) begin
+          int addr[4];
+          int e[4];
+          if (stage < 5) begin
+            int span = 1 << (2 * stage);
+            int base = ((i >> (2 * stage)) << (2 * stage + 2)) | (i & (span - 1));
+            for (int j = 0; j < 4; j++) begin
+              addr[j] = 1024 * h + base + j * span;
+              e[j] = j * (base & (span - 1)) * (1 << (9 - 2 * stage));
+            end
+          end else begin
+            int a = digit_fill(i, 2 * h);
+            int b = digit_fill(i, 2 * h + 1);
+            addr = '{a, a + 1024, b, b + 1024};
+            e = '{0, a, 0, b};
+          end
+          butterfly_at(addr, e, (stage < 5) ? vdsp_tb_pkg::BFY_R4 : vdsp_tb_pkg::BFY_R2, shift, stage_class);
+        end
     end
 
-    fl.butterfly = 1;
-    fl.transform = transforms;
-    fl.stage = stage;
-    fl.stage_first = first;
-    fl.transform_last = last;
-    fl.exponent = e;
-    fl.reads_bank = 1;
-    fl.rd_addr = addr;
-    for (int j = 0; j < 4; j++)
-      read_banks[fl.e0 + 3] |= 8'(1 << vdsp_tb_pkg::bank_of(addr[j]));
-    fl.writes_bank = (fl.f.ls1_op == vdsp_tb_pkg::LS1_WB);
-    if (fl.writes_bank) begin
-      fl.wr_addr = addr;
-      for (int j = 0; j < 4; j++)
-        write_banks[fl.wb_edge] |= 8'(1 << vdsp_tb_pkg::bank_of(addr[j]));
-    end
+    detector = 0;
+    detector_known = 1;
+    blk_exp_known = known || config_fixed;
+    if (!known)
+      forget_memory();
+    else
+      detector_known = 1;
   endfunction
 
   // Address with bits 7:0 from i and digit 4 chosen for the digit sum
@@ -600,55 +601,19 @@ class vdsp_model;
     return ((((sum - s) & 3)) << 8) | (i & 8'hFF);
   endfunction
 
-  // The first butterfly of a stage reads and clears the detector at E3. The sum of the
-  // shifts goes to blk_exp only for the current transform.
-  function void take_stage_shift(vdsp_flight fl);
-    int key = fl.transform * 8 + fl.stage;
-    if (config_fixed) begin
-      stage_shift[key] = config_shift;
-      stage_shift_known[key] = 1;
-    end else begin
-      stage_shift[key] = detector;
-      stage_shift_known[key] = detector_known;
-    end
-    detector = 0;
-    detector_known = 1;
-    if (fl.transform != transforms)
-      return;
-    if (fl.stage == 0) begin
-      blk_exp = stage_shift[key];
-      blk_exp_known = stage_shift_known[key];
-    end else begin
-      blk_exp += stage_shift[key];
-      blk_exp_known &= stage_shift_known[key];
-    end
-  endfunction
-
-  // Every butterfly is scaled with the shift of its own stage.
-  function void butterfly_chain(vdsp_flight fl);
+  function void butterfly_at(int addr[4], int e[4], int op, int shift, inout int stage_class);
     int yr[4];
     int yi[4];
     int zr[4];
     int zi[4];
     int none[4];
-    int key = fl.transform * 8 + fl.stage;
-    int shift = 0;
-    bit known = table_known;
-
-    if (stage_shift.exists(key)) begin
-      shift = stage_shift[key];
-      known &= stage_shift_known[key];
-    end else begin
-      known = 0;
-    end
     for (int j = 0; j < 4; j++) begin
-      int xr = vdsp_tb_pkg::re16(fl.rd[j]);
-      int xi = vdsp_tb_pkg::im16(fl.rd[j]);
+      int xr = vdsp_tb_pkg::re16(mem[addr[j]]);
+      int xi = vdsp_tb_pkg::im16(mem[addr[j]]);
       int wr;
       int wi;
       bit exact;
-      known &= fl.rd_known[j];
-      vdsp_tb_pkg::twiddle(table_word, fl.exponent[j], wr, wi, exact);
+      vdsp_tb_pkg::twiddle(table_word, e[j], wr, wi, exact);
       if (exact) begin
         yr[j] = xr * wr - xi * wi;
         yi[j] = xr * wi + xi * wr;
@@ -657,13 +622,13 @@ class vdsp_model;
       end
       none[j] = 0;
     end
-    vdsp_tb_pkg::butterfly((fl.stage < 5) ? vdsp_tb_pkg::BFY_R4 : vdsp_tb_pkg::BFY_R2, yr, yi, none, none, zr, zi);
+    vdsp_tb_pkg::butterfly(op, yr, yi, none, none, zr, zi);
     for (int j = 0; j < 4; j++) begin
       int r = vdsp_tb_pkg::sat16(vdsp_tb_pkg::round_shift(zr[j], shift));
       int m = vdsp_tb_pkg::sat16(vdsp_tb_pkg::round_shift(zi[j], shift));
-      fl.chain[j] = vdsp_tb_pkg::word(r, m);
-      fl.chain_known[j] = known;
+      mem[addr[j]] = vdsp_tb_pkg::word(r, m);
+      if (vdsp_tb_pkg::word_class(mem[addr[j]]) > stage_class)
+        stage_class = vdsp_tb_pkg::word_class(mem[addr[j]]);
     end
-    fl.chain_done = 1;
   endfunction
 endclass

@@ -218,8 +218,6 @@ module vdsp_tb;
 
   // SCOREBOARD STATE
   beat_t reference_beats[$];          // expected beats from a reference file
-  bit [3:0] reference_lanes[$];       // lanes to compare, per beat, when not all of them
-  int    reference_address;           // sample address of lane 0 of the next masked beat
   string reference_name;
   bit    model_checks;
   int    out_beats;
@@ -270,17 +268,6 @@ module vdsp_tb;
   int      issue_barrier_end;         // first edge at which the stage may issue
   int      issue_half[int];           // half of the butterfly with WB accepted at an edge
   int      hinted_misses_seen;
-
-  // STATUS trace of the model, edge by edge, for reads during a transform
-  bit      status_trace;
-  bit      trace_busy[int];
-  int      trace_blk_exp[int];        // -1 while the model does not know it
-  int      trace_stage[int];          // -1 with no transform running
-  bit      trace_barrier[int];        // stage counted up, next stage not issued yet
-  int      trace_start_edge;          // last fft_start
-  bit      status_watch;
-  bit      status_watch_done;
-  int      status_reads;
 
   // Reset bookkeeping
   localparam real SAMPLE_WINDOW = 0.05; // ns before a clk edge in which a change of rst_n may miss it
@@ -480,10 +467,8 @@ module vdsp_tb;
     return issue_active && (t < issue_barrier_end || (!half_open(0, t) && !half_open(1, t)));
   endfunction
 
-  function automatic void issue_butterfly(int t, vdsp_flight fl);
+  function automatic void issue_butterfly(int t, bit writeback);
     int h;
-    bit first;
-    bit writeback = (fl.f.ls1_op == LS1_WB);
     if (half_open(0, t) && half_open(1, t))
       h = (issue_count[1] < issue_count[0]) ? 1 : 0;
     else if (half_open(0, t))
@@ -492,9 +477,6 @@ module vdsp_tb;
       h = 1;
     else
       h = (issue_count[0] >= 256) ? 1 : 0;
-    first = (issue_count[0] == 0 && issue_count[1] == 0);
-    model.issue(fl, issue_stage, h, issue_count[h], first,
-                issue_stage == 5 && issue_count[h] == 255 && issue_count[1 - h] == 256);
     issue_count[h]++;
     if (writeback)
       issue_half[t] = h;
@@ -513,6 +495,8 @@ module vdsp_tb;
 
   function automatic void core_reset_seen();
     model.reset_core();
+    if (fft_running || cycle <= fft_end_edge)
+      model.forget_memory();
     fft_running = 0;
     fft_end_edge = -100;
     issue_active = 0;
@@ -715,23 +699,8 @@ module vdsp_tb;
     hold_sout[0] = last_sout_next && (model.out_fifo.size() + model.pending(5, 0, t) >= 8);
     in_level[1] = in_level[0];
     in_level[0] = model.in_fifo.size();
-    if (status_trace)
-      trace_status(t);
     cycle = t;
   endtask
-
-  function automatic void trace_status(int t);
-    trace_busy[t] = model.busy;
-    trace_blk_exp[t] = model.blk_exp_known ? model.blk_exp : -1;
-    trace_stage[t] = model.busy ? (issue_active ? issue_stage : 5) : -1;
-    trace_barrier[t] = issue_active && issue_stage > 0 && issue_count[0] == 0 && issue_count[1] == 0;
-    if (trace_busy.exists(t - 4000)) begin
-      trace_busy.delete(t - 4000);
-      trace_blk_exp.delete(t - 4000);
-      trace_stage.delete(t - 4000);
-      trace_barrier.delete(t - 4000);
-    end
-  endfunction
 
   function automatic void bundle_accepted(int t);
     vdsp_flight fl;
@@ -756,7 +725,6 @@ module vdsp_tb;
       if (fl.f.fft_start) begin
         fft_running = 1;
         fft_start_edge = t;
-        trace_start_edge = t;
         fft_start_time = $realtime + 0.1 * period;
         fft_count = 0;
         issue_active = 1;
@@ -765,7 +733,7 @@ module vdsp_tb;
         issue_barrier_end = t;
       end
       if (issue_active)
-        issue_butterfly(t, fl);
+        issue_butterfly(t, fl.f.ls1_op == LS1_WB);
       if (fft_running) begin
         if (fft_count > 0 && fft_count % 512 == 0 && t - fft_previous_edge < 8)
           fail($sformatf("stage %0d started %0d edges after the last butterfly of stage %0d",
@@ -821,15 +789,7 @@ module vdsp_tb;
         end
     end
 
-    if (reference_beats.size() > 0 && reference_lanes.size() > 0) begin
-      beat_t    reference = reference_beats.pop_front();
-      bit [3:0] lanes = reference_lanes.pop_front();
-      for (int i = 0; i < 4; i++)
-        if (lanes[i] && m_axis_tdata[32*i +: 32] !== reference[32*i +: 32])
-          fail($sformatf("%s word %0d: got %h, reference %h", reference_name, reference_address + i,
-                         m_axis_tdata[32*i +: 32], reference[32*i +: 32]));
-      reference_address += 4;
-    end else if (reference_beats.size() > 0) begin
+    if (reference_beats.size() > 0) begin
       beat_t reference;
       reference = reference_beats.pop_front();
       if (m_axis_tdata !== reference)
@@ -4088,229 +4048,6 @@ module vdsp_tb;
     check_status("reset_tables");
   endtask
 
-  // BACK TO BACK
-  // A STATUS read is judged against every value that the model held from three edges
-  // before the read was queued to the edge at which it ended, because the core samples the
-  // register somewhere in between and its fields may trail the model's edge by a few edges.
-  function automatic void judge_status(logic [31:0] status, int first, int last, string where);
-    bit busy_seen[2];
-    bit stage_ok = 1;
-    bit stage_seen[6];
-    bit blk_known = 1;
-    bit blk_seen[int];
-
-    for (int t = first - 3; t <= last; t++) begin
-      if (!trace_busy.exists(t)) begin
-        fail($sformatf("%s: bench has no STATUS trace at edge %0d for a read between edges %0d and %0d", where, t,
-                       first, last));
-        return;
-      end
-      busy_seen[trace_busy[t]] = 1;
-      if (trace_stage[t] < 0) begin
-        stage_ok = 0;
-      end else begin
-        stage_seen[trace_stage[t]] = 1;
-        if (trace_barrier[t])
-          stage_seen[trace_stage[t] - 1] = 1;
-      end
-      if (trace_blk_exp[t] < 0)
-        blk_known = 0;
-      else
-        blk_seen[trace_blk_exp[t]] = 1;
-    end
-    // Before E3 of fft_start the sum of the new transform's shifts is empty.
-    if (trace_start_edge + 3 >= first - 3 && trace_start_edge <= last)
-      blk_seen[0] = 1;
-
-    status_reads++;
-    if (!busy_seen[status[0]])
-      fail($sformatf("%s: STATUS read between edges %0d and %0d shows busy %b, bench model %b (fft_start at edge %0d)",
-                     where, first, last, status[0], !status[0], trace_start_edge));
-    if (stage_ok && (status[3:1] > 5 || !stage_seen[status[3:1]]))
-      fail($sformatf("%s: STATUS read between edges %0d and %0d shows stage %0d, bench model %0d", where, first,
-                     last, status[3:1], trace_stage[last]));
-    if (blk_known && !blk_seen.exists(int'(status[8:4])))
-      fail($sformatf("%s: STATUS read between edges %0d and %0d shows blk_exp %0d, bench model %0d", where, first,
-                     last, status[8:4], trace_blk_exp[last]));
-  endfunction
-
-  task automatic watch_status(string where);
-    logic [31:0] status;
-    bit          error;
-    int          first;
-    status_watch_done = 0;
-    while (status_watch) begin
-      first = cycle;
-      bus_read(REG_STATUS, status, error);
-      if (error)
-        fail($sformatf("%s: STATUS read got ERROR", where));
-      else
-        judge_status(status, first, cycle, where);
-    end
-    status_watch_done = 1;
-  endtask
-
-  task automatic start_watch(string where);
-    status_trace = 1;
-    wait_cycles(4);
-    status_watch = 1;
-    fork
-      watch_status(where);
-    join_none
-  endtask
-
-  task automatic stop_watch();
-    status_watch = 0;
-    while (!status_watch_done)
-      @(posedge clk);
-  endtask
-
-  task automatic read_case(string name, output beat_t symbol[$], output beat_t spectrum[$], output int exponent);
-    logic [191:0] values[$];
-    read_count($sformatf("tests/cases/fft_%s_cfg.hex", name), 1, 8, values);
-    if (values[0][31:0] != 0)
-      fail($sformatf("fft_%s: CONFIG %h, the case must run with CONFIG 0", name, values[0][31:0]));
-    read_count($sformatf("tests/cases/fft_%s_exp.hex", name), 1, 8, values);
-    exponent = int'(values[0][31:0]);
-    read_count($sformatf("tests/cases/fft_%s_in.hex", name), FFT_BEATS, 32, values);
-    foreach (values[k])
-      symbol.push_back(values[k][127:0]);
-    read_count($sformatf("tests/cases/fft_%s_out.hex", name), FFT_BEATS, 32, values);
-    foreach (values[k])
-      spectrum.push_back(values[k][127:0]);
-  endtask
-
-  task automatic wait_tag(int tag);
-    while (!tag_edge.exists(tag))
-      @(posedge clk);
-  endtask
-
-  task automatic final_status(string where, bit check_exponent);
-    logic [31:0] status;
-    bit          error;
-    bus_read(REG_STATUS, status, error);
-    if (error || status[0])
-      fail($sformatf("%s: STATUS %h after the transform, busy must be low", where, status));
-    if (check_exponent && model.blk_exp_known && int'(status[8:4]) != model.blk_exp)
-      fail($sformatf("%s: STATUS.blk_exp %0d, bench model %0d", where, status[8:4], model.blk_exp));
-  endtask
-
-  // A full transform, then fft_start at the given distance after its last butterfly. A
-  // lone fft_start is stopped by a core reset, so that the first spectrum can be read out,
-  // all but the quad that the second transform's first butterfly wrote back.
-  // Stage 0 pairs the banks unlike stage 5, so every read of the second transform before
-  // edge L + 11 meets a writeback of the first and may wait for the write buffer. The second
-  // transform is held to consecutive edges only from distance 8.
-  task automatic back_to_back_case(string name, int distance, bit whole_second);
-    beat_t       symbol[$];
-    beat_t       spectrum[$];
-    int          exponent;
-    int          last;
-    int          second;
-    int          written[int];
-    string       where = $sformatf("back_to_back %s, distance %0d", name, distance);
-
-    read_case(name, symbol, spectrum, exponent);
-    load_symbol(symbol, 0);
-    start_watch(where);
-    queue_transform(0);
-    last = next_tag - 1;
-    second = queue_bundle(fft_bundle(1), distance - 1);
-    if (whole_second)
-      for (int k = 1; k < FFT_BUNDLES; k++)
-        void'(queue_bundle(fft_bundle(0)));
-    wait_tag(second);
-    fft_dense = (distance >= 8);
-    if (tag_edge[second] - tag_edge[last] != distance)
-      fail($sformatf("%s: fft_start accepted %0d edges after the last butterfly", where, tag_edge[second] - tag_edge[last]));
-    if (model.blk_exp != exponent)
-      fail($sformatf("%s: bench model blk_exp %0d, reference %0d", where, model.blk_exp, exponent));
-
-    if (whole_second) begin
-      wait_transform();
-      stop_watch();
-      final_status(where, 1);
-      unload_symbol(FFT_BEATS);
-    end else begin
-      wait_cycles(48);
-      stop_watch();
-      bus_sync();
-      core_reset_pulse(2);
-      wait_cycles(2);
-      wait_release_window();
-      final_status(where, 0);
-      if (tag_flight[second].butterfly)
-        foreach (tag_flight[second].wr_addr[j])
-          written[tag_flight[second].wr_addr[j]] = 1;
-      foreach (spectrum[k]) begin
-        bit [3:0] lanes;
-        for (int i = 0; i < 4; i++)
-          lanes[i] = !written.exists(4 * k + i);
-        reference_lanes.push_back(lanes);
-      end
-      reference_beats = spectrum;
-      reference_name = {where, ", first transform"};
-      reference_address = 0;
-      unload_symbol(FFT_BEATS);
-      if (reference_beats.size() != 0)
-        fail($sformatf("%s: %0d reference beats not seen", where, reference_beats.size()));
-      reference_lanes.delete();
-      reference_name = "";
-    end
-    status_trace = 0;
-  endtask
-
-  // fft_start one or two edges after a butterfly of a running transform, which then runs
-  // whole. Its spectrum and blk_exp come from the model alone. After a gap the halves of the
-  // new transform no longer alternate against the old writebacks, so only distance 1 keeps
-  // the second transform to consecutive edges.
-  task automatic restart_case(string name, int butterflies, int distance);
-    beat_t symbol[$];
-    beat_t spectrum[$];
-    int    exponent;
-    int    second;
-    int    stage = butterflies / 512;
-    string where = $sformatf("back_to_back %s, restart after butterfly %0d of stage %0d, distance %0d", name,
-                             butterflies % 512 - 1, stage, distance);
-
-    read_case(name, symbol, spectrum, exponent);
-    load_symbol(symbol, 0);
-    start_watch(where);
-    for (int k = 0; k < butterflies; k++)
-      void'(queue_bundle(fft_bundle(k == 0)));
-    second = queue_bundle(fft_bundle(1), distance - 1);
-    for (int k = 1; k < FFT_BUNDLES; k++)
-      void'(queue_bundle(fft_bundle(0)));
-    fft_dense = 1;
-    wait_tag(second);
-    fft_dense = (distance == 1);
-    if (tag_edge[second] - tag_edge[second - 1] != distance)
-      fail($sformatf("%s: fft_start accepted %0d edges after the butterfly", where, tag_edge[second] - tag_edge[second - 1]));
-    wait_transform();
-    stop_watch();
-    final_status(where, 1);
-    $display("%s: stage %0d shift %0d, restarted stage 0 shift %0d, blk_exp %0d", where, stage,
-             model.stage_shift[(model.transforms - 1) * 8 + stage], model.stage_shift[model.transforms * 8],
-             model.blk_exp);
-    unload_symbol(FFT_BEATS);
-    status_trace = 0;
-  endtask
-
-  task automatic test_back_to_back();
-    int reads_before = status_reads;
-    load_twiddle();
-    for (int distance = 1; distance <= 9; distance++)
-      back_to_back_case((distance % 2) ? "random" : "random_full", distance, 0);
-    back_to_back_case("random", 1, 1);
-    back_to_back_case("random_full", 8, 1);
-    restart_case("random_full", 2 * 512 + 301, 1);
-    restart_case("random", 3 * 512 + 157, 2);
-    restart_case("random", 3 * 512 + 511, 1);
-    restart_case("lastbfly4", 4 * 512 + 510, 2);
-    check_status("back_to_back");
-    $display("back_to_back: %0d STATUS reads judged", status_reads - reads_before);
-  endtask
-
   // RUN LIST
   string test_names[$];
 
@@ -4323,16 +4060,15 @@ module vdsp_tb;
       "resets":       return 25000;
       "registers":    return 40000;
       "reset_tables": return 30000;
-      "back_to_back": return 100000;
       default:        return 20000;
     endcase
   endfunction
 
   // Every test runs in a process of its own. With all of them in one process the simulator
   // makes a single coroutine of the whole bench, which takes the C++ compiler several minutes.
-  string test_order[14] = '{
+  string test_order[13] = '{
     "workload", "fft_cases", "fft_gaps", "programs", "hazards", "streams", "resets",
-    "registers", "ready", "idle_streams", "bank_stress", "port_meet", "reset_tables", "back_to_back"
+    "registers", "ready", "idle_streams", "bank_stress", "port_meet", "reset_tables"
   };
   int    test_request;                // index in test_order plus one, 0 while no test runs
 
@@ -4450,14 +4186,6 @@ module vdsp_tb;
     end
   end
 
-  initial begin : run_back_to_back
-    forever begin
-      wait (test_request == 14);
-      test_back_to_back();
-      test_request = 0;
-    end
-  end
-
   task automatic restart_run();
     wait_quiet();
     bus_sync();
@@ -4466,7 +4194,6 @@ module vdsp_tb;
     out_mode = 0;
     exact_buffer_hold = 0;
     reference_beats.delete();
-    reference_lanes.delete();
     reference_name = "";
     flush_beats();
     bus_reset_pulse(0, 0);
@@ -4513,11 +4240,6 @@ module vdsp_tb;
     hinted_misses_seen = 0;
     fft_dense = 0;
     fft_cycles = 0;
-    status_trace = 0;
-    status_watch = 0;
-    status_watch_done = 1;
-    status_reads = 0;
-    trace_start_edge = -100;
     core_in_reset = 1;
     core_out_edge = 0;
     release_uncertain = 0;
