@@ -1155,3 +1155,34 @@ odd chain inverted: chains 3 to 7 invert and chains 0 to 2 do not, as in
 release 1.4. The SRAM clocks are stopped while ``scan_en`` is high, and the
 macros stay idle, as before. Test patterns are generated again from release
 1.6's netlist of the grade in use.
+
+Release 1.7
+-----------
+
+Release 1.7 is a new layout of both grades with the transform sequencer
+mended (*Grundyism-VDSP cluster interface*, section "Transform"), and goes
+into the chip in place of releases 1.2 to 1.6 in any copy. The ports, their
+budgets, the clocks and the SRAM clock gates are those of release 1.6.
+``make handoff`` writes both grades' views. The figures below come from run
+43, the clean ``make signoff`` of release 1.7.
+
+- Outline, pins and abstract: the ``[frozen]`` check against release 1.2's
+  final DEF found 0 changes in ports, pins, pin order, outline, M8 and M9 on
+  both grades. ``make abstract-compare`` found each grade's abstract equal to
+  release 1.2's in its outline, its 592 pins and its obstructions on M1 and
+  M6 to M9, so copy origins, orientations, the reserved tracks and the
+  chip's grid stay as they are.
+- Timing models: the models are new, as with every layout, and a chip timed
+  with release 1.6's models is timed again with release 1.7's. They were not
+  compared with release 1.6's. The sign-off command timed every port against
+  the budgets of the interface with the constraints' driver and found them
+  met. No stream input is buffered away from its pin: the largest input pin
+  capacitance of a stream port at SS is 3.2 fF on the product
+  (``s_axis_tdata[86]``) and 4.9 fF on the grade (``s_axis_tdata[87]``).
+- Power (estimates, typical-only SRAM views): 47.17 mW on the product and
+  53.06 mW on the grade, of which the SRAM clock pins draw 13.25 and
+  14.90 mW. The static IR drop is 0.61% and 0.68%.
+- Scan chains: on both grades chains 0 to 6 hold 1,465 flops and invert, and
+  chain 7 holds 1,464 flops with the lockup latch before its ``clk`` part and
+  does not invert. Test patterns are generated again from release 1.7's
+  netlist of the grade in use.

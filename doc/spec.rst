@@ -580,8 +580,8 @@ the enable, which leaves a register one clock-to-output delay after an edge,
 must settle before the next rising edge at the gate. That edge comes earlier
 than the edge at the macro by the gate and the buffer after it. The timer
 checks it as the gate's clock-gating setup, in both modes. At SS the worst
-of the eleven has 750 ps of slack on the product and 659 ps on the grade
-(run 38). The macro's output holds its last word while the clock is stopped,
+of the eleven has 702 ps of slack on the product and 637 ps on the grade
+(release 1.7, run 43). The macro's output holds its last word while the clock is stopped,
 where a free-running macro without chip enable drives an unknown word, and no
 unit reads a bank's output in a cycle after which the bank did not read.
 
@@ -811,7 +811,13 @@ straps (section `Pins`_):
   the RTL for release 1.6;
 - release 1.6, which gates each SRAM clock in its wrapper (`SRAM clocks`_),
   because the macros' clock pins drew 23.7 mW of the product's 57.6 mW on
-  every cycle, used or not (run 36).
+  every cycle, used or not (run 36);
+- release 1.7, in which each transform butterfly carries its stage shift and
+  ``fft_start`` cancels the end of a transform that it replaces (`Stage
+  barrier`_), because a transform started within three edges of another's
+  last butterfly scaled that butterfly with the new stage-0 shift, and the
+  old end cleared ``STATUS.busy`` during the new transform (``make
+  bench-back-to-back``).
 
 The four-lane RTL of commit ``34f4ea9``, which also holds the reset change of
 DR-17, synthesizes to 55,321 standard cells (11,664 registers, 0.6% over the

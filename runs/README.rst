@@ -459,3 +459,58 @@ Figures that rest on the typical-only SRAM model are estimates.
      - 64,871
      - 10,192 um2 of cells (sign-off)
      - r38_release_1.6.rst
+   * - 41
+     - ``e990db5``
+     - release 1.7, first layouts of the mended RTL, both grades, to GDS, and ``signoff run --only slack,electrical``; the product's trunk repair first left 1 violation, cleared by a second router pass
+     - +15.6 / +24.3 (sign-off, product / grade)
+     - 0.0
+     - +2.9 / +2.9 FF
+     - 0 (router)
+     - 0 (router)
+     - 63,516 / 64,793
+     - not read
+     - r41_release_1.7.rst
+   * - 42
+     - ``332eb0e``
+     - release 1.7, product: ``make signoff-grade`` on run 41's database, SIGNOFF PASS (30 checks), project checks passed
+     - +15.6 (sign-off)
+     - 0.0
+     - +2.9 func and shift FF
+     - 0 (router)
+     - 0 (router)
+     - 63,516
+     - 10,086 um2 of cells (sign-off)
+     - r41_release_1.7.rst
+   * - 43
+     - ``07ba041``
+     - release 1.7: clean ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``, SIGNOFF PASS for both configurations (29 checks each), project checks passed
+     - +15.6 / +24.3 (sign-off, product / grade)
+     - 0.0
+     - +2.9 / +2.9 func and shift FF
+     - 0 (router)
+     - 0 (router)
+     - 63,516 / 64,793
+     - 10,086 / 10,225 um2 of cells (sign-off); 1,477 / 1,840 hold-repair cells; 47.17 / 53.06 mW (estimates)
+     - r41_release_1.7.rst
+   * - 44
+     - ``fa832ce``
+     - release 1.7, product: ``signoff run signoff/vdsp_cluster.toml --release`` on run 43's build, SIGNOFF PASS (30 checks, record compared)
+     - +15.6 (sign-off)
+     - 0.0
+     - +2.9 func and shift FF
+     - as run 43
+     - 0 (router)
+     - 63,516
+     - 10,086 um2 of cells (sign-off)
+     - r41_release_1.7.rst
+   * - 45
+     - ``fa832ce``
+     - release 1.7, grade: ``signoff run signoff/vdsp_cluster_900.toml --release`` on run 43's build, SIGNOFF PASS (30 checks, record compared)
+     - +24.3 (sign-off)
+     - 0.0
+     - +2.9 func and shift FF
+     - as run 43
+     - 0 (router)
+     - 64,793
+     - 10,225 um2 of cells (sign-off)
+     - r41_release_1.7.rst
