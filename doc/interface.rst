@@ -522,8 +522,10 @@ Stage barrier. The first butterfly of stage ``s + 1`` is accepted no earlier
 than eight edges after the last butterfly of stage ``s`` (its read then comes
 after the last writeback of stage ``s``), and ``bundle_ready`` is low in
 between. The transform ends with the last writeback of stage 5, and
-``STATUS.busy`` falls then. A transform replaced by ``fft_start`` does not end,
-and its last writeback clears neither ``busy`` nor the detector.
+``STATUS.busy`` falls then. A transform replaced by ``fft_start`` (accepted up
+to 9 edges after its last butterfly) does not end, and its last writeback
+clears neither ``busy`` nor the detector. An ``fft_start`` at the edge of the
+last writeback finds the transform ended.
 
 Block scaling. Every sample word written to the banks (``SIN``, ``ST`` and
 ``WB``) passes a detector that keeps the largest class of any real or

@@ -389,7 +389,10 @@ interface gives the distance and the rule for kept words.
 A transform ends with a pulse that follows its last butterfly to E10 and
 clears ``busy`` and the detector there. ``fft_start`` cancels the pulse of a
 transform that it replaces, so the old end can't clear the state of the new
-transform.
+transform. An ``fft_start`` 9 edges after the last butterfly meets the pulse
+in its last stage, so ``fft_start`` also masks the pulse's clear of ``busy``
+and of the detector in its own cycle. At 10 edges the pulse has cleared both
+at the edge that accepts ``fft_start``, and the transform has ended.
 
 Streams
 -------

@@ -309,7 +309,10 @@ module agu
     logic [1:0] next_shift;
 
     assign next_shift = cfg_fixed ? cfg_shift : detector_class;
-    assign detector_clear = first_q[2] || end_q[9];
+
+    // The end pulse of a replaced transform can still stand at E10 in the
+    // cycle of its fft_start, so start masks it here and in busy.
+    assign detector_clear = first_q[2] || (end_q[9] && !start);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
