@@ -20,8 +20,8 @@ vars = { SPEED_GRADE = "800" }
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# RELEASE 1.7
-# A drop-in replacement for releases 1.2 to 1.6 in every copy at the chip level:
+# RELEASE 1.8
+# A drop-in replacement for releases 1.2 to 1.7 in every copy at the chip level:
 # the chip sees the block's ports, pin shapes and order, outline, and its M8 and
 # M9 straps, where the chip's grid meets them. make release-1.2 builds 1.2's final
 # database from its release commit.
@@ -29,7 +29,7 @@ sdc = ["constraints/shift.sdc"]
 start = "$previous.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["M8", "M9"]
-reason = "release 1.7 mends the transform sequencer of release 1.6, which gates each SRAM clock and holds release 1.5's function in its RTL, on the spare-cell groups of release 1.4, so its placement and clock tree are new and are not kept; the chip meets only what is kept here"
+reason = "release 1.8 mends the hand-over of the transform sequencer from one transform to the next, and keeps release 1.6's gated SRAM clocks and release 1.5's function in its RTL, on the spare-cell groups of release 1.4, so its placement and clock tree are new and are not kept; the chip meets only what is kept here"
 
 [[goal]]
 figure = "placed_cells"

@@ -21,8 +21,8 @@ vars = { SPEED_GRADE = "900" }
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# RELEASE 1.7
-# The 900 MHz grade goes into the chip in place of releases 1.2 to 1.6, in any copy,
+# RELEASE 1.8
+# The 900 MHz grade goes into the chip in place of releases 1.2 to 1.7, in any copy,
 # so the chip must see the same ports, pin shapes and order, outline, and M8 and M9
 # straps.
 # make release-1.2 builds 1.2's final database from its release commit.
@@ -30,7 +30,7 @@ sdc = ["constraints/shift.sdc"]
 start = "$previous.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["M8", "M9"]
-reason = "the 900 MHz grade of release 1.7 is a new implementation at a shorter core period, with release 1.6's gated SRAM clocks and a mended transform sequencer, and holds release 1.5's function in its RTL, on the spare-cell groups of release 1.4, so its placement and clock tree are new and are not kept; the chip meets only what is kept here"
+reason = "the 900 MHz grade of release 1.8 is a new implementation at a shorter core period, with release 1.6's gated SRAM clocks and a mended transform sequencer, and holds release 1.5's function in its RTL, on the spare-cell groups of release 1.4, so its placement and clock tree are new and are not kept; the chip meets only what is kept here"
 
 [[goal]]
 figure = "placed_cells"
