@@ -151,10 +151,10 @@ decode-mutants:
 # BACK-TO-BACK TRANSFORMS
 # The cluster bench's own files are locked, so its back_to_back run is a patch to a
 # copy of them. tb/back_to_back/bench.patch adds the run, which starts a transform 1 to
-# 9 edges after the last butterfly of another and restarts one in flight, and steps
-# the model's transform butterfly by butterfly. bench-back-to-back runs it with four
-# lanes at each grade's period, after every bench line of the design description on
-# the same patched copy, and alone with three lanes. back-to-back-mutants runs it on each mutant of
+# 10 edges after the last butterfly of another, restarts one in flight and follows a
+# symbol written during stage 5, and steps the model's transform butterfly by butterfly.
+# bench-back-to-back runs it with four lanes at each grade's period, after every bench
+# line of the design description on the same patched copy, and alone with three lanes. back-to-back-mutants runs it on each mutant of
 # B2B_MUTANT_TABLE and passes only if the bench fails on every one with mismatches and
 # its own stop; a mutant whose bench does not build, that ends without that result, or
 # with another simulator error, counts as not caught.
