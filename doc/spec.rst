@@ -820,7 +820,11 @@ straps (section `Pins`_):
   barrier`_), because a transform started within three edges of another's
   last butterfly scaled that butterfly with the new stage-0 shift, and the
   old end cleared ``STATUS.busy`` during the new transform (``make
-  bench-back-to-back``).
+  bench-back-to-back``);
+- release 1.8, in which ``fft_start`` also masks the end pulse of the
+  transform that it replaces in its own cycle (`Stage barrier`_), because
+  an ``fft_start`` 9 edges after the last butterfly still let the old end
+  clear the detector.
 
 The four-lane RTL of commit ``34f4ea9``, which also holds the reset change of
 DR-17, synthesizes to 55,321 standard cells (11,664 registers, 0.6% over the
@@ -1172,6 +1176,15 @@ drops of the levels add, so the 3% is shared between them. The block's own
 drop, from its M9 straps to the cell and SRAM pins, is measured at sign-off,
 and the rest is left to the chip's grid (see *Grundyism-VDSP cluster
 integration notes*, section "Power").
+
+A rail piece that begins at a macro's side is fed only from the first stack
+of each net beyond that end, up to one strap pitch (8.64 um) away, so current
+drawn near the end flows along the whole stretch. The SRAM clock buffer
+stands at such an end. After the tree is built, every tree buffer on the
+rows that share its rails, within a strap pitch of the macro's side, is
+moved a strap pitch out, because a leaf buffer on the row below the clock
+buffer of bank 2 drew the worst static drop of the 900 MHz grade to 1.02%
+(run 47, against a goal of 1.0%). With the move it is 0.90% (run 48).
 
 Manufacturability rules
 -----------------------

@@ -76,6 +76,8 @@ proc register_leaves {root} {
 # miss.
 set leaves_of [dict create]
 set count 0
+set rail_ends {}
+set rail_end_span [dbu [lindex $strap_pitch 1]]
 foreach {sram gate net} $sram_gates {
     set net_name [$net getName]
     if {![dict exists $leaves_of $net_name]} {
@@ -135,10 +137,54 @@ foreach {sram gate net} $sram_gates {
     $buffer setPlacementStatus PLACED
     $gate setLocation $gate_x $y
     $gate setPlacementStatus PLACED
+    if {$buffer_x < [$macro_box xMin]} {
+        lappend rail_ends [list [expr {[$macro_box xMin] - $rail_end_span}] [$macro_box xMin] $y -1]
+    } else {
+        lappend rail_ends [list [$macro_box xMax] [expr {[$macro_box xMax] + $rail_end_span}] $y 1]
+    }
     incr count
     puts [format "sram clock: %s through %s and %s, fed from %s, %.1f um from leaf %s" [$sram getName] [$gate getName] \
         [$buffer getName] [$feed getName] [microns $best_distance] [$best getName]]
 }
+
+# RAIL ENDS
+# A rail piece that starts at an SRAM's side is fed only from the first stack of
+# each net beyond it, up to a strap pitch away, and the SRAM clock buffer stands
+# at that end. A tree buffer on the rows that share its rails there adds its
+# current to the same stretch, so it is moved a strap pitch out from the side.
+# The buffer's row is taken before legalizing, so two rows either way count.
+set row [dbu $row_height]
+set moved 0
+foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[lsearch -exact [concat $clock_buffers $clock_root_buffer] [$master getName]] < 0
+        || [string match sram_clock_buffer_* [$inst getName]]} {
+        continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set width [$master getWidth]
+    foreach end $rail_ends {
+        lassign $end low high end_y outward
+        if {abs($y - $end_y) >= 2 * $row || $x + $width <= $low || $x >= $high} {
+            continue
+        }
+        if {$outward > 0} {
+            $inst setLocation $high $y
+        } else {
+            $inst setLocation [expr {$low - $width}] $y
+        }
+        incr moved
+        puts [format "rail end: %s moved to %.3f um, off the rails of the SRAM clock buffer at %.3f um" \
+            [$inst getName] [microns [lindex [$inst getLocation] 0]] [microns $end_y]]
+        break
+    }
+}
+puts "rail end: $moved tree buffers moved"
+
 connect_supplies
 
 legalize
