@@ -272,8 +272,8 @@ def check_chains(design, settings):
     chained = set()
     def next_scan_pin(net, k):
         # The one scan input that a net reaches, through the buffers and inverter
-        # pairs that the repairs may add: only a load behind an even count of
-        # inverters counts.
+        # pairs that the repairs may add (a clock inverter, CKINV, is an inverter
+        # too): only a load behind an even count of inverters counts.
         found, frontier = [], [(net, 0)]
         for _ in range(64):
             following = []
@@ -291,7 +291,7 @@ def check_chains(design, settings):
                             found.append((component, pin))
                     elif pin == "A" and master.startswith(("BUF", "HB")):
                         following.append((pin_net.get((component, "Y")), inverted))
-                    elif pin == "A" and master.startswith("INV"):
+                    elif pin == "A" and master.startswith(("INV", "CKINV")):
                         following.append((pin_net.get((component, "Y")), 1 - inverted))
             frontier = [(n, i) for n, i in following if n]
         return found[0] if len(found) == 1 else None
@@ -356,7 +356,7 @@ def check_scan_enable(design, settings):
             faults.append(f"scan-enable net {net} drives {len(loads)} loads, over the bound of {limit}")
         for component, pin in loads:
             master = masters.get(component, "")
-            if pin == "A" and master.startswith(("BUF", "HB", "INV")):
+            if pin == "A" and master.startswith(("BUF", "HB", "INV", "CKINV")):
                 following = pin_net.get((component, "Y"))
                 if following:
                     queue.append(following)

@@ -63,12 +63,14 @@ def layout(mutation=None):
             nets[-1].append((name, "SI"))
             flops.append(name)
             nets.append([f"{name}_qn", (name, "QN")])
-            # a repair's inverter pair on one link of chain 1, or a lone inverter
+            # a repair's inverter pair on one link of chain 1, or a lone inverter;
+            # the clock inverter CKINVDCx16 is an inverter to the chain walk too
             if k == 1 and index == 1:
-                pair = ["a"] if mutation == "chain_inverter" else ["a", "b"]
+                pair = ["a"] if mutation in ("chain_inverter", "chain_clock_inverter") else ["a", "b"]
+                kind = "CKINVDCx16_ASAP7_75t_L" if mutation in ("clock_inverter_pair", "chain_clock_inverter") else "INVx1_ASAP7_75t_R"
                 for tag in pair:
                     inverter = f"u_unit_{k}.rebuffer_{tag}"
-                    components.append((inverter, "INVx1_ASAP7_75t_R", 15.0 + index * 10.0, 30.0 + k * 7.0, "N", "PLACED"))
+                    components.append((inverter, kind, 15.0 + index * 10.0, 30.0 + k * 7.0, "N", "PLACED"))
                     nets[-1].append((inverter, "A"))
                     nets.append([f"{inverter}_y", (inverter, "Y")])
         buffer = f"scan_out_buffer_{k}"
@@ -173,6 +175,13 @@ def test_good_layout_passes(tmp_path):
     assert "floorplan check: passed" in output
 
 
+def test_clock_inverter_pair_on_a_chain_passes(tmp_path):
+    status, output = run_check(tmp_path, "clock_inverter_pair")
+    assert status == 0, output
+    assert f"scan chains: {[CHAIN_LENGTH] * CHAINS}" in output, output
+    assert "floorplan check: passed" in output
+
+
 @pytest.mark.parametrize("mutation, message", [
     ("pin_side", "pin bundle_valid is on the south edge"),
     ("pin_layer", "signal pin s_axis_tvalid is on M8"),
@@ -187,6 +196,7 @@ def test_good_layout_passes(tmp_path):
     ("track_offset", "reserved tracks on M6 are off the pattern"),
     ("scan_enable_fanout", "drives 32 loads, over the bound of 24"),
     ("chain_inverter", "scan chain 1 does not run from scan_in[1] to scan_out[1]"),
+    ("chain_clock_inverter", "scan chain 1 does not run from scan_in[1] to scan_out[1]"),
 ])
 def test_broken_layout_fails(tmp_path, mutation, message):
     status, output = run_check(tmp_path, mutation)
