@@ -1186,3 +1186,37 @@ budgets, the clocks and the SRAM clock gates are those of release 1.6.
   chain 7 holds 1,464 flops with the lockup latch before its ``clk`` part and
   does not invert. Test patterns are generated again from release 1.7's
   netlist of the grade in use.
+
+Release 1.8
+-----------
+
+Release 1.8 is a new layout of both grades, and goes into the chip in place
+of releases 1.2 to 1.7 in any copy. A transform replaced by ``fft_start``
+no longer clears the block-exponent detector at its last writeback
+(*Grundyism-VDSP cluster interface*, section "Transform"). The ports, their
+budgets, the clocks and the SRAM clock gates are those of release 1.7.
+``make handoff`` writes both grades' views. The figures below come from run
+50, the clean ``make signoff`` of release 1.8.
+
+- Outline, pins and abstract: the ``[frozen]`` check against release 1.2's
+  final DEF found 0 changes in ports, pins, pin order, outline, M8 and M9 on
+  both grades. ``make abstract-compare`` found each grade's abstract equal to
+  release 1.2's in its outline, its 592 pins and its obstructions on M1 and
+  M6 to M9, so copy origins, orientations, the reserved tracks and the
+  chip's grid stay as they are.
+- Timing models: the models are new, as with every layout, and a chip timed
+  with release 1.7's models is timed again with release 1.8's. They were not
+  compared with release 1.7's. The sign-off command timed every port against
+  the budgets of the interface with the constraints' driver and found them
+  met. The repair buffered some stream inputs away from their pins, so their
+  driver sees a larger load at SS: on the product ``s_axis_tdata[98]``
+  (13.0 fF) and ``s_axis_tdata[91]`` (9.0 fF), on the grade
+  ``s_axis_tdata[106]`` (14.7 fF), ``[21]`` (9.9 fF), ``[27]`` (5.5 fF) and
+  ``[56]`` (5.1 fF). Every other stream input loads 0.9 fF or less.
+- Power (estimates, typical-only SRAM views): 47.28 mW on the product and
+  53.03 mW on the grade, of which the SRAM clock pins draw 13.25 and
+  14.90 mW. The static IR drop is 0.68% and 0.90%.
+- Scan chains: on both grades chains 0 to 6 hold 1,465 flops and invert, and
+  chain 7 holds 1,464 flops with the lockup latch before its ``clk`` part and
+  does not invert. Test patterns are generated again from release 1.8's
+  netlist of the grade in use.

@@ -583,9 +583,10 @@ the enable, which leaves a register one clock-to-output delay after an edge,
 must settle before the next rising edge at the gate. That edge comes earlier
 than the edge at the macro by the gate and the buffer after it. The timer
 checks it as the gate's clock-gating setup, in both modes. At SS the worst
-of the eleven has 702 ps of slack on the product and 637 ps on the grade
-(release 1.7, run 43). The macro's output holds its last word while the clock is stopped,
-where a free-running macro without chip enable drives an unknown word, and no
+of the eleven has 665 ps of slack on the product and 492 ps on the grade
+(release 1.8, run 50). The macro's output holds its last word while the
+clock is stopped, where a free-running macro without chip enable drives an
+unknown word, and no
 unit reads a bank's output in a cycle after which the bank did not read.
 
 The test enable of each macro gate is tied low, and ``scan_en`` forces its
@@ -1184,7 +1185,7 @@ stands at such an end. After the tree is built, every tree buffer on the
 rows that share its rails, within a strap pitch of the macro's side, is
 moved a strap pitch out, because a leaf buffer on the row below the clock
 buffer of bank 2 drew the worst static drop of the 900 MHz grade to 1.02%
-(run 47, against a goal of 1.0%). With the move it is 0.90% (run 48).
+(run 47, against a goal of 1.0%). With the move it is 0.90% (run 50).
 
 Manufacturability rules
 -----------------------

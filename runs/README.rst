@@ -514,3 +514,80 @@ Figures that rest on the typical-only SRAM model are estimates.
      - 64,793
      - 10,225 um2 of cells (sign-off)
      - r41_release_1.7.rst
+   * - 46
+     - ``90c228c``
+     - release 1.8, first layouts of the mended RTL, both grades, to GDS, and ``signoff run --only slack,electrical`` in the working checkout
+     - +26.4 / +30.0 (sign-off, product / grade)
+     - 0.0
+     - +2.6 / +3.1 FF
+     - 0 (router)
+     - 0 (router)
+     - not read
+     - not read
+     - r46_release_1.8.rst
+   * - 47
+     - ``23f3f01``
+     - release 1.8: clean ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``; product SIGNOFF PASS (29 checks), grade SIGNOFF FAIL on the goal ``ir_drop_pct`` (1.0249 over 1.0), record not kept
+     - not read
+     - not read
+     - not read
+     - 0 (router)
+     - 0 (router)
+     - 63,761 / not read
+     - 10,080 / 10,101 um2 of cells (sign-off); 0.88% / 1.02% IR drop (estimates)
+     - r46_release_1.8.rst
+   * - 48
+     - ``6c9f645``
+     - release 1.8, both grades laid out again with tree buffers moved off the SRAM clock buffers' rail ends, ``signoff run --only ir,slack,electrical`` in the working checkout
+     - +27.6 / +30.0 (sign-off, product / grade)
+     - 0.0
+     - +1.8 / +2.9 FF
+     - 0 (router)
+     - 0 (router)
+     - not read
+     - 0.68% / 0.90% IR drop (estimates)
+     - r46_release_1.8.rst
+   * - 49
+     - ``6c9f645``
+     - release 1.8: clean ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``, SIGNOFF PASS for both configurations (29 checks each); the grade's final floorplan check failed on a ``CKINV`` in scan chain 2, record not kept
+     - +27.6 / +30.0 (sign-off, product / grade)
+     - 0.0
+     - +1.8 / +2.9 func and shift FF
+     - 0 (router)
+     - 0 (router)
+     - 63,763 / 63,929
+     - 10,081 / 10,109 um2 of cells (sign-off)
+     - r46_release_1.8.rst
+   * - 50
+     - ``83de2ea``
+     - release 1.8: clean ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``, SIGNOFF PASS for both configurations (29 checks each), project checks passed
+     - +27.6 / +30.0 (sign-off, product / grade)
+     - 0.0
+     - +1.8 / +2.9 func and shift FF
+     - 0 (router)
+     - 0 (router)
+     - 63,763 / 63,929
+     - 10,081 / 10,109 um2 of cells (sign-off); 1,683 / 1,701 hold-repair cells; 47.28 / 53.03 mW (estimates)
+     - r46_release_1.8.rst
+   * - 51
+     - ``6059fdf``
+     - release 1.8, product: ``signoff run signoff/vdsp_cluster.toml --release`` on run 50's build, SIGNOFF PASS (30 checks, record compared)
+     - +27.6 (sign-off)
+     - 0.0
+     - +1.8 func and shift FF
+     - as run 50
+     - 0 (router)
+     - 63,763
+     - 10,081 um2 of cells (sign-off)
+     - r46_release_1.8.rst
+   * - 52
+     - ``6059fdf``
+     - release 1.8, grade: ``signoff run signoff/vdsp_cluster_900.toml --release`` on run 50's build, SIGNOFF PASS (30 checks, record compared)
+     - +30.0 (sign-off)
+     - 0.0
+     - +2.9 func and shift FF
+     - as run 50
+     - 0 (router)
+     - 63,929
+     - 10,109 um2 of cells (sign-off)
+     - r46_release_1.8.rst
