@@ -591,3 +591,14 @@ Figures that rest on the typical-only SRAM model are estimates.
      - 63,929
      - 10,109 um2 of cells (sign-off)
      - r46_release_1.8.rst
+   * - 53
+     - ``2c55685``
+     - release 1.8 built again: clean ``make signoff THREADS=8`` on a replaced machine, SIGNOFF PASS for both configurations (30 checks each, record compared), project checks passed; ``make hold-loads`` and ``make hold-analysis`` on both grades
+     - +27.6 / +30.0 (sign-off, product / grade)
+     - 0.0
+     - +1.8 / +2.9 func and shift FF
+     - as run 50
+     - 0 (router)
+     - 63,763 / 63,929
+     - 1,371 / 1,376 of 1,683 / 1,701 hold-repair cells needed at sign-off
+     - r53_rebuild_hold_1.8.rst

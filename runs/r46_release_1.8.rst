@@ -311,7 +311,8 @@ Not run or not checked
 - The timing models were not compared with release 1.7's, because no target
   builds release 1.7's views. The chip is timed again with release 1.8's
   models.
-- ``make hold-analysis`` and ``make hold-loads`` were not run on release 1.8.
+- ``make hold-analysis`` and ``make hold-loads`` were not run in runs 46 to
+  52; run 53 ran them (``runs/r53_rebuild_hold_1.8.rst``).
 - The sign-off command's bench check does not run ``back_to_back``, which
   lives in the patch (``make bench-back-to-back`` runs it in CI).
 - Macro clock-pin slews were not read one by one. The sign-off command's
